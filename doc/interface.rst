@@ -1,0 +1,317 @@
+Breithorn-RFC interface
+=======================
+
+This page gives what is seen at the ports and registers of ``breithorn_rfc``,
+fully enough to verify the block from. Cycles are ``core_clk`` cycles unless
+the register port is meant. An input is sampled at the rising edge that ends
+its cycle.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock, budget
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 1.111 ns
+     - core clock
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 10 ns, asynchronous
+     - register-port clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - register-port reset, active low
+   * - ``issue_valid``
+     - in
+     - 1
+     - core_clk, 450 ps
+     - an operation is offered
+   * - ``issue_ready``
+     - out
+     - 16
+     - core_clk, 450 ps
+     - bit ``w``: warp ``w``'s buffer takes an operation
+   * - ``issue_warp``
+     - in
+     - 4
+     - core_clk, 450 ps
+     - warp of the operation
+   * - ``issue_type``
+     - in
+     - 2
+     - core_clk, 450 ps
+     - 0 INT, 1 FP, 2 MEM, 3 other
+   * - ``issue_src_a``, ``issue_src_b``
+     - in
+     - 5 each
+     - core_clk, 450 ps
+     - source registers
+   * - ``issue_rd_a``, ``issue_rd_b``
+     - in
+     - 1 each
+     - core_clk, 450 ps
+     - the source is read
+   * - ``issue_dst``
+     - in
+     - 5
+     - core_clk, 450 ps
+     - destination register
+   * - ``issue_wr``
+     - in
+     - 1
+     - core_clk, 450 ps
+     - the operation produces a result
+   * - ``ld_stall_valid``, ``ld_stall_warp``
+     - in
+     - 1, 4
+     - core_clk, 610 ps
+     - a load of the warp missed far
+   * - ``ld_wake_valid``, ``ld_wake_warp``
+     - in
+     - 1, 4
+     - core_clk, 610 ps
+     - a far load of the warp has returned
+   * - ``opnd_valid``
+     - out
+     - 1
+     - core_clk, 390 ps
+     - an operand pair is out, for one cycle
+   * - ``opnd_warp``, ``opnd_type``, ``opnd_dst``, ``opnd_wr``
+     - out
+     - 4, 2, 5, 1
+     - core_clk, 390 ps
+     - the operation's fields
+   * - ``opnd_a``, ``opnd_b``
+     - out
+     - 256 each
+     - core_clk, 390 ps
+     - source values, lane ``l`` in bits ``32l+31:32l``
+   * - ``wb_valid``
+     - in
+     - 1
+     - core_clk, 500 ps
+     - a result is written
+   * - ``wb_warp``, ``wb_reg``
+     - in
+     - 4, 5
+     - core_clk, 500 ps
+     - destination
+   * - ``wb_mask``
+     - in
+     - 8
+     - core_clk, 500 ps
+     - bit ``l`` enables lane ``l``
+   * - ``wb_data``
+     - in
+     - 256
+     - core_clk, 500 ps
+     - result, lane ``l`` in bits ``32l+31:32l``
+   * - ``csr_req``, ``csr_we``
+     - in
+     - 1 each
+     - cfg_clk, 5 ns
+     - register request and write flag
+   * - ``csr_addr``, ``csr_wdata``
+     - in
+     - 8, 32
+     - cfg_clk, 5 ns
+     - register address and write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - cfg_clk, 5 ns
+     - acknowledge
+   * - ``csr_rdata``
+     - out
+     - 32
+     - cfg_clk, 5 ns
+     - read data
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static in each mode
+     - 0 in operation, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20 each
+     - 30% of the period
+     - scan chains (``scan_out`` is 0 outside scan)
+
+Issue port
+----------
+
+An operation is taken in a cycle where ``issue_valid`` and
+``issue_ready[issue_warp]`` are both high. ``issue_ready`` comes from flops and
+is low for a warp whose two-entry buffer would be full after this cycle.
+Each warp keeps its operations in order. A source is read only if its
+``issue_rd_*`` bit is set, and a result is expected only if ``issue_wr`` is set.
+An operation of type MEM with ``issue_wr`` set is a load. A source may equal the
+other source or the destination.
+
+Operands
+--------
+
+Each taken operation appears once on ``opnd_*``, with ``opnd_valid`` high for
+one cycle. Operations of one warp appear in the order they were taken, and the
+order between warps is the scheduler's. ``opnd_a`` and ``opnd_b`` hold the
+register values that the warp's earlier results left, since an operation is
+not selected while a source or its destination waits for a result. A source
+that is not read gives an undefined value. ``opnd_dst`` and ``opnd_wr`` repeat
+the operation's destination fields.
+
+The latency from the issue port is 3 cycles for a hit and 6 for a miss without
+contention (see the pipeline in :doc:`spec`).
+
+Writeback port
+--------------
+
+The lanes and the load unit send one writeback for each operation with
+``issue_wr``, at any time after its ``opnd_valid`` cycle. The port has no ready
+and takes a writeback in every cycle. Lane ``l`` is written only if
+``wb_mask[l]`` is set, and a mask of zero writes nothing but still completes the
+result. A writeback to a register whose scoreboard bit is clear is dropped and
+sets ``ERROR`` bit 1. This covers results of operations issued before a core
+reset.
+
+Load events
+-----------
+
+The load unit sends ``ld_stall`` for a warp after the ``opnd_valid`` cycle of a
+load that missed far, and ``ld_wake`` for that warp no earlier than the cycle
+after the load's writeback. Each event moves the warp's far-load count, a stall
+up and a wake down. A stall and a wake in one cycle may name one warp or two.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``cfg_clk``. The master raises ``csr_req``
+with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds all four until it sees
+``csr_ack`` high, then drops ``csr_req``. ``csr_ack`` stays high until the slice
+has seen ``csr_req`` low, and then falls. ``csr_rdata`` is valid while
+``csr_ack`` is high and is 0 after a write. A new request may rise once
+``csr_ack`` is low. An access takes about two ``cfg_clk`` cycles plus four
+``core_clk`` cycles to be acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - reset
+     - meaning
+   * - 0x00 to 0x0F
+     - ``WSET[w]``
+     - read, write
+     - 0
+     - working-set mask of warp ``w``, read when the warp is promoted
+   * - 0x10
+     - ``IDLE_CFG``
+     - read, write
+     - 10
+     - bits 3:0, idle threshold of all five detectors; a write below 5
+       stores 5 and above 10 stores 10
+   * - 0x11
+     - ``STATUS``
+     - read
+     - see bits
+     - bits 15:0 active warps, bits 20:16 pending warp count, bits 25:21
+       gate open for banks 0 to 3 and the swap engine
+   * - 0x12
+     - ``ERROR``
+     - read, write 1 to clear
+     - 0
+     - sticky flags, see below
+
+Any other address reads 0, ignores a write and sets ``ERROR`` bit 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ERROR`` bit
+     - set by
+   * - 0
+     - ``ld_wake`` for a warp whose far-load count is zero (the wake is
+       ignored)
+   * - 1
+     - a writeback whose destination is not waiting for a result (the
+       writeback is dropped)
+   * - 2
+     - ``ld_stall`` for a warp whose count is at its maximum of 7 (the stall is
+       ignored)
+   * - 3
+     - a register-port access to an unmapped address
+
+A flag set and a write clearing it in one cycle leave it set.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two warps ready at once
+     - order between warps is free
+   * - stall and wake for one warp in one cycle
+     - count unchanged, no error
+   * - wake before the warp is demoted
+     - count returns to zero, the waiting demotion is cancelled, the warp
+       keeps its slot
+   * - two far loads of one warp
+     - the warp stays pending until both wakes
+   * - writeback and fill for the same cache write port cycle
+     - the writeback is written, the fill waits in its bank's read-data
+       register
+   * - writeback to a pinned entry of a demoted warp
+     - written into the entry through the write port, then drained
+   * - drain and a later write-around to the same row
+     - the drain is written to the bank first
+   * - miss read, queue write and swap access to one bank in one cycle
+     - swap access first, then the miss, then the queue
+   * - writeback to a register with no pending result
+     - dropped, ``ERROR`` bit 1
+   * - register write and a core reset
+     - a write acknowledged before the reset is undone by it
+   * - writeback, issue and load events in the first cycle after a core reset
+     - a writeback or load event sampled at the third edge with
+       ``core_rst_n`` high is taken; the writeback is dropped with ``ERROR``
+       bit 1; issue is taken from the first cycle with ``issue_ready`` high
+
+Resets
+------
+
+``core_rst_n`` alone
+  The core logic enters reset at once. ``issue_ready`` falls, and writebacks and
+  load events are ignored. Operations in flight are lost, and every register's
+  value becomes undefined. The register block returns to its reset values. A
+  register-port access that has been acknowledged completes its handshake
+  normally, because the core side's synchronizer, acknowledge and read word
+  are not reset. A request that arrives during the reset waits and is
+  performed after it, with the reset values. The core is out of reset from
+  the third rising edge of ``core_clk`` with ``core_rst_n`` high.
+
+``cfg_rst_n`` alone
+  The cfg side clears its request, ``csr_ack`` and its captured fields at once
+  and ignores ``csr_req`` while in reset. The core side finishes an access in
+  progress and waits for the internal request to fall. After the reset the
+  cfg side raises no new request until the returned acknowledge is low, so a
+  request held on ``csr_req`` in the first cycle after the reset is performed
+  once. The core logic is not affected.

@@ -1,0 +1,453 @@
+Breithorn-RFC specification
+===========================
+
+Breithorn-RFC is one 8-lane register-file slice of a shader sub-core. It holds
+16 resident warps of 32 registers, and each register is 256 bits wide (8 lanes
+of 32 bits). A two-level scheduler keeps ``ACTIVE_WARPS`` warps active (4 as
+built) and issues one decoded operation per cycle. The two source operands come
+from a flop register cache when they hit and from four SRAM banks when they
+miss, and leave on the east edge to the lanes. Results come back from the lanes
+on the writeback port.
+
+The block is built in ASAP7 for 900 MHz (1.111 ns) at the SS corner, 0.63 V and
+100 C. It is one flat level, ``breithorn_rfc``, with about 50,000 cells and
+sixteen ``fakeram7_128x64`` macros. The ports, the register map and every
+ordering rule visible at the ports are in :doc:`interface`. The ordering rules
+that the two Murphi models settled are in :doc:`ordering`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - scheduler
+     - ``rfc_sched``
+     - two-entry instruction buffer per warp, scoreboard, results in flight,
+       far-load counts, active slots and pending age order, type-affine
+       priority, write-around credits, the S stage and the read request
+   * - register cache
+     - ``rfc_cache``
+     - ``ACTIVE_WARPS`` x 4 entries of 256 bits with tag, valid, dirty and
+       pinned bits, read ports A and B, one write port with lane enables, the
+       operand registers
+   * - swap engine
+     - ``rfc_swap``
+     - drains a demoted warp's dirty entries and fills a promoted warp's
+       working set
+   * - bank
+     - ``rfc_bank`` (x4)
+     - four ``rfc_sram_128x64``, address, write-data and read-data registers
+   * - crossbar
+     - ``rfc_xbar``
+     - per-bank arbitration and the 4:1 return paths
+   * - write-around queue
+     - ``rfc_wbq``
+     - 4 operation entries and 2 load entries, read-modify-write
+   * - idle detectors
+     - ``rfc_idle`` (x5)
+     - one per bank and one for the swap engine
+   * - register port
+     - ``rfc_csr``
+     - cfg_clk handshake and the core_clk register block
+   * - wrappers
+     - ``rfc_sram_128x64``, ``rfc_clock_gate``, ``rfc_sync``,
+       ``rfc_reset_sync``
+     - kit macro, ICG cell, two-flop synchronizer, reset synchronizer
+
+Storage
+-------
+
+Every register has its home in one bank. Register ``r`` of warp ``w`` lives in
+bank ``(r[1:0] + w[1:0]) mod 4`` at row ``{w, r[4:2]}``. A bank has 128 rows,
+which is 16 warps times 8 rows, and each row is 256 bits held in four macros.
+Macro ``m`` holds lanes ``2m`` and ``2m+1``. For example, r13 of warp 6 lives in
+bank ``(1 + 2) mod 4 = 3``, row ``{6, 3} = 51``. The rotation by the warp number
+puts the same register of two warps that swap in different banks, unless their
+warp numbers agree in the two low bits.
+
+The macros have no bit mask. A write that enables both lanes of a macro writes
+it directly. A write that enables exactly one lane of a macro reads the row,
+merges and writes it back (read-modify-write).
+
+The cache has ``ACTIVE_WARPS`` slots of four entries. Each entry holds 256 bits
+and a tag (warp and register), with valid, dirty and pinned bits. An entry is
+only ever filled by the swap engine. A miss does not allocate, and a writeback
+to a register that is not cached goes around the cache to its bank. Register
+contents are undefined until written, and a core reset makes them undefined
+again.
+
+Pipeline
+--------
+
+Operations pass through S (select), R (read) and O (operand out). The cycles
+below count from the cycle ``t`` in which an operation is taken at the issue
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - hit
+     - miss in one source
+   * - t
+     - taken into the warp's instruction buffer
+     - same
+   * - t+1
+     - S: selected, read request registered
+     - S: selected, bank wake raised
+   * - t+2
+     - R: tag compare, 16:1 select, operand registers loaded
+     - R1: bank address registered
+   * - t+3
+     - O: ``opnd_valid`` high
+     - R2: the SRAM samples the address
+   * - t+4
+     -
+     - R3: read-data register loaded
+   * - t+5
+     -
+     - R4: crossbar loads the operand register
+   * - t+6
+     -
+     - O: ``opnd_valid`` high
+
+S chooses among the warps in active slots whose head operation can issue. An
+operation can issue when its warp is not stalled on a far load, not being
+demoted and not waiting for fills, its read sources and its destination are
+clear in the scoreboard, and it holds a credit if its destination is not
+cached. S prefers the operation type (INT, FP, MEM, other) that issued last and
+switches type only when no ready warp has that type at its head. Among warps of
+the chosen type it takes them in round-robin order. A per-slot 32-bit cached
+mask tells S whether each source and the destination will hit.
+
+Issue sets the destination's scoreboard bit and counts the result in flight.
+The read request register carries the predicted miss flags, so R knows its
+stalls from a flop. With no miss, R compares the warp and both source numbers
+with the tags of all entries, and the one-hot matches select 256 bits for each
+port. A source that misses is read from its bank, and the operand registers
+load once both operands are there. S issues nothing into R while R is busy.
+A miss of both sources in one bank takes one cycle more (5). The read of a
+source that hits is held in its operand register until the other arrives.
+
+``opnd_*`` is driven straight from the operand registers. ``opnd_valid`` is
+high for exactly one cycle per operation.
+
+Writebacks
+----------
+
+A writeback is sampled at the end of its port cycle ``W``. In ``W+1`` its tag is
+compared with all entries and the result registered. At the end of ``W+2`` a
+cached destination is written with its lane enables and marked dirty, and its
+scoreboard bit clears. An operation that reads the register can be selected
+in S in ``W+3``. An uncached destination is put into the write-around queue at
+the end of ``W+2``. Its scoreboard bit stays set until the queue has written
+the bank, so no miss or fill can read a stale row. A writeback whose
+destination bit is clear is dropped, sets ``ERROR`` bit 1, takes no queue entry
+and returns no credit. Writebacks have priority on the cache write port.
+
+Write-around queue and credits
+------------------------------
+
+The queue has two pools: 4 entries for results of INT, FP and other operations,
+and 2 entries for loads (MEM operations with a result). S takes a credit from
+the matching pool when it issues an operation whose destination is not cached,
+so the queue never overflows and a far load never holds up an arithmetic
+result. A credit comes back when its entry has written the bank. Each bank
+takes at most one queue write per cycle, oldest entry first.
+
+The round trip of a credit, with the lanes' latency ``L`` counted from the
+``opnd_valid`` cycle to the writeback port cycle, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - c
+     - S: issue, credit taken
+   * - c+2
+     - O: operand out
+   * - c+2+L
+     - writeback at the port
+   * - c+4+L
+     - entry written into the queue
+   * - c+5+L
+     - bank address and data registered
+   * - c+6+L
+     - SRAM write, credit returned
+   * - c+7+L
+     - credit usable in S
+
+A direct write therefore holds a credit for ``7+L`` cycles, and a
+read-modify-write for ``9+L``. With four operation credits, operations whose
+destination is not cached issue at most ``4/(7+L)`` per cycle, 0.44 at
+``L = 2``, when they all write full macros. The pool sizes follow from this
+round trip and from the plan's flop budget: eight or more entries would let
+uncached results keep up with a lane latency of one, at about 270 flops an
+entry. The bench measures the rate against ``4/(7+L)``.
+
+Scheduler, slots and far loads
+------------------------------
+
+After a core reset every slot is empty and all 16 warps are pending, in age
+order 0 (oldest) to 15. A pending warp is ready when its far-load count is zero,
+its instruction buffer holds an operation, and no cache entry is still tagged
+with it. The oldest ready pending warp is promoted into an empty slot, or into
+the slot of a warp being demoted. A demoted warp becomes the youngest pending
+warp.
+
+``ld_stall`` and ``ld_wake`` are captured in input flops and then move a 3-bit
+per-warp count of far loads, up for a stall and down for a wake. A stall and a
+wake for one warp in one cycle leave it unchanged. A wake that finds the count
+at zero is ignored and sets ``ERROR`` bit 0, and a stall that finds it at 7 is
+ignored and sets ``ERROR`` bit 2. A stall for a pending warp is legal, because
+a warp can have several far loads.
+
+An active warp whose count is above zero issues nothing more. It is demoted
+once it has no results in flight other than loads, no operation in R, and the
+swap engine is idle and clocked. A demotion still waiting is cancelled when the
+count returns to zero, and the warp issues again.
+
+Swap engine
+-----------
+
+The demotion decision is taken in cycle ``D``. The engine starts at the end of
+``D`` and takes at most one step a cycle from ``D+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - access
+     - d0
+     - f0
+     - f1
+     - d1
+     - f2
+     - f3
+     - d2
+     - d3
+
+``di`` drains entry ``i`` of the slot: read port B reads it and clears its tag
+in that cycle, the crossbar registers it as the bank's write data at the end of
+that cycle, and the SRAM writes it one edge later. ``fi`` fills entry ``i``: the
+bank address is registered at the end of that cycle, the SRAM reads one edge
+later, and its output goes straight into the cache write port at the end of
+the cycle after, two cycles after the step. A step with nothing to do is
+skipped, so the steps close up. A fill then always lands in an entry whose
+drain was read no later than the same cycle. A step waits while its bank is in
+the middle of another access, and the engine holds while a fill waits for the
+write port.
+
+At the decision, clean entries of the old warp are invalidated, dirty ones are
+listed for draining, and entries whose register still waits for a load are
+pinned. A pinned entry stays tagged to the old warp and takes the load's
+writeback through the write port. The engine drains it after that, as a single
+step when it is otherwise idle, and the entry stays empty until the next
+promotion into its slot. The new warp gets its fills only in entries that are
+not pinned. Its fills are the lowest-numbered registers set in its ``WSET``
+mask, up to four, and a register whose scoreboard bit is set is skipped and
+stays uncached for this residency.
+
+While a drain uses read port B, S issues no operation into R in that cycle.
+While a fill waits in its bank's read-data register, S issues no operation
+that produces a result. The new warp issues once all its fills are in.
+
+The engine's wake and all four banks' wakes are raised from the flops that
+capture ``ld_stall`` and ``ld_wake``, so the two wake cycles overlap the
+demotion decision. In the worst case, four dirty and four live registers in one
+bank with every unit gated, the stall is at the port in ``D-2``, the engine and
+banks are clocked again from the end of ``D``, the last fill is written at the
+end of ``D+8``, and the last drain writes its SRAM at the end of ``D+9``. That
+is ``swap_cycles = 9`` against the limit of 12.
+
+Clock gating and idle
+---------------------
+
+Five root gates sit next to the clock entry: one for each bank and one for the
+swap engine, each under an ``rfc_idle`` detector with a threshold of 5 to 10
+cycles from ``IDLE_CFG``. A detector closes its gate after that many cycles with
+no request and no work, and a request opens it with its first clock edge at the
+end of the cycle after the request. A bank's requests are a predicted miss in
+S, a queue entry for the bank, and any captured load event. A branch gate covers
+the cache entries and the operand registers, and closes when no operation is
+in S or R and no writeback or fill is on its way. Leaf gates, inferred by
+synthesis from register enables, cover each cache entry by lane, the operand
+registers, the instruction buffers, the scoreboard, the queue entries, the
+``WSET`` registers and the writeback registers.
+
+In idle only the input capture flops, the detectors, the register block and
+the scheduler's small state run. We estimate the idle share of standard-cell
+power at SS before layout as follows. About 9,800 of 10,300 flops sit behind a
+gate (95%). The free-running part is about 500 flops and the clock tree up to
+the root and branch gates, which at 1.111 ns gives roughly 10 to 13% of the
+full-load power, below the 15% limit but with little margin.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.111 ns) and ``cfg_clk`` (10 ns) are asynchronous. Only the
+register port crosses between them, through two ``rfc_sync`` synchronizers and
+words that are held stable while the synchronized level is high.
+
+Each domain has an active-low reset. ``rfc_reset_sync`` asserts its output at
+once and releases it two clock edges later. Every other flop uses a synchronous
+reset or none. The core logic is out of reset from the third rising edge of
+``core_clk`` at which ``core_rst_n`` is high. Inputs sampled at that edge and
+later are taken. While the core is in reset, ``issue_ready`` is low, writebacks
+and load events are ignored, and a register-port request waits. The core
+side's request synchronizer, acknowledge and read word belong to the handshake
+and a core reset does not clear them. A core reset clears the cache, the queue,
+the scoreboard, the buffers, the counts and the register block, and leaves the
+bank contents undefined from the bench's point of view.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - flops
+   * - cache entries, 16 x 256 bits and tags
+     - 4,300
+   * - operand registers and their fields
+     - 530
+   * - writeback capture and compare registers
+     - 560
+   * - queue, 6 x 256 bits and fields
+     - 1,600
+   * - banks, 4 x (address, write data, read data)
+     - 2,100
+   * - instruction buffers, 16 x 2 x 23 bits
+     - 740
+   * - scoreboard, counts, slots, age order
+     - 850
+   * - ``WSET``, register block and handshake
+     - 620
+
+That is about 11,300 flops. With ``SCAN_CHAINS = 20`` chains of at most 600
+flops, the core domain needs 19 chains and the cfg domain one. The cell count
+is measured at every synthesis and ``ACTIVE_WARPS`` is chosen within 3 to 6 to
+come nearest 50,000 cells (see the integration notes for the figure).
+
+Floorplan
+---------
+
+The die is a rectangle 1.8 times as tall as wide, so the east edge is the long
+one. The core is sized for 48% utilization by cell and macro area. Sixteen
+macros of 16.72 x 21.6 um take 5,778 um2. With about 6,800 um2 of cells, the
+core is about 26,200 um2, or 121 x 217 um.
+
+Data moves east and west inside its lane pair, and control runs north and
+south:
+
+* The west strip (about 20 um) holds the scheduler, the register port, the
+  idle detectors and root gates, the swap control, the west pins and the clock
+  entry at mid-height.
+* Two columns of eight macros face each other across a channel of about 26 um.
+  The west column is mirrored so its pins face east, and the east column keeps
+  R0 so its pins face west. The macros are grouped by lane pair from south to
+  north, so macro ``m`` of all four banks sits at the height of lanes ``2m`` and
+  ``2m+1``. The channel holds the bank registers, the crossbar and the hold
+  buffers that the SRAM inputs need (50 ps at every corner, about five buffers
+  an input). Eight macros of 21.6 um stack to 173 um in 217 um.
+* The east strip (about 41 um) holds the cache as eight lane slices from south
+  to north, each with its entries, its part of both read multiplexers, its
+  operand and writeback registers and its part of the queue. The request
+  register and the tags sit at mid-height, so the one-hot selects run at most
+  half the height.
+
+The lane ports are on the east edge, ordered by lane with lane 0 at the south.
+The issue, load-event, register and test ports are on the west edge.
+
+Signals route on M1 to M7. M8 and M9 carry power only. The grid has followpins
+on the rows, sparse straps on M5 to M7, and a mesh on M8 and M9. Macro grids join
+the macros' M4 supply pins to M5. The block is fed on M9 at the parent's bump
+sites, which the power-grid script lists.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+   * - period
+     - 1111 ps, 33 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the
+       SRAMs, which have a typical view only)
+   * - hit path
+     - request flop, tag compare, select fanout over half the strip, 16:1
+       AND-OR, operand flop, about 600 ps planned
+   * - SRAM read
+     - 218 ps clock to output (240 ps derated) into a read-data flop or the
+       cache write port
+   * - input ports
+     - issue 450 ps, writeback 500 ps, load events 610 ps, each into a flop
+   * - output ports
+     - operands and ``issue_ready`` straight from flops (390 and 450 ps)
+   * - clock tree
+     - insertion at most 350 ps and skew at most 80 ps, with the macros' clock
+       pins
+   * - Vt
+     - SLVT at most 28% of cells, LVT unrestricted
+   * - power
+     - idle standard-cell power at most 15% of full load, at least 90% of flops
+       gated
+   * - IR drop
+     - 2.5% per rail with 2 mW for each macro
+
+The far corners of the east strip are about 230 um of wire from the clock entry,
+which estimates about 330 ps of insertion at SS against the 350 ps cap. The
+tree is built on M5 and above and the root gates sit next to the entry.
+
+Test
+----
+
+Full scan in the ``shift`` mode, with ``scan_en`` and ``test_mode`` high and both
+clocks at 100 MHz. Chains stay inside one clock domain and hold at most 600
+flops. ``test_mode`` bypasses the reset synchronizers and opens every clock gate
+through its test pin. ASAP7's scan flops (``SDFHx*``) have only an inverted
+output, so each chain inverts at every stage, and the shift test allows for it.
+The two reset synchronizers use asynchronous-reset flops and are not scanned.
+
+Verification figures
+--------------------
+
+The bench measures three figures at the ports.
+
+``hit_ipc``
+  Operations delivered on ``opnd_valid`` divided by the cycles of a window in
+  the sustained workload, in which every operation's sources and destination
+  are cached. The window starts at the first ``opnd_valid`` after all four
+  active warps have filled their buffers and ends at the last ``opnd_valid``
+  before the bench stops issuing. The limit is 1.0.
+
+``miss_cycles``
+  Cycles from R to the load of the operand register, both included, so a hit
+  counts 1. At the ports it is the cycle of ``opnd_valid`` minus the cycle in
+  which the operation was taken, minus 2. The bench measures it only for
+  operations taken into an empty buffer while no other warp has work. The
+  limit is 5.
+
+``swap_cycles``
+  Cycles from the demotion decision to the cycle in which the last fill is
+  written, both included. At the ports it is the cycle of the promoted warp's
+  first ``opnd_valid`` minus the cycle of the ``ld_stall`` that caused the
+  demotion, minus 4 (two cycles before the decision and two after the last
+  fill). The bench measures it only when the demoted warp has nothing in
+  flight, the other slots have no work and the promoted warp's first
+  operation hits. The limit is 12.
