@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. The table
+keeps each fault they showed, how the plan was fixed, and the test or run that
+covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Warp 5 stalls at cycle 100 but stays active until a result lands at
+       120. Its wake arrives at 110 and is dropped, so the warp waits forever.
+       Stall and wake in one cycle lose the wake too.
+     - serious
+     - Per-warp count of far loads, up on stall and down on wake. Demote only
+       above zero, cancel a waiting demotion at zero, ready at zero, and
+       ``ERROR`` only for a wake at zero.
+     - bench run ``loads``: wake before the demotion, stall and wake in one
+       cycle, two far loads of one warp
+   * - R2
+     - A one-bank swap of four dirty and four live registers with the engine
+       and bank gated takes 13 or 14 cycles against 12.
+     - serious
+     - Wakes raised from the load-event capture flops, step order d f f d f f
+       d d, fills straight from the SRAM output, ``swap_cycles`` counted from
+       the decision. The specification derives 9 cycles.
+     - bench run ``swap`` at thresholds 5 and 10, goal
+       ``bench_max_swap_cycles``
+   * - R3
+     - Hitting sources with an uncached destination return each credit
+       ``5+L`` cycles after issue, so four credits allow 0.44 operations a
+       cycle.
+     - serious
+     - The throughput target is defined with sources and destination cached.
+       The specification states the uncached rate, ``4/(7+L)``.
+     - bench run ``workload`` (``hit_ipc`` 1.0, goal ``bench_hit_ipc``) and
+       run ``uncached`` against ``4/(7+L)``
+   * - R4
+     - Four warps each wait on a far load and hold their credits for hundreds
+       of cycles, so no demotion and no uncached result can proceed.
+     - serious
+     - Separate pool of two credits for loads. An entry waiting for a load
+       stays in the cache at demotion (pinned) and takes the load's
+       writeback, so demotion takes no credits.
+     - bench run ``loads`` (several warps stalled while arithmetic goes on),
+       and the Murphi message model
+   * - R5
+     - Warp 0 is demoted with dirty r13 while its load to r13 returns during
+       the drain. The queue write and the drain are unordered, so the drain can
+       overwrite the load result.
+     - serious
+     - A tag is invalidated in the cycle its drain reads it, a drain is written
+       ahead of any later write-around to the same row, and load-pinned entries
+       stay as in R4.
+     - Murphi message model; bench run ``loads`` with full and partial masks
+       in the drain window
+   * - R6
+     - A core reset just after the acknowledge rises clears it within about
+       1.1 ns, which cfg_clk may miss. A reset released near the cfg sampling
+       edge reloads the read word inside its setup window.
+     - serious
+     - The core side's request synchronizer, acknowledge and read word are
+       not cleared by the core reset. A write acknowledged before a core reset
+       is undone by it.
+     - bench run ``reset_core`` at each phase of a read and a write, with an
+       access in the first cycle after the reset
+   * - R7
+     - A result of an operation issued before a core reset arrives just after
+       it, is queued and returns a credit that was never taken, so a later
+       writeback is lost.
+     - serious
+     - A writeback is taken only when its destination's scoreboard bit is
+       set, else dropped with ``ERROR`` bit 1.
+     - bench run ``reset_core`` (writeback in the first cycle after the reset,
+       then a full queue checked for correctness)
+   * - R8
+     - A channel of 12.6 um over 172.8 um must hold 1,500 to 1,630 um2 of bank
+       registers, crossbar and SRAM hold buffers, 69 to 110% local density.
+     - serious
+     - Channel of about 26 um and east strip of about 41 um.
+     - first placement's density map and global-route overflow by region,
+       recorded in ``runs/``
+   * - R9
+     - The queue, ``WSET``, the writeback registers and the cached masks were
+       left ungated (about 2,300 flops), so about 78% of flops are gated and
+       idle power misses 15%.
+     - serious
+     - Those registers are gated, a branch gate covers the cache strip, and
+       the specification estimates the idle ratio.
+     - gated-flop share (at least 90%) and idle-power script on the final
+       netlist
+   * - R10
+     - ``bench_swap_cycles`` reads one run, so a failing swap in a later run
+       passes.
+     - minor
+     - Goals on ``bench_max_swap_cycles`` and ``bench_max_miss_cycles``.
+     - sign-off's goals check
+   * - R11
+     - ``cells = 100000`` lets synthesis reach 150,000 cells, and no goal
+       bounds clock latency or skew.
+     - none
+     - No change. The ceiling is twice the estimate, because synthesis
+       settings alone move the count by half. The estimate is tracked by the
+       cell report and ``ACTIVE_WARPS``. Insertion and skew are measured by the
+       project's own script, because sign-off's figures leave out the macros'
+       clock pins.
+     - cell report at every synthesis; insertion and skew script on every
+       routed run
