@@ -1,0 +1,54 @@
+# Tools of the flow, for the Makefile to include
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+
+DESIGN_JSON ?= design.json
+LIMITS ?= signoff/breithorn_rfc.limits.toml
+TECH_DIR ?= build/tech
+SYNTH_DIR ?= build/synth
+EQCHECK_DIR ?= build/eqcheck
+SYNTH_SDC ?= constraints/func.sdc
+
+design_key = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1))
+RTL_TOP ?= $(call design_key,top)
+RTL_FILES ?= $(call design_key,files)
+RTL_RESETS ?= $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(entry["port"] for entry in [design["reset"], *(design.get("more_resets") or [])]))' $(DESIGN_JSON))
+
+# Synthesis
+.PHONY: synth
+synth: $(SYNTH_DIR)/cells.rpt
+
+$(SYNTH_DIR)/$(RTL_TOP).v: $(TECH_DIR)/settings.tcl tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(DESIGN_JSON)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(TECH_DIR) $(SYNTH_SDC) $(RTL_TOP) '$(RTL_RESETS)' $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log || true
+
+$(SYNTH_DIR)/cells.rpt: $(SYNTH_DIR)/$(RTL_TOP).v checks/cell_count.py checks/netlist_cells.py
+	$(PYTHON) checks/cell_count.py $< --top $(RTL_TOP) --settings $(TECH_DIR)/settings.tcl --limits $(LIMITS) --report $@.part > /dev/null \
+	  || { cat $@.part; mv $@.part $@.failed; exit 1; }
+	mv $@.part $@
+	head -16 $@
+
+# Equivalence of a netlist with the RTL
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below.
+EQ_NETLIST ?= build/pnr/3_place.v
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+EQ_BUDGET_S ?= 3600
+
+.PHONY: equivalence
+equivalence: $(TECH_DIR)/settings.tcl
+	rm -rf $(EQCHECK_DIR)
+	$(PYTHON) tools/eqcheck_prepare.py --netlist $(EQ_NETLIST) --top $(RTL_TOP) --design $(DESIGN_JSON) --settings $(TECH_DIR)/settings.tcl \
+	  --stages $(EQ_STAGES) --budget $(EQ_BUDGET_S) --template tools/eqcheck.yaml --out $(EQCHECK_DIR)
+	$(SYNTH) ref --top $(RTL_TOP) $$(sed 's/^/--lib /' $(EQCHECK_DIR)/libraries.txt) --remove-port scan_out \
+	  -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }
+	cd $$(realpath $(EQCHECK_DIR)) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+	  echo "eqcheck of $(EQ_NETLIST): exit $$status"; exit $$status; }
