@@ -206,7 +206,10 @@ with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds all four until it sees
 has seen ``csr_req`` low, and then falls. ``csr_rdata`` is valid while
 ``csr_ack`` is high and is 0 after a write. A new request may rise once
 ``csr_ack`` is low. An access takes about two ``cfg_clk`` cycles plus four
-``core_clk`` cycles to be acknowledged.
+``core_clk`` cycles to be acknowledged. The handshake assumes that the
+``core_clk`` period is at most 0.7 of the ``cfg_clk`` period, which holds with a
+wide margin at 1.111 ns against 10 ns. At a smaller ratio a ``cfg_rst_n`` in
+mid-handshake can take a stale acknowledge for the next request.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +309,11 @@ Resets
   normally, because the core side's synchronizer, acknowledge and read word
   are not reset. A request that arrives during the reset waits and is
   performed after it, with the reset values. The core is out of reset from
-  the third rising edge of ``core_clk`` with ``core_rst_n`` high.
+  the third rising edge of ``core_clk`` with ``core_rst_n`` high. The lanes and
+  the load unit must be reset with the core, or send every result of an
+  operation issued before the reset ahead of the first issue after it, because
+  the slice cannot tell such a result from that of a new operation with the
+  same warp and destination (see :doc:`ordering`).
 
 ``cfg_rst_n`` alone
   The cfg side clears its request, ``csr_ack`` and its captured fields at once

@@ -248,8 +248,9 @@ later, and its output goes straight into the cache write port at the end of
 the cycle after, two cycles after the step. A step with nothing to do is
 skipped, so the steps close up. A fill then always lands in an entry whose
 drain was read no later than the same cycle. A step waits while its bank is in
-the middle of another access, and the engine holds while a fill waits for the
-write port.
+the middle of another access. A fill that finds the write port taken waits in
+its bank's read-data register or at the SRAM output, and the engine goes on
+with its steps, as :doc:`ordering` sets out.
 
 At the decision, clean entries of the old warp are invalidated, dirty ones are
 listed for draining, and entries whose register still waits for a load are
@@ -261,9 +262,9 @@ not pinned. Its fills are the lowest-numbered registers set in its ``WSET``
 mask, up to four, and a register whose scoreboard bit is set is skipped and
 stays uncached for this residency.
 
-While a drain uses read port B, S issues no operation into R in that cycle.
-While a fill waits in its bank's read-data register, S issues no operation
-that produces a result. The new warp issues once all its fills are in.
+While a drain uses read port B, an operation in R that reads port B waits a
+cycle. While a fill waits for the write port, S issues no operation that
+produces a result. The new warp issues once all its fills are in.
 
 The engine's wake and all four banks' wakes are raised from the flops that
 capture ``ld_stall`` and ``ld_wake``, so the two wake cycles overlap the
