@@ -54,6 +54,7 @@ module rfc_csr (
   logic [31:0] read_value;
   logic [15:0] wset_write;
   logic [31:0] wset_q [16];
+  logic [15:0] wset_written_q;
   logic [3:0]  idle_cfg_q;
   logic [3:0]  idle_cfg_value;
   logic [3:0]  error_q;
@@ -151,7 +152,7 @@ module rfc_csr (
     if (req_we_q || unmapped)
       read_value = 32'd0;
     else if (wset_hit)
-      read_value = wset_q[req_address_q[3:0]];
+      read_value = wset_written_q[req_address_q[3:0]] ? wset_q[req_address_q[3:0]] : 32'd0;
     else if (idle_cfg_hit)
       read_value = {28'd0, idle_cfg_q};
     else if (status_hit)
@@ -163,16 +164,23 @@ module rfc_csr (
   // WSET
   assign wset_write = (write_access && wset_hit) ? 16'd1 << req_address_q[3:0] : 16'd0;
 
+  // The masks themselves have no reset, so that synthesis gates them on the write alone. A flag per
+  // warp records a write since the last core reset, and an unwritten mask reads as 0.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      wset_written_q <= 16'd0;
+    else
+      wset_written_q <= wset_written_q | wset_write;
+  end
+
   for (genvar warp = 0; warp < 16; warp++) begin : g_wset
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n)
-        wset_q[warp] <= 32'd0;
-      else if (wset_write[warp])
+      if (wset_write[warp])
         wset_q[warp] <= req_wdata_q;
     end
   end
 
-  assign wset_mask = wset_q[wset_warp];
+  assign wset_mask = wset_written_q[wset_warp] ? wset_q[wset_warp] : 32'd0;
 
   // IDLE_CFG, clamped to 5 to 10 cycles on write
   always_comb begin
