@@ -22,7 +22,8 @@ RTL_RESETS ?= $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sy
 .PHONY: synth
 synth: $(SYNTH_DIR)/cells.rpt
 
-$(SYNTH_DIR)/$(RTL_TOP).v: $(TECH_DIR)/settings.tcl tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(DESIGN_JSON)
+# The Makefile keeps the content stamp of the synthesis inputs.
+$(SYNTH_DIR)/$(RTL_TOP).v: $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(TECH_DIR) $(SYNTH_SDC) $(RTL_TOP) '$(RTL_RESETS)' $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
