@@ -16,15 +16,16 @@ SIGNOFF ?= signoff
 TECH_DIR ?= build/tech
 NETLIST ?= build/synth/$(DESIGN).v
 SDC ?= constraints/func.sdc
-PNR_DIR := build/pnr
-export TECH_DIR NETLIST SDC THREADS
+PNR_DIR ?= build/pnr
+export TECH_DIR NETLIST SDC THREADS PNR_DIR
 
 TECH_FILES := $(addprefix $(TECH_DIR)/,settings.tcl layer_rc.tcl dont_use.txt cts_cells.txt \
   hold_cells.txt tie_cells.txt fill_cells.txt)
-LAYOUT_COMMON := flow/settings/common.tcl $(TECH_FILES) $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
+LAYOUT_COMMON := flow/settings/common.tcl flow/stage_checks.tcl $(TECH_FILES) $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 
-.PHONY: all tech floorplan pdn place floorplan-check picture early clean-layout FORCE
-all: place
+.PHONY: all tech floorplan pdn place cts route final handoff floorplan-check clock-tree-check signoff \
+  picture early clean-layout FORCE
+all: final
 
 # Content stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
@@ -36,6 +37,9 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 FORCE:
+
+# Synthesis inputs
+$(eval $(call stamp,build/synth/inputs.sha256,tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) design.json $(TECH_FILES)))
 
 # Technology set-up from the installed kit
 $(eval $(call stamp,build/tech/tech_setup.sha256,flow/tech_setup.tcl))
@@ -63,16 +67,88 @@ $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/sc
 	$(PNR) -exit flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/3_place.log
 place: $(PNR_DIR)/3_place.odb
 
+CTS_SCRIPTS := flow/cts.tcl flow/settings/cts.tcl flow/slvt_cap.tcl
+$(eval $(call stamp,$(PNR_DIR)/4_cts.sha256,$(CTS_SCRIPTS) $(LAYOUT_COMMON) $(PNR_DIR)/3_place.odb))
+$(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/4_cts.sha256
+	$(PNR) -exit flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_cts.log
+cts: $(PNR_DIR)/4_cts.odb
+
+ROUTE_SCRIPTS := flow/route.tcl flow/settings/route.tcl flow/slvt_cap.tcl
+$(eval $(call stamp,$(PNR_DIR)/5_route.sha256,$(ROUTE_SCRIPTS) $(LAYOUT_COMMON) $(PNR_DIR)/4_cts.odb))
+$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.sha256
+	$(PNR) -exit flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
+route: $(PNR_DIR)/5_route.odb
+
+# Final DEF for sign-off, and the hand-off views that come from the routed database
+VIEW_DIR := $(PNR_DIR)/views
+$(eval $(call stamp,$(PNR_DIR)/6_final.sha256,flow/final.tcl $(LAYOUT_COMMON) $(PNR_DIR)/5_route.odb))
+$(PNR_DIR)/final.def $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN).spef \
+    $(VIEW_DIR)/$(DESIGN).lef &: $(PNR_DIR)/6_final.sha256
+	$(PNR) -exit flow/final.tcl 2>&1 | tee $(PNR_DIR)/logs/6_final.log
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds_merge.py $(TECH_DIR)/settings.tcl
+	klayout -b -r flow/gds_merge.py -rd def=$< -rd settings=$(TECH_DIR)/settings.tcl -rd gds=$@ \
+	  2>&1 | tee $(PNR_DIR)/logs/gds_merge.log
+final: $(PNR_DIR)/final.gds
+
+# Timing views, one session for each corner, so that no corner's delays leak into another's view
+VIEW_CORNERS := slow typical fast
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN).spef flow/timing_view.tcl $(LAYOUT_COMMON)
+	VIEW_CORNER=$* $(PNR) -exit flow/timing_view.tcl 2>&1 | tee $(PNR_DIR)/logs/view_$*.log
+
+$(VIEW_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.gds
+	cp $< $@
+
+handoff: $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v .spef .sdc $(VIEW_CORNERS:%=_%.lib))
+	ls -l $^
+
 # Checks and views of the placed block
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
 	$(OPENROAD) -exit checks/floorplan_check.tcl 2>&1 | tee $(PNR_DIR)/logs/floorplan_check.log
 
-picture: $(PNR_DIR)/3_place.png
+# The renderer drops standard cells from small images, so the picture is drawn large and then
+# shrunk for the README.
+picture: doc/layout.png
 $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
+doc/layout.png: $(PNR_DIR)/3_place.png
+	convert $< -resize 420x -colors 64 $@
+
+# Insertion delay and skew at the slow corner, on extracted wires once the block is routed
+CLOCK_TREE_DEF ?= $(PNR_DIR)/final.def
+CLOCK_TREE_SPEF ?= $(if $(filter $(PNR_DIR)/final.def,$(CLOCK_TREE_DEF)),$(VIEW_DIR)/$(DESIGN).spef)
+MAX_INSERTION_PS ?= 350
+MAX_SKEW_PS ?= 80
+export CLOCK_TREE_DEF CLOCK_TREE_SPEF MAX_INSERTION_PS MAX_SKEW_PS
+clock-tree-check: $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF)
+	$(OPENROAD) -exit checks/clock_tree.tcl 2>&1 | tee $(PNR_DIR)/logs/clock_tree_check.log
+
+# Sign-off, then the project's own checks of the routed block. The whole run takes about half an
+# hour and much memory, so only one runs at a time.
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) clock-tree-check
+	LAYER_RC_DEF=$(PNR_DIR)/final.def $(OPENROAD) -no_init -exit checks/layer_rc_table.tcl
+	$(PYTHON) checks/slvt_share.py $(PNR_DIR)/final.def
 
 early: $(PNR_DIR)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(PNR_DIR)/3_place.def
 
 clean-layout:
 	rm -rf $(PNR_DIR)
+
+# Continuous integration
+# The bench, its mutants and the design description; then the flow through placement with its own
+# stage checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
+# the sign-off's early checks of the constraints and taps on the placed DEF.
+CI_DIR := build/ci
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-layout: place
+	$(MAKE) floorplan-check
+	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/3_place.v
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early

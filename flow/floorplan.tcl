@@ -6,7 +6,7 @@ source flow/settings/floorplan.tcl
 read_libraries
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_file
+read_constraints $sdc_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

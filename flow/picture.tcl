@@ -12,5 +12,5 @@ foreach lef [concat $SC_LEFS $MACRO_LEFS] {
 read_def $def_file
 
 # Supply nets hidden, so cells and macros show
-save_image -width [env_or PICTURE_WIDTH 500] \
+save_image -width [env_or PICTURE_WIDTH 1000] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $image

@@ -6,12 +6,37 @@ source flow/settings/place.tcl
 load_checkpoint 2_pdn
 source flow/scan_swap.tcl
 
+# Root clock gates at the clock entry
+# The bank, swap and cache gates sit in the rows nearest the core_clk pin before global placement,
+# so that the tree spends its insertion delay behind them and not on the way to them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set clock_y [expr {([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2}]
+set gate_x [expr {[[$block getCoreArea] xMin] + round($root_gate_inset * $dbu)}]
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+  if {[[$row getBBox] xMin] > $gate_x || [[$row getBBox] xMax] < $gate_x + 2 * $dbu} {
+    continue
+  }
+  list [expr {abs([[$row getBBox] yMin] - $clock_y)}] $row
+}]]
+foreach gate $root_gates entry [lrange $rows 0 [expr {[llength $root_gates] - 1}]] {
+  set inst [$block findInst $gate.u_icg]
+  if {$inst eq "NULL"} {
+    error "no clock gate $gate.u_icg"
+  }
+  set row [lindex $entry 1]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $gate_x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+
 # A first placement gives the chains their order
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
 # The scan ports take the clock of their chain from the constraints
-read_sdc $sdc_file
+read_constraints $sdc_file
 
 global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement
@@ -33,6 +58,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Stop on an illegal macro, an open supply pin or an unconstrained endpoint
+check_macros
+check_supplies
+check_constrained $sdc_file
 
 save_checkpoint 3_place
 write_verilog -remove_cells [list $tap_master] $result_dir/3_place.v
