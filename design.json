@@ -24,7 +24,17 @@
   "more_resets": [
     {"port": "cfg_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "breithorn_rfc_tb",
+    "files": ["model/rfc_model.sv", "tb/breithorn_rfc_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=swap", "+test=miss", "+test=masks", "+test=uncached", "+test=loads",
+                 "+test=reset_core", "+test=reset_cfg", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=registers", "+test=ordering"]
+  },
   "spec": "doc/spec.rst",
   "model": "model/rfc_model.sv",
   "macros": ["fakeram7_128x64"],
