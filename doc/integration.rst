@@ -30,7 +30,7 @@ may be reset alone, and the interface notes say what each reset does to the
 other side.
 
 In scan shift, ``test_mode`` and ``scan_en`` are high, both clocks run at
-100 MHz, and the 20 chains go from ``scan_in[i]`` to ``scan_out[i]``. Every chain
+100 MHz, and the 24 chains go from ``scan_in[i]`` to ``scan_out[i]``. Every chain
 stays inside one clock domain and inverts at each stage.
 
 Power

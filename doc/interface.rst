@@ -149,7 +149,7 @@ Ports
      - 0 in operation, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20 each
+     - 24 each
      - 30% of the period
      - scan chains (``scan_out`` is 0 outside scan)
 

@@ -102,6 +102,20 @@ Swap engine and bank pipeline
     read cycle. Among requests for one bank in one cycle, a swap step goes
     first, then a miss, then the queue.
 
+How the RTL keeps rules 13 to 17
+--------------------------------
+
+The RTL avoids a second waiting fill instead of parking it at the SRAM
+output. While a result for a cached register is in flight, the swap engine
+starts a fill step only when no earlier fill is still unwritten, and it
+reserves the fill's bank until the word is written. Drains are never held.
+A held fill only lands later than the step order gives, so it still lands
+after its entry's drain, and rule 10's guarantee stands. The cost is a slower
+swap under writeback traffic, which the figures below leave out. The pipeline
+model checked rule 14, not this scheme. The scheme is exercised by the bench's
+random and load runs and by replays of counterexamples 4 and 5, which is a
+test and not a proof.
+
 Interface
 ---------
 

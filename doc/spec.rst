@@ -339,10 +339,33 @@ Sizes
    * - ``WSET``, register block and handshake
      - 620
 
-That is about 11,300 flops. With ``SCAN_CHAINS = 20`` chains of at most 600
-flops, the core domain needs 19 chains and the cfg domain one. The cell count
-is measured at every synthesis and ``ACTIVE_WARPS`` is chosen within 3 to 6 to
-come nearest 50,000 cells (see the integration notes for the figure).
+That is about 11,300 flops planned. The first synthesis gave 12,427 flops, of
+which about 80 are in the cfg_clk domain, so ``SCAN_CHAINS`` is 24: 23 chains of
+at most 541 flops in the core domain and one in the cfg domain, under the limit
+of 600 with room for the flops that later changes add.
+
+The first synthesis counted cells at two sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ACTIVE_WARPS``
+     - cells without buffers and ties
+     - all standard cells
+     - cell area
+   * - 4
+     - 47,049
+     - 47,234
+     - 6,805 um2
+   * - 5
+     - 52,602
+     - 52,850
+     - 7,493 um2
+
+Both sizes lie within 3,000 cells of the planned 50,000, and neither is
+nearer by more than 350 cells on either count. We keep 4. The count only grows
+from here, since the layout adds scan, hold buffers for the SRAM inputs and the
+clock tree, and the floorplan below is sized for the 6,800 um2 that 4 gives.
 
 Floorplan
 ---------
