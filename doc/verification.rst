@@ -49,3 +49,82 @@ Own checks
        counterexamples is found again with its rule set back
      - the counterexample replays themselves, and two runs with the planned
        swap and miss times cut by one cycle
+
+Testbench
+---------
+
+The testbench (``tb/``) was written from the specification and the interface
+page, by someone other than the RTL's author, with the reference model in
+``model/rfc_model.sv``. It plays the issue stage, the load unit, the lanes and
+the register-port master, checks every operand against the model (in order
+for each warp, undefined registers left out), and checks ``issue_ready``,
+``STATUS``, ``ERROR`` and the other registers through the register port. Its
+twelve runs take a few seconds together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+     - review finding
+   * - ``workload``
+     - four warps hitting, one operation a cycle (``FIGURE hit_ipc``), then
+       idle until every detector closes; the activity for power
+     - R3
+   * - ``swap``
+     - one-bank swap of four dirty and four live registers with every unit
+       gated, at thresholds 5 and 10 (``FIGURE swap_cycles``)
+     - R2, R10
+   * - ``miss``
+     - misses to awake and gated banks, one and two sources, one and two banks
+       (``FIGURE miss_cycles``)
+     - R10
+   * - ``masks``
+     - full, single-lane, half-macro and zero masks into cached and uncached
+       registers
+     -
+   * - ``uncached``
+     - the issue rate with uncached destinations against ``4/(7+L)``
+     - R3
+   * - ``loads``
+     - wake before demotion, stall and wake in one cycle, two far loads of one
+       warp, several warps stalled while arithmetic goes on, load returns in
+       the drain window, ``ERROR`` bits 0 and 2
+     - R1, R4, R5
+   * - ``reset_core``
+     - core reset in mid-traffic and at each phase of a register read and
+       write, an access in the first cycle after it, a writeback in the first
+       cycle after it
+     - R6, R7
+   * - ``reset_cfg``
+     - cfg reset in mid-handshake with a request held into the first cycle
+       after it
+     - R6
+   * - ``random`` (seeds 1 and 2)
+     - constrained-random traffic over all warps with stalls, wakes, working
+       set changes and masks
+     -
+   * - ``registers``
+     - reset values, ``IDLE_CFG`` clamping, unmapped addresses, write 1 to
+       clear, ``STATUS`` fields
+     -
+   * - ``ordering``
+     - the six counterexamples of the ordering rules, replayed at the ports
+     - R4, R5
+
+The sign-off's mutant check drew 30 mutants over all modules and 20 more in
+control logic. The bench caught 27 of 30 (90%, bar 85%) and 16 of 20 (80%,
+bar 70%). These survived, as the check printed them, and each is owed a better
+test. Why each one escapes has not been analysed yet.
+
+.. code-block:: text
+
+   rtl/rfc_csr.sv:73: '!ack_synced' stuck at 1 in the request accept
+   u_sched.sb_clear: bit 11 of 'sb_clear[w][cache_done_reg] = 1'b1' stuck at 0
+   rtl/rfc_swap.sv:288: bit 1 of 'hold_next[fly2_bank_q] = 1'b1' stuck at 0
+   rtl/rfc_swap.sv:133: 'if (pending[k] && !STEP_IS_FILL[k])' stuck at 1
+   rtl/rfc_csr.sv:81: 'accept_request' stuck at 1 as the capture enable
+   rtl/rfc_sched.sv:440: 'grant_hit_dst | hit_dst[s]' stuck at 1
+   rtl/rfc_sched.sv:894: 'far_count_q[w] != 3'd0' inverted in 'stalled_active'
+
+Coverage is not yet in CI. It joins at RTL freeze.

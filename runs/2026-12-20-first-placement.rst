@@ -2,8 +2,10 @@ First placement of the full RTL
 ===============================
 
 The full RTL at ``ACTIVE_WARPS`` 4 and ``SCAN_CHAINS`` 24 was synthesized and
-placed with ``make place``: floorplan, power grid, scan swap, global
-placement, stitching, repair and detailed placement, 4 threads.
+placed twice with ``make place`` (floorplan, power grid, scan swap, global
+placement, stitching, repair and detailed placement, 4 threads): first with
+the root clock gates left to the placer, then with them fixed beside the
+clock entry, which is the committed flow.
 
 Results
 -------
@@ -12,24 +14,36 @@ Results
    :header-rows: 1
 
    * - figure
-     - value
+     - root gates free
+     - root gates at the clock entry
    * - cells after synthesis (buffers and ties aside)
      - 46,676
-   * - flops
-     - 12,443, of which 12,439 became scan flops
+     - 46,676
+   * - flops, scan flops
+     - 12,443, 12,439
+     - 12,443, 12,439
    * - scan chains
      - 24, of 78 to 538 flops
-   * - core
-     - 48.0% utilization at the floorplan, 53% after placement
+     - 24, of 78 to 538 flops
+   * - utilization
+     - 48.2% at the floorplan, 53% placed
+     - 48.2% at the floorplan, 53% placed
    * - setup at SS, ideal clocks, 5% OCV, 33 ps uncertainty
      - WNS +104.9 ps, TNS 0
+     - WNS +48.0 ps, TNS 0
    * - SLVT share
-     - 5.96% (3,009 of 50,485 cells)
+     - 5.96%
+     - 5.79% (2,930 of 50,562 cells)
+   * - trial global route: overflow, setup
+     - 29 tracks, -14.3 ps
+     - 117 tracks, -20.8 ps (TNS -62 ps)
 
-The worst core_clk path runs from the scheduler's candidate register through
-the issue selection into ``u_sched.pick_count_q`` (930 ps of 1,035 ps). The
-placed netlist was proved equal to the RTL, and the early sign-off checks
-(lock, taps, sdc, constrained, exceptions) passed on the placed DEF.
+Both placements meet the 5% bound of the period (WNS no worse than -56 ps).
+The worst core_clk paths run from the scheduler's candidate and scoreboard
+registers through the issue selection into ``u_sched.pick_count_q`` and the
+swap engine's bank reservation. The placed netlist of the committed flow was
+proved equal to the RTL, and the early sign-off checks (lock, taps, sdc,
+constrained, exceptions) passed on its DEF.
 
 Density and routing (R8)
 ------------------------
@@ -38,30 +52,31 @@ Cell area over row area by strip, from the placement's density report:
 
 .. code-block:: text
 
-   west: 1521 3943 38.6
-   channel: 1848 4895 37.7
-   east: 4309 8397 51.3
+   root gates free:            west 38.6   channel 37.7   east 51.3
+   root gates at the entry:    west 48.1   channel 45.2   east 41.6
 
-The channel is at 38%, under the plan's 45%, with room for the SRAM hold
-buffers that the clock-tree stage adds. A trial global route on M2 to M7, with
-a 0.25 layer adjustment (not yet a flow stage), converged to 29 tracks of
-overflow on 29 gcell edges, 24 of them on M6:
+The channel stays at the plan's 45% or below before the SRAM hold buffers.
+The trial global route (M2 to M7, 0.25 layer adjustment, not yet a flow stage)
+of the committed placement converged to 117 tracks of overflow, 107 of them on
+M6:
 
 .. code-block:: text
 
-   M6              465876        171155           36.74%             1 /  0 / 24
-   Total          3442010        873897           25.39%             3 /  0 / 29
-   Tightest area (36.5, 107.2) (38.8, 109.4) um: 108% of what detailed routing can fill
+   M6              465876        171552           36.82%             1 /  0 / 107
+   Total          3442200        910194           26.44%             3 /  2 / 117
+   Tightest area (66.1, 107.2) (68.4, 109.4) um: 112% of what detailed routing can fill
 
-By region the overflowing edges lie in the channel (12), over the west macro
-column (11), over the east macro column (3) and in the west strip (2). The
-tightest spot is at mid-height on the channel's west side, where the west
-column's pins meet the clock entry's wires. Setup at global route was
--14.3 ps with ideal clocks.
+By region the overflowing edges lie over the east macro column (50), in the
+channel (46), over the west macro column (10) and in the west strip (9). With
+the gates free the same route left 29 edges, 12 in the channel and 11 over the
+west column. The tightest spot in both is at mid-height, where the horizontal
+M6 wires from the clock entry and the west strip cross the macro columns to
+the cache strip.
 
 Open
 ----
 
-The overflow is small but not zero, so the routing stage must clear it before
-detailed routing; the mid-height gap between the macro columns is the first
-place to look.
+The overflow must be cleared before detailed routing. Mid-height M6 is the
+first place to look: the gap between the macro levels there carries the
+control and clock wires east, and a wider gap at mid-height or a lower layer
+adjustment on M6 are the candidates.

@@ -33,7 +33,7 @@ router's violations, and area the standard-cell area.
      - not routed
      - not routed
      - 6,805 and 7,493
-   * - ``2026-12-20-first-placement.rst``
+   * - ``2026-12-20-first-placement.rst``, root gates free
      - placement, trial global route
      - +104.9 (placed), -14.3 (global route)
      - 0 (placed), -14.3 (global route)
@@ -41,3 +41,11 @@ router's violations, and area the standard-cell area.
      - 29 (trial route)
      - not routed
      - 13,959 placed
+   * - ``2026-12-20-first-placement.rst``, root gates at the entry
+     - placement, trial global route
+     - +48.0 (placed), -20.8 (global route)
+     - 0 (placed), -62.2 (global route)
+     - not timed
+     - 117 (trial route)
+     - not routed
+     - 13,932 placed

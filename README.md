@@ -20,7 +20,7 @@ full sign-off run have not been done. Figures come from commit FIGURES_COMMIT.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk at SS, setup | 1,111 ps | +104.9 ps WNS after placement, ideal clocks, 5% OCV | runs/2026-12-20-first-placement.rst |
+| core_clk at SS, setup | 1,111 ps | +48.0 ps WNS after placement, ideal clocks, 5% OCV | runs/2026-12-20-first-placement.rst |
 | hit throughput (`bench_hit_ipc`) | at least 1.0 | 1.0 | bench run `workload` |
 | swap of 4 dirty + 4 live (`bench_max_swap_cycles`) | at most 12 | 9 | bench run `swap` |
 | miss (`bench_max_miss_cycles`) | at most 5 | 5 (two sources in one bank), 4 for one | bench run `miss` |
@@ -28,7 +28,8 @@ full sign-off run have not been done. Figures come from commit FIGURES_COMMIT.
 | cells | about 50,000, ceiling 100,000 | 46,676 after synthesis | `make synth` |
 | utilization | 48% | 48.2% of the core | floorplan check |
 | scan chains | at most 600 flops, one clock each | 24 chains of 78 to 538 | floorplan check |
-| SLVT share | at most 28% | 5.96% after placement | `checks/slvt_share.py` |
+| SLVT share | at most 28% | 5.79% after placement | `checks/slvt_share.py` |
+| global-route overflow | none before detailed routing | 117 tracks in a trial global route, mostly M6 at mid-height | runs/2026-12-20-first-placement.rst |
 | insertion delay, skew | 350 ps, 80 ps | not built yet | |
 | gated flops | at least 90% | not measured yet | |
 | idle power | at most 15% of full load | not measured yet | |
