@@ -53,3 +53,8 @@ equivalence: $(TECH_DIR)/settings.tcl
 	  || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }
 	cd $$(realpath $(EQCHECK_DIR)) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 	  echo "eqcheck of $(EQ_NETLIST): exit $$status"; exit $$status; }
+
+# The bench in the four-state simulator
+.PHONY: sim-bench
+sim-bench:
+	PYTHON=$(PYTHON) tools/sim_bench.sh build/sim
