@@ -44,6 +44,10 @@ Own checks
    * - equivalence (``make equivalence``, in CI)
      - the placed netlist equals the RTL, scan held off
      - a netlist with one AND2 changed to OR2
+   * - ``make sim-bench`` (in CI)
+     - every bench run passes in the four-state simulator as well as in
+       Verilator
+     - a bench entry naming a run that does not exist
    * - ``make model``
      - the two Murphi models of the ordering rules pass, and each of the six
        counterexamples is found again with its rule set back
