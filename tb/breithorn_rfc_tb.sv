@@ -670,12 +670,13 @@ module breithorn_rfc_tb;
   int max_swap;
   int max_miss;
 
+  // The pipeline gives 9 for the worst one-bank swap, against the limit of 12
   function automatic void swap_figure(int value);
     figure_int("swap_cycles", value);
     if (value > max_swap)
       max_swap = value;
-    if (value > 12)
-      fail($sformatf("swap took %0d cycles against the limit of 12", value));
+    if (value > 9)
+      fail($sformatf("swap took %0d cycles, the pipeline gives 9 and the limit is 12", value));
   endfunction
 
   function automatic void miss_figure(int value);

@@ -213,6 +213,7 @@
       int dirty;
       int target;
       rfc_op load;
+      rfc_op first;
       longint stall_at;
 
       fresh_core();
@@ -238,7 +239,8 @@
         for (int i = 0; i < dirty; i++)
           push(write_op(active, regs_of[active][i], mix % 2 ? 8'hFF : 8'h3C));
         wait_quiet();
-        push(read_op(waiting, regs_of[waiting][0], regs_of[waiting][1]));
+        first = read_op(waiting, regs_of[waiting][0], regs_of[waiting][1]);
+        push(first);
         push(read_op(waiting, regs_of[waiting][2], regs_of[waiting][3]));
         push(write_op(waiting, regs_of[waiting][3 - mix % 4], 8'hF0));
         cycles(3);
@@ -253,6 +255,11 @@
         raw_event(EVENT_WB, active, stall_at + 1 + mix % 7, target, 8'h0F);
         raw_event(EVENT_WAKE, active, stall_at + 12);
         wait_quiet();
+        // Without a pinned entry nothing else uses the bank or the write port, so a swap with fewer
+        // drains or fills is never later than the full one.
+        if (target == 1 && fills >= 2 && first.out - stall_at - 4 > 9)
+          fail($sformatf("a swap of %0d drains and %0d fills took %0d cycles, more than 9", dirty, fills,
+                         first.out - stall_at - 4));
         cached_count[waiting] = fills;
         active = waiting;
       end
@@ -318,10 +325,20 @@
       note($sformatf("%s %s: %0d cycles", op.text(), gated ? "gated" : "awake", miss));
       if (hits && miss != 1)
         fail($sformatf("a hit took %0d cycles from R to the operand register", miss));
-      if (!hits)
+      if (!hits) begin
         miss_figure(miss);
+        // one register read twice may be read once or twice
+        if (miss != (one_bank(op) ? 5 : 4) && !(op.src_a == op.src_b && op.rd_a && op.rd_b && miss == 5))
+          fail($sformatf("a miss took %0d cycles, the pipeline gives %0d", miss, one_bank(op) ? 5 : 4));
+      end
       wait_quiet(4000, 2);
     endtask
+
+    // Both sources miss in one bank, which takes one cycle more
+    function bit one_bank(rfc_op op);
+      return op.rd_a && op.rd_b && op.src_a != op.src_b && !model.hit(op.warp, op.src_a)
+             && !model.hit(op.warp, op.src_b) && bank_of(op.warp, op.src_a) == bank_of(op.warp, op.src_b);
+    endfunction
 
     task miss_cases(int warp);
       // bank of register r for this warp is (r + warp) mod 4
@@ -867,13 +884,56 @@
       retire_all();
     endtask
 
+    // A load into a pinned entry of each slot and entry returns while two read-modify-writes hold the load
+    // pool. The pinned result goes through the cache write port, so it needs no queue entry.
+    task loads_pinned_pool();
+      rfc_op loads[3];
+      int warps[3];
+      int dst[3];
+      logic [7:0] masks[3] = '{8'h3C, 8'h81, 8'h18};
+      fresh_core();
+      for (int w = 0; w < 4; w++) begin
+        set_wset(w, 32'hF);
+        for (int r = 0; r < 16; r++)
+          push(write_op(w, r));
+        wait_quiet();
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          warps = '{slot, (slot + 1) % 4, (slot + 2) % 4};
+          dst = '{entry, 10, 11};
+          push(write_op(slot, entry));
+          foreach (loads[i]) begin
+            loads[i] = load_op(warps[i], dst[i], masks[i], 1'b0, 1, 1, 1);
+            loads[i].manual = 1;
+            push(loads[i]);
+          end
+          foreach (loads[i])
+            wait_out(loads[i]);
+          raw_event(EVENT_STALL, slot, cycle + 1);
+          cycles(12);
+          raw_event(EVENT_WB, warps[1], cycle + 1, dst[1], masks[1]);
+          raw_event(EVENT_WB, warps[2], cycle + 2, dst[2], masks[2]);
+          raw_event(EVENT_WB, slot, cycle + 3, dst[0], masks[0]);
+          raw_event(EVENT_WAKE, slot, cycle + 8);
+          push(read_op(slot, entry, 10));
+          push(read_op(warps[1], 10, 11));
+          push(read_op(warps[2], 11, 10));
+          wait_quiet();
+        end
+      end
+      csr_check(ADDR_ERROR);
+    endtask
+
     // A free slot goes to the oldest ready pending warp, and a demoted warp becomes the youngest
     task loads_promotion_order();
-      int expected[4] = '{4, 9, 14, 2};
-      int leaving[4] = '{0, 1, 3, 5};
-      rfc_op waiting_ops[$];
-      rfc_op first;
-      int waited;
+      // promotions into empty slots leave the others in age order
+      fresh_core();
+      for (int w = 4; w < 8; w++) begin
+        push(write_op(w, 0));
+        wait_quiet();
+      end
+      promotion_round('{1, 0, 2}, '{4, 5, 6}, '{0, 1, 2});
 
       fresh_core();
       for (int w = 0; w < 4; w++) begin
@@ -885,17 +945,31 @@
       push(write_op(5, 0));
       wait_quiet();
 
-      // four warps wait ready, taken in an order unlike their age
-      foreach (expected[i])
-        waiting_ops.push_back(write_op(expected[(i + 3) % 4], 1));
+      // age order now 4, 6 to 15, 2; the slots hold 0, 1, 3 and 5
+      promotion_round('{2, 4, 9, 14}, '{0, 1, 3, 5}, '{4, 9, 14, 2});
+
+      // 0, 1, 3 and 5 left last and are the youngest once their far loads return
+      while (model.far_count[0] + model.far_count[1] + model.far_count[3] + model.far_count[5] != 0)
+        @(core_tick);
+      promotion_round('{0, 15, 6}, '{4, 9, 14}, '{6, 15, 0});
+      wait_quiet();
+      csr_check(ADDR_STATUS);
+    endtask
+
+    // Warps wait ready with an operation each, then active warps leave one at a time, and each slot
+    // must go to the next warp of the expected order.
+    task promotion_round(int ready[$], int leaving[$], int expected[$]);
+      rfc_op waiting_ops[$];
+      rfc_op first;
+      int waited;
+      foreach (ready[i])
+        waiting_ops.push_back(write_op(ready[i], 1));
       foreach (waiting_ops[i])
         push(waiting_ops[i]);
       cycles(30);
       foreach (waiting_ops[i])
         if (waiting_ops[i].out >= 0)
           fail($sformatf("warp %0d issued with every slot taken", waiting_ops[i].warp));
-
-      // each active warp in turn leaves its slot to the oldest of them
       foreach (leaving[k]) begin
         push(yield_op(leaving[k], 31, 500));
         first = null;
@@ -918,9 +992,8 @@
           if (waiting_ops[i] == first)
             waiting_ops.delete(i);
         cycles(20);
+        csr_check(ADDR_STATUS);
       end
-      wait_quiet();
-      csr_check(ADDR_STATUS);
     endtask
 
     // A result still in flight to any register holds off the demotion that a far load asks for,
@@ -977,6 +1050,7 @@
       for (int bank = 0; bank < 4; bank++)
         loads_drain(bank);
       loads_promotion_order();
+      loads_pinned_pool();
       loads_held_everywhere();
       loads_errors();
     endtask
