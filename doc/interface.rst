@@ -228,8 +228,8 @@ mid-handshake can take a stale acknowledge for the next request.
      - ``IDLE_CFG``
      - read, write
      - 10
-     - bits 3:0, idle threshold of all five detectors; a write below 5
-       stores 5 and above 10 stores 10
+     - bits 3:0, idle threshold of all five detectors; a written 32-bit
+       value below 5 stores 5 and one above 10 stores 10
    * - 0x11
      - ``STATUS``
      - read
@@ -271,8 +271,10 @@ Requests that meet
 
    * - case
      - outcome
-   * - two warps ready at once
-     - order between warps is free
+   * - two active warps can issue in one cycle
+     - order free within the type preference
+   * - two pending warps ready for one slot
+     - the one pending longer is promoted
    * - stall and wake for one warp in one cycle
      - count unchanged, no error
    * - wake before the warp is demoted

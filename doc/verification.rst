@@ -131,4 +131,26 @@ test. Why each one escapes has not been analysed yet.
    rtl/rfc_sched.sv:440: 'grant_hit_dst | hit_dst[s]' stuck at 1
    rtl/rfc_sched.sv:894: 'far_count_q[w] != 3'd0' inverted in 'stalled_active'
 
-Coverage is not yet in CI. It joins at RTL freeze.
+With another draw (``--seed 2``) the bench catches 23 of 30 over all modules,
+under the bar, and 19 of 20 in control logic. The default draw passes by one
+mutant, so a later RTL edit that moves the draw can fail CI.
+
+Line and branch coverage over all runs was 100% and 99.75% in a sign-off
+coverage run, but coverage is not yet in CI. It joins at RTL freeze. Every run
+also passed on the synthesized netlist from three random starts and from all
+ones. The routed netlist does not exist yet.
+
+Known weaknesses
+----------------
+
+* The RTL's assertions in ``rfc_sched``, ``rfc_cache``, ``rfc_wbq`` and
+  ``rfc_swap`` fire at the first clock edge when the simulator starts from a
+  random state, before the reset has acted. Sign-off's RTL runs start from
+  zero and are not affected. The assertions should wait for the synchronized
+  reset.
+* A waiting demotion has no bound. In the ``masks`` run one warp kept its slot
+  for 163 cycles after its stall while 14 demotions of other slots were
+  served, and its wake then cancelled the demotion. The specification does
+  not bound this wait.
+* ``opnd_*`` fields other than ``opnd_valid`` are undefined while
+  ``opnd_valid`` is low, so mutants that change them there cannot be caught.
