@@ -16,7 +16,9 @@ crossbar, and the cache strip on the east edge.
 
 **Status: not signed off.** The block is placed at the real clock with its
 constraints, scan chains and power grid. The clock tree, routing, GDS and the
-full sign-off run have not been done. Figures come from commit FIGURES_COMMIT.
+full sign-off run have not been done. The placement figures come from commit
+857ad00 and the bench figures from commit 4d34eed. Later commits change no RTL
+or layout script.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -36,7 +38,7 @@ full sign-off run have not been done. Figures come from commit FIGURES_COMMIT.
 | static IR drop | 2.5% per rail | not measured yet | |
 | layer RC against extraction | within 5% | not measured yet | |
 | stage setup margins | within each stage's margin | not measured yet | |
-| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early checks pass on the placed DEF | `make ci` |
+| sign-off | SIGNOFF PASS | not run in full; lock, design, bench and mutants (27 of 30, 16 of 20) pass, and the early checks pass on the placed DEF | `make ci` |
 
 ## Running
 
