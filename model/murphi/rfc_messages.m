@@ -100,7 +100,7 @@ var
   miss: Miss;
   bank: array [Warp] of array [Reg] of Data;
 
--- helpers
+-- functions
 
 function lane_on(mask: LaneMask; l: Lane): boolean;
 begin
