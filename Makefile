@@ -2,6 +2,8 @@
 # The tools are named in tools/tools.mk: SYNTH, PNR and SIM, and the synthesis and equivalence rules.
 
 -include tools/tools.mk
+include tools/checks.mk
+include tools/power.mk
 -include model/murphi/model.mk
 
 SHELL := /bin/bash
@@ -14,7 +16,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
 TECH_DIR ?= build/tech
-NETLIST ?= build/synth/$(DESIGN).v
+NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 SDC ?= constraints/func.sdc
 PNR_DIR ?= build/pnr
 export TECH_DIR NETLIST SDC THREADS PNR_DIR
@@ -39,13 +41,12 @@ endef
 FORCE:
 
 # Synthesis inputs
-$(eval $(call stamp,build/synth/inputs.sha256,tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) design.json $(TECH_FILES)))
+$(eval $(call stamp,$(SYNTH_DIR)/inputs.sha256,tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) design.json $(TECH_FILES)))
 
 # Technology set-up from the installed kit
-$(eval $(call stamp,build/tech/tech_setup.sha256,flow/tech_setup.tcl))
-$(addprefix build/tech/,settings.tcl layer_rc.tcl dont_use.txt cts_cells.txt hold_cells.txt tie_cells.txt \
-    fill_cells.txt) &: build/tech/tech_setup.sha256
-	tclsh flow/tech_setup.tcl build/tech
+$(eval $(call stamp,$(TECH_DIR)/tech_setup.sha256,flow/tech_setup.tcl))
+$(TECH_FILES) &: $(TECH_DIR)/tech_setup.sha256
+	tclsh flow/tech_setup.tcl $(TECH_DIR)
 tech: $(TECH_FILES)
 
 # Layout stages, each with a database and a DEF
@@ -123,13 +124,51 @@ export CLOCK_TREE_DEF CLOCK_TREE_SPEF MAX_INSERTION_PS MAX_SKEW_PS
 clock-tree-check: $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF)
 	$(OPENROAD) -exit checks/clock_tree.tcl 2>&1 | tee $(PNR_DIR)/logs/clock_tree_check.log
 
-# Sign-off, then the project's own checks of the routed block. The whole run takes about half an
-# hour and much memory, so only one runs at a time.
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
-	$(MAKE) clock-tree-check
-	LAYER_RC_DEF=$(PNR_DIR)/final.def $(OPENROAD) -no_init -exit checks/layer_rc_table.tcl
-	$(PYTHON) checks/slvt_share.py $(PNR_DIR)/final.def
+# Stage setup margins: placement, clock tree and repaired global routes against the signed-off WNS
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+STAGE_MARGINS_PS ?= place=56,cts=44,route=33
+.PHONY: stage-margins
+stage-margins:
+	$(PYTHON) checks/stage_margins.py --place $(PNR_DIR)/reports/3_place.txt --cts $(PNR_DIR)/reports/4_cts.txt \
+	  --route $(PNR_DIR)/reports/5_global_route_repaired.txt --signoff $(SIGNOFF_DIR)/report.json \
+	  --margins $(STAGE_MARGINS_PS)
+
+# The power sources in the sign-off configuration are the feed points that the grid script wrote.
+.PHONY: power-sources-check
+power-sources-check: $(PNR_DIR)/bump_sites.txt
+	diff <(grep '^sources\.' $<) <(grep '^sources\.' signoff/$(DESIGN).toml) \
+	  && echo "power sources: PASS, as in $<" || { echo "power sources: FAIL, signoff/$(DESIGN).toml differs from $<"; exit 1; }
+
+# Sign-off, then the project's own checks of the routed block. The whole run takes about an hour
+# and much memory, so only one runs at a time. Every check runs whatever the others give, and the
+# target fails if any failed.
+OWN_CHECKS := power-sources-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
+  gated-flops-check idle-power-check scan-shift-check reset-x-check
+SIGNOFF_ARGS ?=
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v
+	@mkdir -p $(PNR_DIR)/logs
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
+	  printf '%-22s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
+	done; \
+	exit $$status
+
+# Flops behind at least one clock gate
+GATED_NETLIST ?= $(VIEW_DIR)/$(DESIGN).v
+MIN_GATED_PCT ?= 90
+.PHONY: gated-flops-check
+gated-flops-check: $(GATED_NETLIST)
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) checks/gated_flops.py $(GATED_NETLIST) --settings $(TECH_DIR)/settings.tcl --design $(DESIGN_JSON) \
+	  --min-pct $(MIN_GATED_PCT) 2>&1 | tee $(POWER_DIR)/gated_flops.log
+
+.PHONY: layer-rc-check slvt-share-check
+layer-rc-check: $(PNR_DIR)/final.def
+	LAYER_RC_DEF=$< $(OPENROAD) -no_init -exit checks/layer_rc_table.tcl
+slvt-share-check: $(PNR_DIR)/final.def
+	$(PYTHON) checks/slvt_share.py $<
 
 early: $(PNR_DIR)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(PNR_DIR)/3_place.def
