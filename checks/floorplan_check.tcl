@@ -283,7 +283,9 @@ proc next_on_chain {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $inst]
       }
-      if {[$iterm isInputSignal] && [is_buffer [$inst getMaster]]} {
+      # The layout ends each chain on an AND with test_mode, which passes pin A in test mode
+      set port_gate [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+      if {[$iterm isInputSignal] && ([is_buffer [$inst getMaster]] || $port_gate)} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

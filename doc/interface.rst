@@ -151,7 +151,7 @@ Ports
      - in, out
      - 24 each
      - 30% of the period
-     - scan chains (``scan_out`` is 0 outside scan)
+     - scan chains (``scan_out`` is 0 while ``test_mode`` is low)
 
 Issue port
 ----------

@@ -433,6 +433,18 @@ Budgets
        gated
    * - IR drop
      - 2.5% per rail with 2 mW for each macro
+   * - stage margins
+     - setup WNS at SS of a stage minus the signed-off WNS, within 56 ps at
+       placement, 44 ps after the clock tree and 33 ps on repaired global
+       routes
+
+The stage margins say how far each stage's estimate may stray from the
+extracted result, so that a later block can read its own stages against them.
+Placement times ideal clocks on estimated wires, so it gets 5% of the period.
+After the clock tree the skew is real and only the wires are estimated (4%),
+and global routes leave the detailed router's detours and coupling (3%). The
+block is flat, so the sign-off timing of the block is its flat timing, and no
+timing across a hierarchy needs a separate run.
 
 The far corners of the east strip are about 230 um of wire from the clock entry,
 which estimates about 330 ps of insertion at SS against the 350 ps cap. The
@@ -447,6 +459,9 @@ flops. ``test_mode`` bypasses the reset synchronizers and opens every clock gate
 through its test pin. ASAP7's scan flops (``SDFHx*``) have only an inverted
 output, so each chain inverts at every stage, and the shift test allows for it.
 The two reset synchronizers use asynchronous-reset flops and are not scanned.
+Most chains end on a flop without reset, so each chain reaches its ``scan_out``
+through an AND with ``test_mode``. The port then stays low in functional mode,
+as the RTL ties it, and is known from the first cycle after reset.
 
 Verification figures
 --------------------

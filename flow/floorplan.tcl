@@ -64,7 +64,7 @@ set macro_height [expr {double([$sram_master_db getHeight]) / $dbu}]
 set west_column_x [expr {$core_x0 + round($west_strip / $macro_grid_x) * $macro_grid_x}]
 set east_column_x [expr {$core_x0 + round(($west_strip + $macro_width + $channel_width) / $macro_grid_x) * $macro_grid_x}]
 
-set free_height [expr {$core_height - 8 * $macro_height}]
+set free_height [expr {$core_height - 8 * $macro_height - 4 * $pair_gap}]
 set level_gap [snap_down [expr {$free_height / 5.0}] $macro_grid_y]
 set south_gap [snap_down [expr {($free_height - 3 * $level_gap) / 2.0}] $macro_grid_y]
 
@@ -73,7 +73,7 @@ foreach inst $macros {
   if {![regexp {u_bank([0-3]).u_sram([0-3])} $name -> bank macro]} {
     error "macro $name does not match u_bankB.u_sramM"
   }
-  set y [expr {$core_y0 + $south_gap + $macro * (2 * $macro_height + $level_gap) + ($bank % 2) * $macro_height}]
+  set y [expr {$core_y0 + $south_gap + $macro * (2 * $macro_height + $pair_gap + $level_gap) + ($bank % 2) * ($macro_height + $pair_gap)}]
   if {$bank < 2} {
     place_macro -macro_name $name -location [list $west_column_x $y] -orientation MY
   } else {

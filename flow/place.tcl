@@ -41,6 +41,31 @@ read_constraints $sdc_file
 global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement
 
+# Port buffers
+# buffer_ports leaves out clock inputs and inputs that are constant under case analysis, so the
+# rest get a buffer here. Each port then drives or is driven by one buffer, which later sizing
+# must keep, so the buffers are marked dont_touch.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+  set master [[lindex $cells 0] getMaster]
+  if {[llength $cells] != 1 || ![string match $port_buffer_pattern [$master getName]]} {
+    if {[$bterm getIoType] ne "INPUT"} {
+      error "output [$bterm getName] has no port buffer"
+    }
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+  }
+  lappend port_buffers [[lindex $cells 0] getName]
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers]"
+
 # Tie cells one per load, and buffer trees for scan_en and other wide nets
 foreach tie [list $TIE_HIGH $TIE_LOW] {
   lassign $tie cell pin

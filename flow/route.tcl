@@ -65,7 +65,13 @@ save_checkpoint 5_route
 
 # Timing on extracted wires
 # Shorts that the router leaves are in its DRC report and fail sign-off; the timing is read even so.
+# The timer takes an extraction only from a SPEF, and with two corners loaded each needs its own
+# read, or the fast corner keeps the slow one's values.
 extract_parasitics -ext_model_file $RCX_RULES
+write_spef $result_dir/5_route.spef
+foreach corner $route_corners {
+  read_spef -corner $corner $result_dir/5_route.spef
+}
 report_corners $report_dir/5_route.txt
 foreach command {
   report_design_area

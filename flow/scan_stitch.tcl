@@ -216,6 +216,11 @@ dict for {clock flops} $domains {
 set chains [lsort -real -index 0 $chains]
 set scan_ins [lsort -integer -index 1 $scan_ins]
 set scan_outs [lsort -integer -index 1 $scan_outs]
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$scan_out_gate_master eq "NULL" || $test_mode_net eq "NULL"} {
+  error "scan_out gates need AND2x2_ASAP7_75t_R and a test_mode net"
+}
 set report [open $result_dir/scan_chains.txt w]
 puts $report "# chain: index, scan input, scan output, clock, flops; then its flops from scan input to scan output"
 set index 0
@@ -235,13 +240,22 @@ foreach chain $chains {
     set previous [net_of [$inst findITerm QN]]
   }
 
-  # scan_out is tied low in the RTL
+  # scan_out is tied low in the RTL and must stay low in functional mode, where most chains end on
+  # a flop without reset, so the last flop reaches the port through an AND with test_mode.
   set tied [$scan_out getNet]
   $scan_out disconnect
   if {$tied ne "NULL"} {
     remove_dead $tied
   }
-  $scan_out connect $previous
+  set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$index]
+  set gate_output [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $gate_output
+  $scan_out connect $gate_output
+  set port_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $gate setLocation [$port_box xMax] [$port_box yMin]
+  $gate setPlacementStatus PLACED
 
   puts $report "chain $index [$scan_in getName] [$scan_out getName] $clock [llength $order]"
   foreach inst $order {
@@ -251,3 +265,4 @@ foreach chain $chains {
   incr index
 }
 close $report
+global_connect

@@ -303,9 +303,10 @@ write_list $out/libs_synthesis.txt $synthesis_libs
 # Capacitance follows the rules' tables (pF per um and side) for a minimum-width wire whose two
 # sides each have a neighbour at minimum spacing with the probability of the track occupancy, and
 # which lies over the layer below and under the layer above with that same probability. The
-# occupancy is one figure for all layers until the routed block's table gives better ones. 0.4
-# lies within the 0.2 to 0.4 that a small trial routing fitted on M2 to M4.
-set occupancy 0.4
+# occupancy of each signal layer is fitted to the extraction of this block's first routing
+# (2026-12-20-first-route in runs/), where one figure of 0.4 for all layers left M5 to M7 up to
+# 9% high. M1, M8 and M9 carry no routed signal and keep 0.4.
+array set occupancy {M1 0.40 M2 0.44 M3 0.38 M4 0.39 M5 0.36 M6 0.35 M7 0.33 M8 0.40 M9 0.40}
 set rules_file $kit/rcx_patterns.rules
 set channel [open $rules_file r]
 set table ""
@@ -360,10 +361,10 @@ proc context {metal below above} {
 }
 
 set lines [list "# Per-layer R (kohm/um) and C (fF/um) for estimation, derived from $rules_file" \
-               "# at a track occupancy of $occupancy by flow/tech_setup.tcl, with vias from the platform's setRC.tcl."]
-set u $occupancy
+               "# at the track occupancy of each layer by flow/tech_setup.tcl, with vias from the platform's setRC.tcl."]
 foreach index {1 2 3 4 5 6 7 8 9} {
     set layer M$index
+    set u $occupancy($layer)
     if {![info exists rows($index,resover,0)]} {
         fail "no resistance table for $layer in $rules_file"
     }
@@ -442,4 +443,4 @@ foreach {vt tag} $flavours {
 }
 write_list $out/settings.tcl $settings
 
-puts "tech_setup: [llength $dont_use_patterns] dont-use patterns, [llength $all(slow)] slow libraries, layer RC at occupancy $occupancy, written to $out"
+puts "tech_setup: [llength $dont_use_patterns] dont-use patterns, [llength $all(slow)] slow libraries, layer RC at each layer's occupancy, written to $out"

@@ -48,3 +48,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and are stitched into chains after the floorplan, and the SE pins of the clock gates that synthesis infers are joined to test_mode then"
+
+# Power and IR drop over the workload's full-load window, at the typical corner
+# The sources are the feed points under the parent's bumps that make pdn writes to bump_sites.txt;
+# make power-sources-check compares the two.
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+sources.VDD = [["M9", 19.360, 20.000], ["M9", 105.760, 20.000], ["M9", 94.960, 20.000], ["M9", 62.560, 60.000], ["M9", 19.360, 100.000], ["M9", 105.760, 100.000], ["M9", 94.960, 100.000], ["M9", 62.560, 140.000], ["M9", 19.360, 180.000], ["M9", 105.760, 180.000], ["M9", 94.960, 180.000]]
+sources.VSS = [["M9", 67.960, 20.000], ["M9", 57.160, 20.000], ["M9", 24.760, 60.000], ["M9", 13.960, 60.000], ["M9", 100.360, 60.000], ["M9", 67.960, 100.000], ["M9", 57.160, 100.000], ["M9", 24.760, 140.000], ["M9", 13.960, 140.000], ["M9", 100.360, 140.000], ["M9", 67.960, 180.000], ["M9", 57.160, 180.000]]

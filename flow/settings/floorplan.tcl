@@ -9,6 +9,11 @@ set core_margin 2.16
 set macro_grid_y 2.16
 set macro_grid_x 0.432
 
+# Gap between the two macros of one level
+# Abutted, a signal wire to the top pin of the lower macro ran within M4 spacing of the upper
+# macro's supply pin. One macro grid step leaves the halos to fill it, so no row is cut there.
+set pair_gap 2.16
+
 # Strips west to east
 set west_strip 20.0
 set channel_width 26.0
