@@ -114,3 +114,42 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        clock pins.
      - cell report at every synthesis; insertion and skew script on every
        routed run
+   * - R12
+     - Warps 0 to 3 are active and finish their programs without a far load,
+       while warps 4 to 15 hold operations. Only a far load frees a slot, so
+       no pending warp ever issues, and finished pending warps that are ready
+       by their count alone can fill the slots with no work.
+     - serious
+     - An active warp with an empty buffer, no result in flight, no operation
+       in R and no far load is idle, and gives up its slot to the oldest ready
+       pending warp when no slot is empty, the lowest-numbered slot first. Only
+       a warp that holds an operation is ready.
+     - bench run ``swap`` (``idle_warps`` at its end: twelve pending warps
+       behind four finished ones, a held result keeps a slot, the lower idle
+       slot leaves first, a warp returns)
+   * - R13
+     - Warp 0 has a far load to r5 out across a core reset and writes r5 again
+       after it. The old load result matches the new scoreboard bit and is
+       taken, a dependent read sees the old value, and the true result is
+       dropped with ``ERROR`` bit 1. An old wake moves a new far-load count
+       the same way.
+     - serious
+     - New input ``ld_drained`` from the lanes and the load unit. After a core
+       reset the slice ignores writebacks and load events, without a flag, and
+       keeps ``issue_ready`` low until it has sampled ``ld_drained`` high. Tied
+       high, the first cycle after the reset is unchanged.
+     - bench run ``reset_core`` (``reset_loads`` at its end: far loads of two
+       warps out across the reset, in a directed case with r5 cached and
+       uncached and in mid-traffic, lanes that keep their events)
+   * - R14
+     - Warp 3 is demoted on its first far load, and its second stall comes
+       while it is pending. The ordering rules count the stall, but the
+       register table calls a stall for an inactive warp an error, under which
+       the first wake promotes warp 3 too early and the second sets a false
+       ``ERROR`` bit 0.
+     - minor
+     - The specification counts stalls for every resident warp without a flag,
+       and the ``ERROR`` table lists no stall for an inactive warp. The RTL and
+       the reference model already did so.
+     - bench run ``loads`` (``pending_stalls`` at its end: a second stall while
+       pending, and two stalls for a warp never promoted)

@@ -29,6 +29,15 @@ asynchronous and active low, each synchronized inside the slice. Either domain
 may be reset alone, and the interface notes say what each reset does to the
 other side.
 
+A core reset of the slice does not reset the lanes or the load unit, which may
+still hold results, stalls and wakes of operations issued before it. They
+report on ``ld_drained`` (west edge, with the other load-event inputs and their
+610 ps budget) when none is still to come, and the slice takes no writeback,
+load event or operation until it has seen ``ld_drained`` high. A sub-core that
+resets the lanes and the load unit together with the slice ties ``ld_drained``
+high, and the slice then takes an operation in the first cycle after its reset
+as before. Leaving it low keeps the slice from issuing at all.
+
 In scan shift, ``test_mode`` and ``scan_en`` are high, both clocks run at
 100 MHz, and the 24 chains go from ``scan_in[i]`` to ``scan_out[i]``. Every chain
 stays inside one clock domain and inverts at each stage.

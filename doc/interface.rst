@@ -87,6 +87,12 @@ Ports
      - 1, 4
      - core_clk, 610 ps
      - a far load of the warp has returned
+   * - ``ld_drained``
+     - in
+     - 1
+     - core_clk, 610 ps
+     - no writeback, stall or wake of an operation taken before the last core
+       reset is still to come
    * - ``opnd_valid``
      - out
      - 1
@@ -196,6 +202,17 @@ The load unit sends ``ld_stall`` for a warp after the ``opnd_valid`` cycle of a
 load that missed far, and ``ld_wake`` for that warp no earlier than the cycle
 after the load's writeback. Each event moves the warp's far-load count, a stall
 up and a wake down. A stall and a wake in one cycle may name one warp or two.
+Every warp has a count, active or pending, so a stall for a pending warp is
+counted and sets no flag.
+
+While the lanes and the load unit still hold a writeback, stall or wake of an
+operation taken before a core reset, they drive ``ld_drained`` low, at the
+latest from the second rising edge of ``core_clk`` with ``core_rst_n`` high, and
+they drive it high once none is still to come. It may rise in the cycle of the
+last such event. Lanes and a load unit that are reset with the slice tie it
+high. After a core reset the slice ignores writebacks and load events, without
+an ``ERROR`` flag, and keeps ``issue_ready`` low until it has sampled
+``ld_drained`` high, as the resets below set out.
 
 Register port
 -------------
@@ -295,10 +312,25 @@ Requests that meet
      - dropped, ``ERROR`` bit 1
    * - register write and a core reset
      - a write acknowledged before the reset is undone by it
-   * - writeback, issue and load events in the first cycle after a core reset
+   * - writeback, issue and load events in the first cycle after a core reset,
+       ``ld_drained`` high at the second edge
      - a writeback or load event sampled at the third edge with
        ``core_rst_n`` high is taken; the writeback is dropped with ``ERROR``
        bit 1; issue is taken from the first cycle with ``issue_ready`` high
+   * - writeback or load event while ``ld_drained`` has not yet been sampled
+       high after a core reset
+     - ignored, no ``ERROR`` flag, the count is unchanged
+   * - stall for a pending warp
+     - counted, no ``ERROR`` flag; the warp stays pending until its count is
+       zero
+   * - pending warp ready while an active warp is idle and no slot is empty
+     - the idle warp in the lowest-numbered slot gives up its slot to the
+       oldest ready pending warp
+   * - operation offered to an idle warp in the cycles around its slot
+     - order free: the warp keeps its slot, or leaves and comes back as a
+       ready pending warp; the operation issues either way
+   * - pending warp with far-load count zero and an empty buffer
+     - never promoted
 
 Resets
 ------
@@ -311,11 +343,16 @@ Resets
   normally, because the core side's synchronizer, acknowledge and read word
   are not reset. A request that arrives during the reset waits and is
   performed after it, with the reset values. The core is out of reset from
-  the third rising edge of ``core_clk`` with ``core_rst_n`` high. The lanes and
-  the load unit must be reset with the core, or send every result of an
-  operation issued before the reset ahead of the first issue after it, because
-  the slice cannot tell such a result from that of a new operation with the
-  same warp and destination (see :doc:`ordering`).
+  the third rising edge of ``core_clk`` with ``core_rst_n`` high. Because the
+  slice cannot tell a result of an operation taken before the reset from that
+  of a new operation with the same warp and destination (see :doc:`ordering`),
+  it then waits for ``ld_drained``. The first sample of ``ld_drained`` that
+  counts is the one at the second edge with ``core_rst_n`` high. If the first
+  high sample is at edge ``E``, writebacks and load events sampled at ``E+1``
+  and later are taken and those before are ignored without a flag, and
+  ``issue_ready`` can be high from the cycle after ``E+1``. With ``ld_drained``
+  tied high, writebacks and load events are taken from the third edge and an
+  operation at the fourth.
 
 ``cfg_rst_n`` alone
   The cfg side clears its request, ``csr_ack`` and its captured fields at once

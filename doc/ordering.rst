@@ -43,7 +43,9 @@ Demotion and promotion
 5. A demotion is decided only while the swap engine is idle, that is with no
    fill outstanding and no drain listed or still in a bank's pipeline. At the
    decision, clean entries of the old warp are invalidated, dirty ones are
-   listed for draining, and pinned ones stay tagged to the old warp.
+   listed for draining, and pinned ones stay tagged to the old warp. An idle
+   warp that gives up its slot to a ready pending warp is demoted the same
+   way. It has no result in flight, so none of its entries is pinned.
 6. A pinned entry takes its load's writeback through the write port and is
    drained after that, as a single step when the engine is otherwise idle. It
    then stays empty until the next promotion into its slot. There is no late
@@ -119,11 +121,12 @@ test and not a proof.
 Interface
 ---------
 
-19. After a core reset, no result of an operation issued before the reset
-    may reach the writeback port once the slice has issued an operation with
-    the same warp and destination. The slice cannot tell such a result from
-    the expected one (counterexample 6). The lanes and the load unit must
-    therefore be reset with the core, or be drained before issue resumes.
+19. After a core reset, the slice takes no writeback or load event and keeps
+    ``issue_ready`` low until it has sampled ``ld_drained`` high. It cannot
+    tell a result of an operation issued before the reset from that of a new
+    operation with the same warp and destination (counterexample 6), and an
+    old wake would move the count of a new far load in the same way. Lanes and
+    a load unit that are reset with the slice tie ``ld_drained`` high.
 
 Figures
 -------
@@ -309,9 +312,11 @@ as its result, without an ``ERROR`` flag. The result of step 3 is then dropped
 with ``ERROR`` bit 1, and r4 keeps the old value. If r4 is not cached and the
 result of step 3 is already in the queue, the old result takes a second queue
 entry without a credit. No rule inside the slice can tell the two results
-apart, so rule 19 is a requirement on the lanes and the load unit. The reset
-tests send results from before a reset only before the first issue after it,
-where rule 1 drops them.
+apart, so rule 19 holds issue back until the lanes and the load unit report on
+``ld_drained`` that nothing from before the reset is still to come. The reset
+tests send such results, stalls and wakes while ``ld_drained`` is low, where the
+slice ignores them, and with ``ld_drained`` tied high before the first issue,
+where rule 1 drops the results.
 
 The models
 ----------

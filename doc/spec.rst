@@ -196,21 +196,55 @@ Scheduler, slots and far loads
 After a core reset every slot is empty and all 16 warps are pending, in age
 order 0 (oldest) to 15. A pending warp is ready when its far-load count is zero,
 its instruction buffer holds an operation, and no cache entry is still tagged
-with it. The oldest ready pending warp is promoted into an empty slot, or into
-the slot of a warp being demoted. A demoted warp becomes the youngest pending
-warp.
+with it. A pending warp without an operation is never promoted, even with its
+count at zero, because it would only hold a slot that a warp with work needs.
 
 ``ld_stall`` and ``ld_wake`` are captured in input flops and then move a 3-bit
-per-warp count of far loads, up for a stall and down for a wake. A stall and a
-wake for one warp in one cycle leave it unchanged. A wake that finds the count
-at zero is ignored and sets ``ERROR`` bit 0, and a stall that finds it at 7 is
-ignored and sets ``ERROR`` bit 2. A stall for a pending warp is legal, because
-a warp can have several far loads.
+per-warp count of far loads, up for a stall and down for a wake. Every resident
+warp has a count, active or pending, and a stall for a pending warp is counted
+like any other and sets no flag. A warp that was demoted on its first far load
+and then reports a second one therefore stays pending until both wakes. A stall
+and a wake for one warp in one cycle leave the count unchanged. A wake that
+finds the count at zero is ignored and sets ``ERROR`` bit 0, and a stall that
+finds it at 7 is ignored and sets ``ERROR`` bit 2.
 
 An active warp whose count is above zero issues nothing more. It is demoted
 once it has no results in flight other than loads, no operation in R, and the
 swap engine is idle and clocked. A demotion still waiting is cancelled when the
 count returns to zero, and the warp issues again.
+
+An active warp is idle when its buffer is empty, it has no result in flight
+(loads included), no operation of it is in R, and its count is zero. A warp
+that has finished its program, or waits at a barrier, is idle. An idle warp
+keeps its slot until a pending warp is ready, and then gives it up. Nothing of
+an idle warp waits for a load, so its dirty entries are drained as at a
+demotion and no entry is pinned.
+
+The scheduler takes at most one slot decision a cycle, from flops, while the
+swap engine is idle and clocked. In order of priority:
+
+1. The active warp in the lowest-numbered slot that is due for demotion is
+   demoted, and the oldest ready pending warp, if there is one, takes its
+   slot.
+2. The oldest ready pending warp is promoted into the lowest-numbered empty
+   slot.
+3. With no slot empty, the idle warp in the lowest-numbered slot gives up its
+   slot to the oldest ready pending warp.
+
+A warp that leaves a slot, by demotion or as an idle warp, becomes the
+youngest pending warp. Slots are filled from slot 0 after a reset, so with
+warps 0 to 3 promoted in that order, warp ``w`` sits in slot ``w``. If warps 1
+and 3 are idle and warp 6 then receives an operation, warp 1 leaves and warp 6
+takes slot 1. If warp 1 receives an operation later, it is ready and takes the
+slot of the next idle warp.
+
+An operation taken for an idle warp in the cycle before the decision keeps the
+warp in its slot. One taken in the cycle of the decision or later stays in the
+warp's buffer, and the warp returns through the pending order like any other.
+A pending warp with work gets a slot once an active warp stalls on a far load
+or runs out of work. An active warp that the issue stage keeps supplying and
+that never stalls keeps its slot, because the slice does not share slots by
+time.
 
 Swap engine
 -----------
@@ -306,9 +340,26 @@ words that are held stable while the synchronized level is high.
 Each domain has an active-low reset. ``rfc_reset_sync`` asserts its output at
 once and releases it two clock edges later. Every other flop uses a synchronous
 reset or none. The core logic is out of reset from the third rising edge of
-``core_clk`` at which ``core_rst_n`` is high. Inputs sampled at that edge and
-later are taken. While the core is in reset, ``issue_ready`` is low, writebacks
-and load events are ignored, and a register-port request waits. The core
+``core_clk`` at which ``core_rst_n`` is high. While the core is in reset,
+``issue_ready`` is low, writebacks and load events are ignored, and a
+register-port request waits.
+
+A core reset does not reach the lanes or the load unit, which may still send
+results, stalls and wakes of operations taken before it. The slice cannot tell
+such a result from that of a new operation with the same warp and destination,
+so it waits for ``ld_drained``. After a core reset, writebacks and load events
+are ignored without an ``ERROR`` flag, and ``issue_ready`` stays low, until
+``ld_drained`` has been sampled high. It is sampled at every rising edge, and
+the first sample that counts is the one at the second edge with ``core_rst_n``
+high. If the first high sample is at edge ``E``, writebacks and load events
+sampled at ``E+1`` and later are taken, and ``issue_ready`` can be high from
+the cycle after ``E+1``, so the first operation is taken at ``E+2``. Later
+samples are not looked at until the next core reset.
+
+A system that resets the lanes and the load unit with the slice ties
+``ld_drained`` high. ``E`` is then the second edge, writebacks and load events
+are taken from the third edge, and an operation is taken at the fourth edge at
+the earliest, which is the first cycle with ``issue_ready`` high. The core
 side's request synchronizer, acknowledge and read word belong to the handshake
 and a core reset does not clear them. A core reset clears the cache, the queue,
 the scoreboard, the buffers, the counts and the register block, and leaves the

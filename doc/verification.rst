@@ -77,8 +77,9 @@ twelve runs take a few seconds together in Verilator.
      - R3
    * - ``swap``
      - one-bank swap of four dirty and four live registers with every unit
-       gated, at thresholds 5 and 10 (``FIGURE swap_cycles``)
-     - R2, R10
+       gated, at thresholds 5 and 10 (``FIGURE swap_cycles``); then idle
+       active warps giving up their slots to pending warps with work
+     - R2, R10, R12
    * - ``miss``
      - misses to awake and gated banks, one and two sources, one and two banks
        (``FIGURE miss_cycles``)
@@ -93,13 +94,14 @@ twelve runs take a few seconds together in Verilator.
    * - ``loads``
      - wake before demotion, stall and wake in one cycle, two far loads of one
        warp, several warps stalled while arithmetic goes on, load returns in
-       the drain window, ``ERROR`` bits 0 and 2
-     - R1, R4, R5
+       the drain window, ``ERROR`` bits 0 and 2, stalls for pending warps
+     - R1, R4, R5, R14
    * - ``reset_core``
      - core reset in mid-traffic and at each phase of a register read and
        write, an access in the first cycle after it, a writeback in the first
-       cycle after it
-     - R6, R7
+       cycle after it; far loads out across a core reset with lanes that keep
+       their events, held back by ``ld_drained``
+     - R6, R7, R13
    * - ``reset_cfg``
      - cfg reset in mid-handshake with a request held into the first cycle
        after it
@@ -116,6 +118,48 @@ twelve runs take a few seconds together in Verilator.
      - the six counterexamples of the ordering rules, replayed at the ports
      - R4, R5
 
+The lanes and load unit of the bench drive ``ld_drained`` as the interface
+page asks. Normally they are reset with the slice and keep it high. In the
+reset tests that keep their events, they send every result, stall and wake of
+an operation taken before the reset, hold ``ld_drained`` low until the last one
+has gone out, and check that ``issue_ready`` stays low until the slice has
+seen it high.
+
+The sign-off allows twelve runs, so the tests for the three review findings
+R12 to R14 run at the end of existing runs. Each can also be run alone by its
+own name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - inside run
+     - checks
+   * - ``+test=idle_warps``
+     - ``swap``
+     - four finished active warps and twelve pending warps with work, which
+       hung before the fix; a held result keeps an active warp in its slot;
+       of two idle warps the lower slot leaves; a warp that left comes back
+       when it gets work
+   * - ``+test=reset_loads``
+     - ``reset_core``
+     - far loads of two warps out across a core reset, their results, stalls
+       and wakes sent after it with r5 cached and uncached, the register
+       written and loaded again after the reset, and a reset in mid-traffic
+       with far loads; before the fix the old result was taken for the new
+       one
+   * - ``+test=pending_stalls``
+     - ``loads``
+     - a second stall while the warp is pending keeps it pending through the
+       first wake; two stalls for a warp never promoted; no ``ERROR`` flag;
+       then, for every register, an arithmetic result to it holds off a far-load
+       demotion for 30 cycles and a load result to it does not
+
+The watching warp of the ``loads`` run's check that a result in flight holds
+off a demotion used to issue an uncached write. The held results take every
+operation credit, so the watch could not issue even after a wrong demotion,
+and the check could not fail. It now issues an operation without a result.
+
 The sign-off's mutant check drew 30 mutants over all modules and 20 more in
 control logic. The bench caught 27 of 30 (90%, bar 85%) and 16 of 20 (80%,
 bar 70%). These survived, as the check printed them, and each is owed a better
@@ -128,10 +172,15 @@ test. Why each one escapes has not been analysed yet.
    rtl/rfc_swap.sv:288: bit 1 of 'hold_next[fly2_bank_q] = 1'b1' stuck at 0
    rtl/rfc_swap.sv:133: 'if (pending[k] && !STEP_IS_FILL[k])' stuck at 1
    rtl/rfc_csr.sv:81: 'accept_request' stuck at 1 as the capture enable
-   rtl/rfc_sched.sv:440: 'grant_hit_dst | hit_dst[s]' stuck at 1
-   rtl/rfc_sched.sv:894: 'far_count_q[w] != 3'd0' inverted in 'stalled_active'
+   rtl/rfc_sched.sv:455: 'grant_hit_dst | hit_dst[s]' stuck at 1
+   rtl/rfc_sched.sv:944: 'far_count_q[w] != 3'd0' inverted in 'stalled_active'
 
-With another draw (``--seed 2``) the bench catches 23 of 30 over all modules,
+The idle-warp and ``ld_drained`` changes to ``rfc_sched`` moved the default
+draw by one mutant, bit 6 of the non-load mask that holds off a demotion. It
+survived at first because the watching warp of the ``loads`` run could not
+issue (see above), and the fixed watch and the per-register demotion test now
+catch it, so the counts are unchanged. With another draw (``--seed 2``, before
+these changes and not run again) the bench catches 23 of 30 over all modules,
 under the bar, and 19 of 20 in control logic. The default draw passes by one
 mutant, so a later RTL edit that moves the draw can fail CI.
 
@@ -154,3 +203,19 @@ Known weaknesses
   not bound this wait.
 * ``opnd_*`` fields other than ``opnd_valid`` are undefined while
   ``opnd_valid`` is low, so mutants that change them there cannot be caught.
+* The reference model gives up an idle warp's slot a fixed number of cycles
+  after its last writeback (3 through the cache, 5 through the queue, 7 with a
+  read-modify-write). The RTL decides later when a bank or the swap engine is
+  busy or the pending warp has only just become ready. An operation offered to
+  that warp in between keeps it in its slot in the RTL and not in the model,
+  and the active set of the two then differs. ``STATUS`` is compared with the
+  model only in directed tests that leave a warp idle for longer, and the
+  random runs check only that it is a possible state.
+* Since an idle warp gives up its slot, the directed tests that need a slot
+  held by a warp with nothing to do give that warp a result that the bench
+  holds back. A held result to a cached register makes every swap start its
+  fills one at a time, so slot holders use uncached registers, one credit
+  each, where a swap is timed.
+* No test bounds the wait of a pending warp with work while the active warps
+  keep receiving operations and never stall. The slice does not share slots by
+  time, and the specification says so.

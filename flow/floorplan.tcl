@@ -186,7 +186,7 @@ set cfg_clock_track [track_of [expr {$middle + $clock_pin_gap / 2.0}]]
 put_pin west core_clk $core_clock_track
 put_pin west cfg_clk $cfg_clock_track
 set gap_tracks [expr {round($clock_pin_gap / $pin_track)}]
-place_run_below west [ports ld_stall_valid ld_stall_warp ld_wake_valid ld_wake_warp \
+place_run_below west [ports ld_stall_valid ld_stall_warp ld_wake_valid ld_wake_warp ld_drained \
   issue_valid issue_warp issue_type issue_src_a issue_src_b issue_dst issue_rd_a issue_rd_b issue_wr \
   issue_ready core_rst_n test_mode scan_en] [expr {$core_clock_track - $gap_tracks}]
 place_run west [ports cfg_rst_n csr_req csr_we csr_addr csr_wdata csr_ack csr_rdata] \

@@ -183,13 +183,21 @@ package rfc_model;
     logic [31:0] idle_cfg;
     logic [3:0] error;
 
-    // slots, pending age order, cached registers and pinned entries
+    // slots, pending age order, cached registers and pinned entries, and the first cycle in which
+    // each warp's last result is clear in the scoreboard
     int slot_warp[SLOTS];
     int age[$];
     logic [31:0] cached[WARPS];
     int pinned_slot[$];
     int pinned_warp[$];
     int pinned_reg[$];
+    longint settled_at[WARPS];
+    longint now;
+
+    // After a core reset, inputs are taken from the edge after ld_drained is first sampled high, and
+    // issue_ready can rise one edge after that.
+    bit open;
+    longint open_edge;
 
     function new();
       for (int w = 0; w < WARPS; w++) begin
@@ -216,7 +224,11 @@ package rfc_model;
         far_from[w] = -1;
         wset[w] = '0;
         cached[w] = '0;
+        settled_at[w] = cycle;
       end
+      now = cycle;
+      open = 0;
+      open_edge = 0;
       idle_cfg = IDLE_CFG_RESET;
       error = '0;
       age.delete();
@@ -227,6 +239,19 @@ package rfc_model;
       pinned_slot.delete();
       pinned_warp.delete();
       pinned_reg.delete();
+    endfunction
+
+    // ld_drained sampled at an edge from the second with core_rst_n high
+    function void drained(logic level, longint cycle);
+      if (!open && level === 1'b1) begin
+        open = 1;
+        open_edge = cycle;
+      end
+    endfunction
+
+    // issue_ready may be high in the cycle that the core_clk counter shows
+    function bit ready_due(longint cycle);
+      return open && cycle >= open_edge + 2;
     endfunction
 
     // Issue port
@@ -328,6 +353,7 @@ package rfc_model;
         if (results[warp][i].dst == number) begin
           results[warp][i].written = cycle;
           results[warp].delete(i);
+          settled_at[warp] = cycle + settle_delay(warp, number, mask);
           bits = lane_mask(mask);
           value[warp][number] = (value[warp][number] & ~bits) | (data & bits);
           known[warp][number] |= mask;
@@ -522,7 +548,25 @@ package rfc_model;
       age.push_back(warp);
     endfunction
 
-    // Demotions and promotions that must have happened once the slice is quiet
+    // Cycles from a writeback at the port to the last cycle in which an operation taken for the warp
+    // still keeps it from being idle: 3 through the cache, 5 through the queue and 7 with a
+    // read-modify-write, without contention.
+    function int settle_delay(int warp, int number, logic [7:0] mask);
+      bit half = 0;
+      if (hit(warp, number))
+        return 3;
+      for (int m = 0; m < 4; m++)
+        half |= mask[2*m] != mask[2*m+1];
+      return half ? 7 : 5;
+    endfunction
+
+    // An active warp with nothing taken, nothing in flight and no far load
+    function bit idle(int warp);
+      return waiting[warp].size() == 0 && results[warp].size() == 0 && far_count[warp] == 0 && now >= settled_at[warp];
+    endfunction
+
+    // Demotions and promotions that must have happened once the slice is quiet: far-load
+    // demotions, then empty slots, then the lowest slot whose warp is idle, one at a time
     function void settle();
       bit changed;
       int next;
@@ -543,6 +587,17 @@ package rfc_model;
             if (next >= 0) begin
               promote(next, s);
               changed = 1;
+            end
+          end
+        end
+        next = oldest_ready();
+        if (!changed && next >= 0) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slot_warp[s] >= 0 && idle(slot_warp[s])) begin
+              demote(s);
+              promote(next, s);
+              changed = 1;
+              break;
             end
           end
         end

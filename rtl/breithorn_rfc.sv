@@ -23,6 +23,7 @@ module breithorn_rfc #(
   input  logic [3:0]             ld_stall_warp,
   input  logic                   ld_wake_valid,
   input  logic [3:0]             ld_wake_warp,
+  input  logic                   ld_drained,
 
   output logic                   opnd_valid,
   output logic [3:0]             opnd_warp,
@@ -78,6 +79,7 @@ module breithorn_rfc #(
 
   // interconnect
   logic                          load_event;
+  logic                          wb_open;
   logic                          request_valid;
   logic                          request_first;
   logic [3:0]                    request_warp;
@@ -221,7 +223,9 @@ module breithorn_rfc #(
     .ld_stall_warp     (ld_stall_warp),
     .ld_wake_valid     (ld_wake_valid),
     .ld_wake_warp      (ld_wake_warp),
+    .ld_drained        (ld_drained),
     .load_event        (load_event),
+    .wb_open           (wb_open),
     .request_valid     (request_valid),
     .request_first     (request_first),
     .request_warp      (request_warp),
@@ -318,7 +322,7 @@ module breithorn_rfc #(
     .opnd_wr           (opnd_wr),
     .opnd_a            (opnd_a),
     .opnd_b            (opnd_b),
-    .wb_valid          (wb_valid),
+    .wb_valid          (wb_valid && wb_open),
     .wb_warp           (wb_warp),
     .wb_reg            (wb_reg),
     .wb_mask           (wb_mask),

@@ -26,7 +26,9 @@ module rfc_sched #(
   input  logic [3:0]                    ld_stall_warp,
   input  logic                          ld_wake_valid,
   input  logic [3:0]                    ld_wake_warp,
+  input  logic                          ld_drained,
   output logic                          load_event,
+  output logic                          wb_open,
 
   output logic                          request_valid,
   output logic                          request_first,
@@ -167,6 +169,8 @@ module rfc_sched #(
   logic [15:0][31:0]                     sb;
   logic [15:0][31:0]                     sb_load_q;
   logic [15:0][2:0]                      far_count_q;
+  logic                                  drained_q;
+  logic                                  open_q;
   logic                                  stall_q;
   logic [3:0]                            stall_warp_q;
   logic                                  wake_q;
@@ -202,6 +206,7 @@ module rfc_sched #(
   logic [3:0][4:0]                       list_q;
   logic                                  work_waiting_q;
   logic [15:0]                           nonload_pending_q;
+  logic [15:0]                           results_pending_q;
   logic [PAIRS-1:0]                      older_next;
   logic [PAIRS-1:0]                      older;
   logic                                  order_live_q;
@@ -239,6 +244,7 @@ module rfc_sched #(
   logic                                  grant_load;
   logic                                  grant_credit;
   logic                                  read_free;
+  logic                                  accepting;
   logic [15:0]                           take;
   logic [15:0]                           pop;
   logic [15:0]                           stall_hit;
@@ -259,6 +265,11 @@ module rfc_sched #(
   logic [SLOT_BITS-1:0]                  demote_slot;
   logic                                  empty_any;
   logic [SLOT_BITS-1:0]                  empty_slot;
+  logic [ACTIVE_WARPS-1:0]               idle;
+  logic                                  idle_any;
+  logic [SLOT_BITS-1:0]                  idle_slot;
+  logic                                  yield_now;
+  logic                                  old_valid;
   logic                                  candidate_ok;
   logic                                  start_new_valid;
   logic [SLOT_BITS-1:0]                  target_slot;
@@ -290,11 +301,15 @@ module rfc_sched #(
   // A result issued in the last cycle is not yet in this flop, but its operation is in R,
   // which holds off a demotion as well.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       nonload_pending_q <= 16'd0;
-    else
-      for (int w = 0; w < 16; w++)
+      results_pending_q <= 16'd0;
+    end else begin
+      for (int w = 0; w < 16; w++) begin
         nonload_pending_q[w] <= |(sb[w] & ~sb_load_q[w]);
+        results_pending_q[w] <= |sb[w];
+      end
+    end
   end
 
   // Each slot keeps its warp's next head operation and next scoreboard row in flops, so S
@@ -417,7 +432,7 @@ module rfc_sched #(
   // A drain in the next cycle takes read port B, so S issues nothing when its choice reads port
   // B then. A decision that may start the engine counts as such a drain. Both act after the
   // choice to keep S short.
-  assign start_kill = engine_ready && (demote_any || late_any);
+  assign start_kill = engine_ready && (demote_any || late_any || (idle_any && candidate_valid_q));
   assign read_free = !rq_valid_q || read_done;
   assign allow = read_free && !((drain_next || start_kill) && (|(grant & reads_b)));
   assign issue_now = allow && (|contenders);
@@ -512,13 +527,14 @@ module rfc_sched #(
     assign head_first[w] = read_index_q[w] ? entry1_q[w] : entry0_q[w];
     assign head_second[w] = read_index_q[w] ? entry0_q[w] : entry1_q[w];
 
-    // Out of reset the ready flag is refreshed once with no operation moving.
-    assign ready_stale = ready_q[w] != (count_q[w] != 2'd2);
+    // Out of reset the ready flag is refreshed once with no operation moving, when the lanes have
+    // delivered everything from before the reset.
+    assign ready_stale = ready_q[w] != (accepting && (count_q[w] != 2'd2));
 
     always_ff @(posedge clk) begin
       if (!rst_n || take[w] || pop[w] || ready_stale) begin
         count_q[w] <= rst_n ? count_next : 2'd0;
-        ready_q[w] <= rst_n && (count_next != 2'd2);
+        ready_q[w] <= rst_n && accepting && (count_next != 2'd2);
       end
     end
 
@@ -595,6 +611,24 @@ module rfc_sched #(
     end
   end
 
+  // Results and load events from before a core reset. The capture flop has no reset, so a level
+  // sampled at the last edge in reset counts, and a slice whose lanes are reset with it and tie
+  // ld_drained high takes an operation in the first cycle after the reset. An input sampled at an
+  // edge is taken when ld_drained was high at an earlier edge.
+  always_ff @(posedge clk) begin
+    drained_q <= ld_drained;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      open_q <= 1'b0;
+    else if (drained_q)
+      open_q <= 1'b1;
+  end
+
+  assign accepting = open_q || drained_q;
+  assign wb_open = accepting;
+
   // load events and far-load counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -613,12 +647,12 @@ module rfc_sched #(
       wake_warp_q <= ld_wake_warp;
   end
 
-  assign load_event = stall_q || wake_q;
+  assign load_event = (stall_q || wake_q) && open_q;
 
   always_comb begin
     for (int w = 0; w < 16; w++) begin
-      stall_hit[w] = stall_q && (stall_warp_q == 4'(w));
-      wake_hit[w] = wake_q && (wake_warp_q == 4'(w));
+      stall_hit[w] = stall_q && open_q && (stall_warp_q == 4'(w));
+      wake_hit[w] = wake_q && open_q && (wake_warp_q == 4'(w));
       stall_refused[w] = stall_hit[w] && !wake_hit[w] && (far_count_q[w] == 3'd7);
       wake_refused[w] = wake_hit[w] && !stall_hit[w] && (far_count_q[w] == 3'd0);
     end
@@ -726,25 +760,34 @@ module rfc_sched #(
     end
   end
 
-  // swap decisions: a demotion first, then a promotion into an empty slot, then a late drain
+  // swap decisions: a demotion first, then a promotion into an empty slot, then a promotion
+  // into the slot of an idle warp, then a late drain
   assign engine_ready = swap_idle && swap_open;
 
+  // An idle warp has an empty buffer, no result in flight, no operation in R and no far load.
   always_comb begin
     for (int s = 0; s < ACTIVE_WARPS; s++) begin
       demotable[s] = slot_valid_q[s] && !filling_q[s];
+      idle[s] = slot_valid_q[s] && !filling_q[s];
       for (int w = 0; w < 16; w++) begin
         if (slot_onehot[s][w]) begin
           if ((far_count_q[w] == 3'd0) || nonload_pending_q[w])
             demotable[s] = 1'b0;
+          if ((far_count_q[w] != 3'd0) || results_pending_q[w] || (count_q[w] != 2'd0))
+            idle[s] = 1'b0;
         end
       end
-      if (rq_valid_q && (rq_warp_q == slot_warp_q[s]))
+      if (rq_valid_q && (rq_warp_q == slot_warp_q[s])) begin
         demotable[s] = 1'b0;
+        idle[s] = 1'b0;
+      end
     end
     demote_any = 1'b0;
     demote_slot = '0;
     empty_any = 1'b0;
     empty_slot = '0;
+    idle_any = 1'b0;
+    idle_slot = '0;
     for (int s = ACTIVE_WARPS - 1; s >= 0; s--) begin
       if (demotable[s]) begin
         demote_any = 1'b1;
@@ -754,12 +797,19 @@ module rfc_sched #(
         empty_any = 1'b1;
         empty_slot = SLOT_BITS'(s);
       end
+      if (idle[s]) begin
+        idle_any = 1'b1;
+        idle_slot = SLOT_BITS'(s);
+      end
     end
   end
 
+  // An idle warp gives up its slot only to a ready pending warp, which always holds an operation.
   assign candidate_ok = candidate_valid_q && list_valid_q && (list_warp_q == candidate_q) && ready_now[candidate_q];
-  assign swap_start = engine_ready && (demote_any || (empty_any && candidate_ok));
-  assign target_slot = demote_any ? demote_slot : empty_slot;
+  assign yield_now = !demote_any && !empty_any && idle_any;
+  assign old_valid = demote_any || yield_now;
+  assign swap_start = engine_ready && (demote_any || ((empty_any || idle_any) && candidate_ok));
+  assign target_slot = demote_any ? demote_slot : (empty_any ? empty_slot : idle_slot);
 
   // entries of each slot at a decision
   always_comb begin
@@ -774,7 +824,7 @@ module rfc_sched #(
     end
   end
 
-  assign target_free = demote_any ? slot_free_after_demote[target_slot] : slot_free_when_empty[target_slot];
+  assign target_free = old_valid ? slot_free_after_demote[target_slot] : slot_free_when_empty[target_slot];
   assign free_rank[0] = 3'd0;
   assign free_rank[1] = 3'(target_free[0]);
   assign free_rank[2] = 3'(target_free[0]) + 3'(target_free[1]);
@@ -797,15 +847,15 @@ module rfc_sched #(
 
   // Any decision of this cycle, from flops alone. The queue starts no read-modify-write then,
   // so the engine's first step never meets a bank in the middle of one that started now.
-  assign swap_may_start = engine_ready && (demote_any || late_any || (empty_any && candidate_valid_q));
+  assign swap_may_start = engine_ready && (demote_any || late_any || ((empty_any || idle_any) && candidate_valid_q));
 
   always_comb begin
     start_slot = target_slot;
-    start_old_valid = demote_any;
+    start_old_valid = old_valid;
     start_old_warp = slot_warp_q[target_slot];
     start_new_valid = candidate_ok;
     start_new_warp = candidate_q;
-    start_drain = demote_any ? slot_drain[target_slot] : 4'd0;
+    start_drain = old_valid ? slot_drain[target_slot] : 4'd0;
     for (int i = 0; i < 4; i++) begin
       start_fill[i] = candidate_ok && target_free[i] && (free_rank[i] < list_count_q);
       start_fill_reg[i] = list_q[free_rank[i][1:0]];
@@ -899,7 +949,7 @@ module rfc_sched #(
     if (!rst_n)
       work_waiting_q <= 1'b0;
     else
-      work_waiting_q <= stalled_active || (empty_any && candidate_valid_q) || late_any;
+      work_waiting_q <= stalled_active || ((empty_any || idle_any) && candidate_valid_q) || late_any;
   end
 
   assign swap_wake = load_event || work_waiting_q;

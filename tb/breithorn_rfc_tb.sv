@@ -23,6 +23,7 @@ module breithorn_rfc_tb;
   logic [3:0] ld_stall_warp;
   logic ld_wake_valid;
   logic [3:0] ld_wake_warp;
+  logic ld_drained;
   logic opnd_valid;
   logic [3:0] opnd_warp;
   logic [1:0] opnd_type;
@@ -65,6 +66,7 @@ module breithorn_rfc_tb;
     .ld_stall_warp(ld_stall_warp),
     .ld_wake_valid(ld_wake_valid),
     .ld_wake_warp(ld_wake_warp),
+    .ld_drained(ld_drained),
     .opnd_valid(opnd_valid),
     .opnd_warp(opnd_warp),
     .opnd_type(opnd_type),
@@ -102,6 +104,7 @@ module breithorn_rfc_tb;
     word_t data;
     longint due;
     bit exact;
+    bit old;
     rfc_op op;
 
     function new(int kind, int warp, longint due);
@@ -112,6 +115,7 @@ module breithorn_rfc_tb;
       mask = 8'hFF;
       data = '0;
       exact = 0;
+      old = 0;
       op = null;
     endfunction
   endclass
@@ -142,6 +146,7 @@ module breithorn_rfc_tb;
   int offer_percent;
   int fake_offer_percent;
   bit noise;
+  bit lanes_kept;
   int next_id;
   int default_wb_delay;
   bit trace;
@@ -152,6 +157,10 @@ module breithorn_rfc_tb;
   bench_event wb_sent;
   bench_event stall_sent;
   bench_event wake_sent;
+
+  // results that the lanes hold back so that an idle warp keeps its slot
+  rfc_op parked[WARPS];
+  logic [15:0] parked_mask;
 
   longint opnd_count;
   longint opnd_cycles[$];
@@ -231,6 +240,8 @@ module breithorn_rfc_tb;
 
   always @(posedge core_clk) begin
     commit(core_rst_n && high_edges >= 2);
+    if (core_rst_n && high_edges >= 1 && model != null)
+      model.drained(ld_drained, cycle);
     if (!core_rst_n) begin
       low_edges++;
       high_edges = 0;
@@ -246,14 +257,70 @@ module breithorn_rfc_tb;
     model.reset_core(cycle);
     foreach (to_issue[w])
       to_issue[w].delete();
-    wb_queue.delete();
-    stall_queue.delete();
-    wake_queue.delete();
+    if (lanes_kept) begin
+      keep_old_events();
+    end else begin
+      wb_queue.delete();
+      stall_queue.delete();
+      wake_queue.delete();
+    end
     offered = null;
     wb_sent = null;
     stall_sent = null;
     wake_sent = null;
+    parked_mask = '0;
   end
+
+  // Lanes and a load unit that are not reset with the slice keep every event of an operation taken
+  // before the reset, and list at once the wakes that such a far load still owes.
+  function automatic void keep_old_events();
+    rfc_op owing[$];
+    bench_event item;
+    longint due;
+    if (wb_sent != null)
+      wb_queue.push_front(wb_sent);
+    if (stall_sent != null)
+      stall_queue.push_front(stall_sent);
+    if (wake_sent != null)
+      wake_queue.push_front(wake_sent);
+    foreach (wb_queue[i]) begin
+      wb_queue[i].old = 1;
+      if (wb_queue[i].op != null && wb_queue[i].op.far && !(wb_queue[i].op inside {owing}))
+        owing.push_back(wb_queue[i].op);
+    end
+    foreach (stall_queue[i]) begin
+      stall_queue[i].old = 1;
+      if (stall_queue[i].op != null && !(stall_queue[i].op inside {owing}))
+        owing.push_back(stall_queue[i].op);
+    end
+    foreach (wake_queue[i])
+      wake_queue[i].old = 1;
+    foreach (owing[k]) begin
+      due = cycle;
+      foreach (wb_queue[i])
+        if (wb_queue[i].op == owing[k] && wb_queue[i].due > due)
+          due = wb_queue[i].due;
+      foreach (stall_queue[i])
+        if (stall_queue[i].op == owing[k] && stall_queue[i].due > due)
+          due = stall_queue[i].due;
+      item = new(EVENT_WAKE, owing[k].warp, due + owing[k].wake_delay);
+      item.old = 1;
+      wake_queue.push_back(item);
+    end
+  endfunction
+
+  function automatic bit old_events_left();
+    foreach (wb_queue[i])
+      if (wb_queue[i].old)
+        return 1;
+    foreach (stall_queue[i])
+      if (stall_queue[i].old)
+        return 1;
+    foreach (wake_queue[i])
+      if (wake_queue[i].old)
+        return 1;
+    return 0;
+  endfunction
 
   function automatic bit core_in_reset();
     return (!core_rst_n && low_edges >= 2) || (core_rst_n && reset_seen && high_edges < 3);
@@ -288,9 +355,13 @@ module breithorn_rfc_tb;
       if (opnd_valid !== 1'b0)
         fail("opnd_valid high in reset");
     end else if (core_running()) begin
-      for (int w = 0; w < WARPS; w++)
-        if (model.outstanding(w) == 0 && issue_ready[w] !== 1'b1)
-          fail($sformatf("issue_ready[%0d] is low with an empty buffer", w));
+      if (model.ready_due(cycle)) begin
+        for (int w = 0; w < WARPS; w++)
+          if (model.outstanding(w) == 0 && issue_ready[w] !== 1'b1)
+            fail($sformatf("issue_ready[%0d] is low with an empty buffer", w));
+      end else if (issue_ready !== '0) begin
+        fail($sformatf("issue_ready is %h before ld_drained was seen high", issue_ready));
+      end
       if (opnd_valid === 1'b1) begin
         if ($isunknown({opnd_warp, opnd_type, opnd_dst, opnd_wr}))
           fail("unknown operation fields with opnd_valid");
@@ -422,12 +493,19 @@ module breithorn_rfc_tb;
       ld_wake_warp = wake_sent.warp[3:0];
     else if (noise)
       ld_wake_warp = 4'(rng.next());
+    // An old event may go out in the cycle that ld_drained rises, unless the slice is still in
+    // reset at the edge that ends it, because the event then goes out again.
+    ld_drained = !old_events_left();
+    if (!(core_rst_n && high_edges >= 2))
+      if (wb_sent != null && wb_sent.old || stall_sent != null && stall_sent.old || wake_sent != null && wake_sent.old)
+        ld_drained = 1'b0;
   endfunction
 
   // What the slice took at the rising edge that ends the cycle
   function automatic void commit(bit taking);
     if (finished || model == null)
       return;
+    model.now = cycle;
     if (!taking) begin
       if (offered != null || wb_sent != null || stall_sent != null || wake_sent != null)
         requeue();
@@ -438,6 +516,18 @@ module breithorn_rfc_tb;
         void'(to_issue[offered.warp].pop_front());
         model.take(offered, cycle);
       end
+    end
+    // Old events go out while ld_drained is low, and the slice ignores them.
+    if (!model.open) begin
+      if (wb_sent != null && !wb_sent.old || stall_sent != null && !stall_sent.old
+          || wake_sent != null && !wake_sent.old)
+        fail("a new event went out before the slice saw ld_drained high");
+      wb_sent = null;
+      stall_sent = null;
+      wake_sent = null;
+    end else if (wb_sent != null && wb_sent.old || stall_sent != null && stall_sent.old
+                 || wake_sent != null && wake_sent.old) begin
+      fail("an event from before the core reset went out after ld_drained was high");
     end
     if (wb_sent != null) begin
       void'(model.writeback(wb_sent.warp, wb_sent.number, wb_sent.mask, wb_sent.data, cycle));
@@ -625,7 +715,7 @@ module breithorn_rfc_tb;
 
   function automatic bit bench_busy(logic [15:0] ignore = '0);
     for (int w = 0; w < WARPS; w++) begin
-      if (ignore[w])
+      if (ignore[w] || parked_mask[w])
         continue;
       if (to_issue[w].size() != 0 || model.waiting[w].size() != 0 || model.results[w].size() != 0)
         return 1;
@@ -842,6 +932,7 @@ module breithorn_rfc_tb;
       wb_data = '0;
       ld_stall_warp = '0;
       ld_wake_warp = '0;
+      ld_drained = 1'b1;
       csr_req = 1'b0;
       csr_we = 1'b0;
       csr_addr = '0;
@@ -854,11 +945,42 @@ module breithorn_rfc_tb;
       cycles(4);
     endtask
 
-    // Fills slots with warps that have nothing to do and caches nothing
+    // Keeps an active warp in its slot with a result that the lanes hold back, because a warp with
+    // nothing to do gives its slot to a pending warp with work. An uncached register holds a
+    // credit, and a cached one makes every swap start its fills one at a time.
+    task park(int warp, int number = 29);
+      rfc_op op = write_op(warp, number);
+      op.manual = 1;
+      push(op);
+      wait_out(op);
+      parked[warp] = op;
+      parked_mask[warp] = 1'b1;
+    endtask
+
+    task unpark(int warp);
+      longint start = cycle;
+      if (!parked_mask[warp])
+        return;
+      // one release a cycle, also when called twice in one time step
+      do
+        @(core_tick);
+      while (cycle == start);
+      raw_event(EVENT_WB, warp, cycle + 1, parked[warp].dst);
+      parked_mask[warp] = 1'b0;
+    endtask
+
+    task unpark_all();
+      for (int w = 0; w < WARPS; w++)
+        unpark(w);
+    endtask
+
+    // Fills slots with warps that cache nothing and hold a result to r29, one credit each
     task occupy(int warps[$]);
       foreach (warps[i])
         push(make_op(warps[i], OP_OTHER, 0, 1'b0, 0, 1'b0, 0, 1'b0));
       wait_quiet();
+      foreach (warps[i])
+        park(warps[i]);
     endtask
 
     task check_idle_status();
@@ -884,10 +1006,12 @@ module breithorn_rfc_tb;
     cfg_low_edges = 0;
     cfg_reset_seen = 0;
     issue_pointer = 0;
+    parked_mask = '0;
     issue_random = 0;
     offer_percent = 100;
     fake_offer_percent = 0;
     noise = 0;
+    lanes_kept = 0;
     next_id = 0;
     opnd_count = 0;
     default_wb_delay = 2;
@@ -931,6 +1055,9 @@ module breithorn_rfc_tb;
       "random": runs.test_random();
       "registers": runs.test_registers();
       "ordering": runs.test_ordering();
+      "idle_warps": runs.test_idle_warps();
+      "pending_stalls": runs.test_pending_stalls();
+      "reset_loads": runs.test_reset_loads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     close_figures();

@@ -26,8 +26,8 @@
       model.settle();
       for (int s = 0; s < SLOTS; s++) begin
         warp = model.slot_warp[s];
-        if (warp >= 0 && !keep[warp] && model.waiting[warp].size() == 0 && to_issue[warp].size() == 0
-            && model.far_count[warp] == 0) begin
+        if (warp >= 0 && !keep[warp] && !parked_mask[warp] && model.waiting[warp].size() == 0
+            && to_issue[warp].size() == 0 && model.far_count[warp] == 0) begin
           push(yield_op(warp));
           return;
         end
@@ -61,6 +61,7 @@
     // Every warp takes a slot once more and leaves it, so that all end pending whatever the slots held.
     // The wakes come late because the demotions of one slot can wait behind those of the others.
     task retire_all();
+      unpark_all();
       for (int w = 0; w < WARPS; w++)
         push(yield_op(w, 31, 1500));
       wait_rotating();
@@ -183,15 +184,16 @@
       longint stall_at;
       csr_write(ADDR_IDLE_CFG, threshold);
       csr_check(ADDR_IDLE_CFG);
-      first = alu_op(new_warp, fills[2], fills[0], fills[1]);
-      push(first);
-      cycles(threshold + 20);
-      csr_check(ADDR_STATUS);
+      // The load goes out first, so the old warp is never idle while the new one waits with work.
       load = load_op(old_warp, scratch, 8'hFF, 1'b0, 1, 2, 1);
       load.manual = 1;
       push(load);
       wait_out(load);
-      stall_at = load.out + 1;
+      first = alu_op(new_warp, fills[2], fills[0], fills[1]);
+      push(first);
+      cycles(threshold + 20);
+      csr_check(ADDR_STATUS);
+      stall_at = cycle + 1;
       raw_event(EVENT_STALL, old_warp, stall_at);
       wait_out(first);
       if (!model.hit(new_warp, fills[0]) || !model.hit(new_warp, fills[1]) || !model.hit(new_warp, fills[2]))
@@ -239,17 +241,17 @@
         for (int i = 0; i < dirty; i++)
           push(write_op(active, regs_of[active][i], mix % 2 ? 8'hFF : 8'h3C));
         wait_quiet();
-        first = read_op(waiting, regs_of[waiting][0], regs_of[waiting][1]);
-        push(first);
-        push(read_op(waiting, regs_of[waiting][2], regs_of[waiting][3]));
-        push(write_op(waiting, regs_of[waiting][3 - mix % 4], 8'hF0));
-        cycles(3);
         // every third mix loads into a cached register, so its entry is pinned through the swap
         target = mix % 3 == 0 && cached_count[active] > 0 ? regs_of[active][mix % cached_count[active]] : 1;
         load = load_op(active, target, 8'h0F, 1'b0, 1, 1, 1);
         load.manual = 1;
         push(load);
         wait_out(load);
+        first = read_op(waiting, regs_of[waiting][0], regs_of[waiting][1]);
+        push(first);
+        push(read_op(waiting, regs_of[waiting][2], regs_of[waiting][3]));
+        push(write_op(waiting, regs_of[waiting][3 - mix % 4], 8'hF0));
+        cycles(3);
         stall_at = cycle + 1;
         raw_event(EVENT_STALL, active, stall_at);
         raw_event(EVENT_WB, active, stall_at + 1 + mix % 7, target, 8'h0F);
@@ -305,6 +307,7 @@
       wait_quiet();
       check_idle_status();
       swap_mixes();
+      idle_warps();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -564,14 +567,17 @@
       set_wset(5, 32'h3);
 
       // warp 4 waits with work, so a wrong demotion of warp 0 would give it the slot
-      waiting_op = write_op(4, 2);
-      push(waiting_op);
+      for (int w = 1; w < 4; w++)
+        park(w, 3);
       held = alu_op(0, 5, 0, 1);
       held.manual = 1;
       push(held);
       load = load_op(0, 6, 8'hFF, 1'b0, 1, 1, 1);
       load.manual = 1;
       push(load);
+      wait_out(held);
+      waiting_op = write_op(4, 2);
+      push(waiting_op);
       wait_out(load);
       at = cycle + 1;
       raw_event(EVENT_STALL, 0, at);
@@ -581,7 +587,8 @@
       raw_event(EVENT_WB, 0, cycle + 1, 5);
       follow = read_op(0, 5, 6);
       push(follow);
-      wait_out(follow);
+      // Warp 0 holds a result next, so it never becomes idle and gives no slot to warp 4.
+      park(0, 3);
       cycles(20);
       if (waiting_op.out >= 0)
         fail("warp 0 lost its slot to a demotion that its wake had cancelled");
@@ -597,6 +604,7 @@
       load.manual = 1;
       push(load);
       wait_out(load);
+      unpark(0);
       at = cycle + 1;
       raw_event(EVENT_STALL, 0, at);
       raw_event(EVENT_WB, 0, at + 2, 7);
@@ -611,12 +619,14 @@
       make_room(16'h0001);
       wait_out(follow, 4000);
       wait_quiet();
+      park(0, 3);
       waiting_op = write_op(4, 3);
       push(waiting_op);
       cycles(20);
       csr_check(ADDR_STATUS);
 
       // warp 1: stall of its second load and wake of its first in one cycle
+      unpark(1);
       load = load_op(1, 6, 8'hFF, 1'b0, 1, 1, 1);
       load.manual = 1;
       second = load_op(1, 7, 8'h0F, 1'b0, 1, 1, 1);
@@ -637,12 +647,12 @@
         fail("warp 1 issued while its second far load was outstanding");
       raw_event(EVENT_WB, 1, cycle + 1, 7, 8'h0F);
       raw_event(EVENT_WAKE, 1, cycle + 4);
-      cycles(10);
-      csr_check(ADDR_STATUS);
-      make_room(16'h0002);
       wait_out(follow, 4000);
+      cycles(30);
+      csr_check(ADDR_STATUS);
 
       // warp 2: a load whose result is in before its stall, then stall and wake together
+      unpark(2);
       load = load_op(2, 8, 8'hFF, 1'b0, 1, 1, 1);
       load.manual = 1;
       push(load);
@@ -655,7 +665,9 @@
       push(follow);
       wait_out(follow);
 
-      // warp 3: two far loads, pending until both wakes; warp 5 takes its slot
+      // warp 3: two far loads, pending until both wakes
+      unpark(3);
+      unpark(0);
       push(write_op(5, 2));
       load = load_op(3, 9, 8'hFF, 1'b0, 1, 1, 1);
       load.manual = 1;
@@ -808,15 +820,15 @@
         foreach (bank_regs[i])
           push(write_op(old_warp, bank_regs[i]));
         wait_quiet();
-        for (int k = 0; k < 4; k++)
-          push(read_op(new_warp, bank + 8 * k, bank + 8 * k + 4));
-        cycles(3);
         // even rounds load into a cached register, odd ones into an uncached register of the same bank
         target = d % 2 == 0 ? bank_regs[(d / 2) % 4] : bank + 16 + 4 * ((d / 2) % 4);
         load = load_op(old_warp, target, masks[d], 1'b0, 1, 1, 1);
         load.manual = 1;
         push(load);
         wait_out(load);
+        for (int k = 0; k < 4; k++)
+          push(read_op(new_warp, bank + 8 * k, bank + 8 * k + 4));
+        cycles(3);
         stall_at = cycle + 1;
         wake_at = stall_at + d + 1 > stall_at + 4 ? stall_at + d + 1 : stall_at + 4;
         raw_event(EVENT_STALL, old_warp, stall_at);
@@ -925,45 +937,57 @@
       csr_check(ADDR_ERROR);
     endtask
 
-    // A free slot goes to the oldest ready pending warp, and a demoted warp becomes the youngest
+    // A free slot goes to the oldest ready pending warp, and a warp that leaves becomes the youngest.
+    // Every warp caches r29, and the active ones hold a result to it so that they keep their slots.
     task loads_promotion_order();
       // promotions into empty slots leave the others in age order
       fresh_core();
+      for (int w = 0; w < WARPS; w++)
+        set_wset(w, 32'h2000_0000);
       for (int w = 4; w < 8; w++) begin
         push(write_op(w, 0));
         wait_quiet();
+        park(w);
       end
       promotion_round('{1, 0, 2}, '{4, 5, 6}, '{0, 1, 2});
 
       fresh_core();
+      for (int w = 0; w < WARPS; w++)
+        set_wset(w, 32'h2000_0000);
       for (int w = 0; w < 4; w++) begin
         push(write_op(w, 0));
         wait_quiet();
+        if (w != 2)
+          park(w);
       end
       push(yield_op(2, 31, 60));
       wait_quiet();
       push(write_op(5, 0));
       wait_quiet();
+      park(5);
 
       // age order now 4, 6 to 15, 2; the slots hold 0, 1, 3 and 5
       promotion_round('{2, 4, 9, 14}, '{0, 1, 3, 5}, '{4, 9, 14, 2});
 
-      // 0, 1, 3 and 5 left last and are the youngest once their far loads return
-      while (model.far_count[0] + model.far_count[1] + model.far_count[3] + model.far_count[5] != 0)
-        @(core_tick);
+      // 0, 1, 3 and 5 left last and are the youngest
       promotion_round('{0, 15, 6}, '{4, 9, 14}, '{6, 15, 0});
+      unpark_all();
       wait_quiet();
       csr_check(ADDR_STATUS);
     endtask
 
-    // Warps wait ready with an operation each, then active warps leave one at a time, and each slot
-    // must go to the next warp of the expected order.
+    // Warps wait ready with a result each to hold, then active warps become idle one at a time, and
+    // each slot must go to the next warp of the expected order.
     task promotion_round(int ready[$], int leaving[$], int expected[$]);
       rfc_op waiting_ops[$];
       rfc_op first;
+      rfc_op op;
       int waited;
-      foreach (ready[i])
-        waiting_ops.push_back(write_op(ready[i], 1));
+      foreach (ready[i]) begin
+        op = write_op(ready[i], 29);
+        op.manual = 1;
+        waiting_ops.push_back(op);
+      end
       foreach (waiting_ops[i])
         push(waiting_ops[i]);
       cycles(30);
@@ -971,7 +995,7 @@
         if (waiting_ops[i].out >= 0)
           fail($sformatf("warp %0d issued with every slot taken", waiting_ops[i].warp));
       foreach (leaving[k]) begin
-        push(yield_op(leaving[k], 31, 500));
+        unpark(leaving[k]);
         first = null;
         waited = 0;
         while (first == null && waited < 2000) begin
@@ -985,6 +1009,8 @@
           fail($sformatf("no waiting warp took the slot of warp %0d", leaving[k]));
           break;
         end
+        parked[first.warp] = first;
+        parked_mask[first.warp] = 1'b1;
         if (first.warp != expected[k] || !model.is_active(expected[k]))
           fail($sformatf("warp %0d took the slot of warp %0d, the oldest ready pending warp is %0d", first.warp,
                          leaving[k], expected[k]));
@@ -1003,14 +1029,14 @@
       rfc_op loads[4];
       rfc_op watch;
       int warp;
+      logic [3:0] handled;
+      longint last;
       for (int group = 0; group < 4; group++) begin
         fresh_core();
         for (int i = 0; i < 4; i++) begin
           push(write_op(4 * group + i, 0));
           wait_quiet();
         end
-        watch = write_op((4 * group + 4) % WARPS, 1);
-        push(watch);
         for (int r = 0; r < REGS; r++) begin
           for (int i = 0; i < 4; i++) begin
             warp = 4 * group + i;
@@ -1021,24 +1047,39 @@
             loads[i].manual = 1;
             push(loads[i]);
           end
-          // Only two load credits exist, so each load returns before the next can issue.
-          for (int i = 0; i < 4; i++) begin
-            warp = 4 * group + i;
-            wait_out(loads[i]);
-            raw_event(EVENT_STALL, warp, cycle + 1);
-            raw_event(EVENT_WB, warp, cycle + 2, loads[i].dst);
-            raw_event(EVENT_WAKE, warp, cycle + 4);
-            cycles(1);
+          // A warp whose result comes back is idle and gives its slot to the watching warp, so the
+          // watch starts once every held result is out and is judged before they return. It
+          // produces no result, because the held results take every operation credit.
+          foreach (held[i])
+            wait_out(held[i]);
+          watch = make_op((4 * group + 4) % WARPS, OP_OTHER, 0, 1'b0, 0, 1'b0, 0, 1'b0);
+          push(watch);
+          // Only two load credits exist, so each load returns, in the order they go out, before the
+          // next can issue.
+          handled = '0;
+          last = -1;
+          while (handled != 4'hF) begin
+            @(core_tick);
+            for (int i = 0; i < 4; i++) begin
+              if (!handled[i] && loads[i].out >= 0 && cycle != last) begin
+                warp = 4 * group + i;
+                raw_event(EVENT_STALL, warp, cycle + 1);
+                raw_event(EVENT_WB, warp, cycle + 2, loads[i].dst);
+                raw_event(EVENT_WAKE, warp, cycle + 4);
+                handled[i] = 1'b1;
+                last = cycle;
+              end
+            end
           end
           cycles(12);
-          for (int i = 0; i < 4; i++)
-            raw_event(EVENT_WB, 4 * group + i, cycle + 1 + i, r);
-          wait_quiet(4000, 4, 16'h1 << watch.warp);
           if (watch.out >= 0) begin
             fail($sformatf("a warp of %0d to %0d was demoted with a result to r%0d in flight", 4 * group,
                            4 * group + 3, r));
             break;
           end
+          for (int i = 0; i < 4; i++)
+            raw_event(EVENT_WB, 4 * group + i, cycle + 1 + i, r);
+          wait_quiet(4000, 4);
         end
       end
       fresh_core();
@@ -1053,6 +1094,8 @@
       loads_pinned_pool();
       loads_held_everywhere();
       loads_errors();
+      pending_stalls();
+      loads_demote_everywhere();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1300,6 +1343,7 @@
       csr_after_reset(1'b1);
       wait_quiet();
       check_idle_status();
+      reset_loads();
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -1741,6 +1785,12 @@
           push(write_op(w, r));
       wait_quiet();
       occupy('{4});
+      park(2, 3);
+      park(3, 3);
+      load = load_op(0, bank_x[0], 8'h01, 1'b0, 1, 1, 1);
+      load.manual = 1;
+      push(load);
+      wait_out(load);
       reads.push_back(read_op(1, bank_y[0], bank_y[1]));
       reads.push_back(read_op(1, bank_y[2], bank_y[3]));
       foreach (reads[i])
@@ -1755,11 +1805,6 @@
         foreach (held[i])
           wait_out(held[i]);
       end
-
-      load = load_op(0, bank_x[0], 8'h01, 1'b0, 1, 1, 1);
-      load.manual = 1;
-      push(load);
-      wait_out(load);
       stall_at = cycle + 1;
       raw_event(EVENT_STALL, 0, stall_at);
 
@@ -1783,6 +1828,7 @@
       wait_out(miss);
 
       // warp 0 comes back and reads every register
+      unpark_all();
       read_all(0);
       wait_rotating();
       csr_check(ADDR_ERROR);
@@ -1830,4 +1876,272 @@
       ce_reset_result(1'b0);
       ce_reset_result(1'b1);
       check_idle_status();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Active warps that run out of work give their slots to pending warps that have some
+
+    task idle_warps();
+      rfc_op held[4];
+      rfc_op waiting_op;
+      rfc_op returning;
+
+      // Warps 0 to 3 take the slots and finish, and then twelve pending warps get work.
+      fresh_core();
+      for (int w = 0; w < 4; w++) begin
+        set_wset(w, 32'h21);
+        push(write_op(w, 0));
+        push(write_op(w, 1, 8'h5A));
+      end
+      wait_quiet();
+      csr_check(ADDR_STATUS);
+      for (int w = 4; w < WARPS; w++) begin
+        set_wset(w, 32'h3 << (w % 8));
+        push(write_op(w, 2));
+        push(write_op(w, 3, 8'h81));
+        push(read_op(w, 2, 3));
+      end
+      wait_quiet(4000);
+      csr_check(ADDR_STATUS);
+
+      // An active warp with a result in flight keeps its slot.
+      fresh_core();
+      for (int w = 0; w < 4; w++) begin
+        set_wset(w, 32'h21);
+        push(write_op(w, 0));
+        wait_quiet();
+      end
+      for (int w = 0; w < 4; w++) begin
+        held[w] = write_op(w, 5, 8'h3C);
+        held[w].manual = 1;
+        push(held[w]);
+      end
+      foreach (held[w])
+        wait_out(held[w]);
+      raw_event(EVENT_WB, 3, cycle + 1, 5, 8'h3C);
+      raw_event(EVENT_WB, 1, cycle + 2, 5, 8'h3C);
+      cycles(20);
+      csr_check(ADDR_STATUS);
+
+      // Warps 1 and 3 are idle when warp 6 gets work, and warp 1 in the lower slot leaves.
+      waiting_op = write_op(6, 1);
+      push(waiting_op);
+      wait_out(waiting_op);
+      cycles(20);
+      csr_check(ADDR_STATUS);
+
+      // Warp 1 comes back in the place of warp 6, whose slot is now the lowest idle one.
+      returning = read_op(1, 0, 5);
+      push(returning);
+      wait_out(returning);
+      cycles(20);
+      csr_check(ADDR_STATUS);
+      if (held[0].written >= 0 || held[2].written >= 0)
+        fail("a held result was written");
+      raw_event(EVENT_WB, 0, cycle + 1, 5, 8'h3C);
+      raw_event(EVENT_WB, 2, cycle + 2, 5, 8'h3C);
+
+      // every warp reads its registers back, and warp 6 takes the lowest slot once all are idle
+      for (int w = 0; w < 4; w++)
+        push(read_op(w, 0, 5));
+      wait_quiet();
+      csr_check(ADDR_STATUS);
+      push(read_op(6, 1, 1));
+      wait_quiet();
+      csr_check(ADDR_STATUS);
+      csr_check(ADDR_ERROR);
+    endtask
+
+    task test_idle_warps();
+      idle_warps();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Far-load stalls for pending warps are counted like any other
+
+    task pending_stalls();
+      rfc_op first;
+      rfc_op second;
+      rfc_op follow;
+      rfc_op never;
+
+      fresh_core();
+      for (int w = 0; w < 4; w++) begin
+        push(write_op(w, 0));
+        wait_quiet();
+      end
+
+      // Warp 3 has two loads out. The first stall demotes it, and the second comes while it is pending.
+      first = load_op(3, 9, 8'hFF, 1'b0, 1, 1, 1);
+      first.manual = 1;
+      second = load_op(3, 10, 8'h0F, 1'b0, 1, 1, 1);
+      second.manual = 1;
+      push(first);
+      push(second);
+      wait_out(second);
+      raw_event(EVENT_STALL, 3, cycle + 1);
+      cycles(20);
+      csr_check(ADDR_STATUS);
+      raw_event(EVENT_STALL, 3, cycle + 1);
+      raw_event(EVENT_WB, 3, cycle + 3, 9);
+      raw_event(EVENT_WAKE, 3, cycle + 5);
+      follow = read_op(3, 9, 10);
+      push(follow);
+      cycles(60);
+      if (follow.out >= 0)
+        fail("warp 3 was promoted at its first wake with its second far load still out");
+      csr_check(ADDR_STATUS);
+      csr_check(ADDR_ERROR);
+      raw_event(EVENT_WB, 3, cycle + 1, 10, 8'h0F);
+      raw_event(EVENT_WAKE, 3, cycle + 3);
+      wait_out(follow);
+
+      // Warp 12 has never been active: two stalls, then one wake, hold its work back.
+      never = write_op(12, 4);
+      raw_event(EVENT_STALL, 12, cycle + 1);
+      raw_event(EVENT_STALL, 12, cycle + 2);
+      raw_event(EVENT_WAKE, 12, cycle + 4);
+      cycles(6);
+      push(never);
+      cycles(60);
+      if (never.out >= 0)
+        fail("warp 12 issued with one far load still counted");
+      raw_event(EVENT_WAKE, 12, cycle + 1);
+      wait_quiet();
+      csr_check(ADDR_STATUS);
+      csr_check(ADDR_ERROR);
+    endtask
+
+    // An arithmetic result to any register holds off the demotion that a far load asks for, and a
+    // load result to any register does not.
+    task loads_demote_everywhere();
+      rfc_op held;
+      rfc_op load;
+      rfc_op watch;
+      int waited;
+      fresh_core();
+      for (int w = 0; w < 4; w++) begin
+        push(write_op(w, 0));
+        wait_quiet();
+        if (w != 0)
+          park(w);
+      end
+      for (int r = 0; r < REGS; r++) begin
+        held = write_op(0, r, 8'hFF, 2'(r % 2));
+        held.manual = 1;
+        load = load_op(0, (r + 16) % REGS, 8'hFF, 1'b0, 1, 1, 1);
+        load.manual = 1;
+        push(held);
+        push(load);
+        wait_out(load);
+        // The watch produces no result, because the held result takes the last operation credit.
+        watch = make_op(4, OP_OTHER, 0, 1'b0, 0, 1'b0, 0, 1'b0);
+        push(watch);
+        while (watch.taken < 0)
+          @(core_tick);
+        raw_event(EVENT_STALL, 0, cycle + 1);
+        cycles(30);
+        if (watch.out >= 0)
+          fail($sformatf("warp 0 was demoted with a result to r%0d in flight", r));
+        raw_event(EVENT_WB, 0, cycle + 1, r);
+        waited = 0;
+        while (watch.out < 0 && waited < 40) begin
+          @(core_tick);
+          waited++;
+        end
+        if (watch.out < 0)
+          fail($sformatf("warp 0 kept its slot with only its far load to r%0d out", load.dst));
+        raw_event(EVENT_WB, 0, cycle + 1, load.dst);
+        raw_event(EVENT_WAKE, 0, cycle + 3);
+        push(read_op(0, r, load.dst));
+        wait_quiet();
+      end
+      unpark_all();
+      wait_quiet();
+      csr_check(ADDR_ERROR);
+    endtask
+
+    task test_pending_stalls();
+      pending_stalls();
+      loads_demote_everywhere();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Results and load events from before a core reset, from lanes and a load unit that keep them
+
+    // Warp 0 has a far load to r5 out over the reset, and warp 1 one whose stall is still to come.
+    // After the reset warp 0 writes r5 again and takes a new far load, which the old result and the
+    // old wake must not touch.
+    task reset_old_load(bit cached);
+      rfc_op old_load[2];
+      rfc_op fresh[$];
+      rfc_op op;
+      longint released;
+
+      fresh_core();
+      set_wset(0, cached ? 32'h20 : 32'h0);
+      for (int r = 0; r < 8; r++)
+        push(write_op(0, r));
+      wait_quiet();
+      old_load[0] = load_op(0, 5, 8'hFF, 1'b1, 1, 40, 12);
+      old_load[1] = load_op(1, 6, 8'h0F, 1'b1, 25, 30, 6);
+      foreach (old_load[i])
+        push(old_load[i]);
+      foreach (old_load[i])
+        wait_out(old_load[i]);
+      cycles(4);
+
+      lanes_kept = 1;
+      core_rst_n = 1'b0;
+      cycles(3);
+      core_rst_n = 1'b1;
+      released = cycle;
+      lanes_kept = 0;
+      set_wset(0, cached ? 32'h20 : 32'h0);
+      op = write_op(0, 5, 8'h3C);
+      op.wb_delay = 6;
+      fresh.push_back(op);
+      fresh.push_back(read_op(0, 5, 5));
+      fresh.push_back(load_op(0, 7, 8'hFF, 1'b1, 2, 8, 30));
+      fresh.push_back(read_op(0, 7, 5));
+      fresh.push_back(write_op(1, 6, 8'hF0));
+      fresh.push_back(read_op(1, 6, 6));
+      foreach (fresh[i])
+        push(fresh[i]);
+      wait_quiet();
+      if (fresh[0].taken <= released + 2)
+        fail("an operation was taken while results from before the reset were still due");
+      csr_expect(ADDR_ERROR, 32'h0, "after results and wakes from before a core reset");
+      csr_check(ADDR_STATUS);
+    endtask
+
+    // A core reset in mid-traffic with far loads, while the lanes keep what is in flight
+    task reset_traffic_kept();
+      fresh_core();
+      traffic_setup();
+      traffic(300, 1, 12);
+      cycles(150);
+      lanes_kept = 1;
+      core_rst_n = 1'b0;
+      cycles(2);
+      core_rst_n = 1'b1;
+      lanes_kept = 0;
+      traffic_setup();
+      traffic(200, 1, 12);
+      wait_quiet(8000);
+      for (int w = 0; w < 4; w++)
+        read_all(w);
+      wait_quiet();
+      csr_check(ADDR_ERROR);
+    endtask
+
+    task reset_loads();
+      reset_old_load(1'b0);
+      reset_old_load(1'b1);
+      reset_traffic_kept();
+      check_idle_status();
+    endtask
+
+    task test_reset_loads();
+      reset_loads();
     endtask
