@@ -114,3 +114,46 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        clock pins.
      - cell report at every synthesis; insertion and skew script on every
        routed run
+   * - R15
+     - Warp 0 is demoted while a near load to its cached r5 is still due, so
+       the entry stays pinned in the old slot, and its far-load count returns
+       to zero. Promoted into another slot, its r5 prefetch waits for the
+       scoreboard bit, which clears when the load writes the pinned entry,
+       and then reads the bank row before that entry is drained. The new slot
+       gets the old r5, and two entries match warp 0 r5.
+     - serious
+     - No change to the RTL, which already keeps a warp pending while any
+       entry is tagged to it and skips a working-set register whose bit is
+       set instead of waiting for it. The ordering page now says that the
+       first rule also covers this case. An assertion checks that no register
+       is tagged in two entries.
+     - bench run ``late_load_prefetch``: a pinned r5 and an uncached r9, data
+       from 6 cycles before to 10 cycles after a slot is free for warp 0
+   * - R16
+     - At an idle threshold of 5, a stall wakes the engine and the banks, but
+       the demotion waits 20 cycles for an arithmetic result of the warp, and
+       by then the gates have closed again. The engine either drains into a
+       bank whose write-data register gets no clock, losing the only copy, or
+       does not start. A late drain has the same gap.
+     - serious
+     - No change to the RTL, which already keeps the engine awake while work
+       waits for it and wakes the bank of each step from the decision to the
+       end of the swap or late drain. The specification now states these
+       wakes.
+     - bench run ``slow_lanes``: every bank, result latency 12 to 120 cycles,
+       ``STATUS`` read with every bank gate closed while the demotion waits;
+       the assertion that no bank is accessed while gated
+   * - R17
+     - All four fills come from one bank while other warps' results take the
+       write port every cycle. Two fills reach the SRAM output in
+       consecutive cycles, both find the port taken, and the bank's one
+       read-data register can hold only one. A store that misses in the bank
+       loads the same register.
+     - serious
+     - No change to the RTL. With a cached result in flight, the engine starts
+       a fill only when no earlier fill is unwritten, so at most one ever
+       waits, and misses and the queue keep off the bank until the waiting
+       word is written.
+     - bench run ``fill_pressure``: every bank, lane latency 1 to 3, a result
+       in every planned fill cycle, stores waiting to miss in the bank; the
+       assertion that two fills never wait

@@ -56,6 +56,10 @@ Demotion and promotion
    residency.
 8. A pending warp is ready only when its far-load count is zero and no cache
    entry is tagged to it. The count alone is not enough (counterexample 1).
+   The rule also keeps a promoted warp from reading a row whose only current
+   copy is a pinned entry that a late load has just written. Such a register
+   is never filled while its bit is set (rule 7), and once the bit clears, the
+   warp still waits for the drain.
 9. The promoted warp issues once all its fills are written.
 
 Swap engine and bank pipeline
@@ -110,11 +114,17 @@ output. While a result for a cached register is in flight, the swap engine
 starts a fill step only when no earlier fill is still unwritten, and it
 reserves the fill's bank until the word is written. Drains are never held.
 A held fill only lands later than the step order gives, so it still lands
-after its entry's drain, and rule 10's guarantee stands. The cost is a slower
-swap under writeback traffic, which the figures below leave out. The pipeline
-model checked rule 14, not this scheme. The scheme is exercised by the bench's
-random and load runs and by replays of counterexamples 4 and 5, which is a
-test and not a proof.
+after its entry's drain, and rule 10's guarantee stands. A miss, a store's
+among them, and the queue keep off the fill's bank from its step until its word
+is written, so nothing else loads the read-data register or moves the SRAM
+output while the fill needs them. The cost is a slower swap under writeback
+traffic, which the figures below leave out. The pipeline model checked rule 14,
+not this scheme. The scheme is exercised by the bench's random and load runs,
+by replays of counterexamples 4 and 5, and by its ``fill_pressure`` test, in
+which results hold the write port in every planned fill cycle of a
+one-bank swap while stores that miss in the same bank wait in S or in R. That
+is a test and not a proof. There the promoted warp's first operand came up to
+37 cycles after the stall, against 13 without contention.
 
 Interface
 ---------

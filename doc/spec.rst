@@ -249,8 +249,11 @@ the cycle after, two cycles after the step. A step with nothing to do is
 skipped, so the steps close up. A fill then always lands in an entry whose
 drain was read no later than the same cycle. A step waits while its bank is in
 the middle of another access. A fill that finds the write port taken waits in
-its bank's read-data register or at the SRAM output, and the engine goes on
-with its steps, as :doc:`ordering` sets out.
+its bank's read-data register, and the engine goes on with its steps. While a
+result for a cached register is in flight, the engine starts a fill only when
+no earlier fill is still unwritten, so at most one fill waits at a time, and
+misses and the queue keep off the fill's bank from its step until its word is
+written. :doc:`ordering` gives the rules.
 
 At the decision, clean entries of the old warp are invalidated, dirty ones are
 listed for draining, and entries whose register still waits for a load are
@@ -274,6 +277,16 @@ banks are clocked again from the end of ``D``, the last fill is written at the
 end of ``D+8``, and the last drain writes its SRAM at the end of ``D+9``. That
 is ``swap_cycles = 9`` against the limit of 12.
 
+The wakes from the load events last only until the detectors' threshold runs
+out, and a demotion can wait far longer for a result in flight. The engine
+therefore also requests its own clock while work waits for it: an active warp
+with a far load counted, an empty slot with a ready pending warp, or a pinned
+entry whose load has landed. Once a swap or a late drain is decided, the engine
+requests the bank of its next step in the decision cycle and every bank that it
+still has to read or write, a waiting fill included, in each later cycle. Each
+bank is then clocked at the edge that ends each of its steps, however long the
+gates were closed before the decision.
+
 Clock gating and idle
 ---------------------
 
@@ -282,9 +295,11 @@ swap engine, each under an ``rfc_idle`` detector with a threshold of 5 to 10
 cycles from ``IDLE_CFG``. A detector closes its gate after that many cycles with
 no request and no work, and a request opens it with its first clock edge at the
 end of the cycle after the request. A bank's requests are a predicted miss in
-S, a queue entry for the bank, and any captured load event. A branch gate covers
-the cache entries and the operand registers, and closes when no operation is
-in S or R and no writeback or fill is on its way. Leaf gates, inferred by
+S, a queue entry for the bank, any captured load event, and a swap or late
+drain that still has to use the bank. The engine's requests are a captured
+load event, a decision, and the waiting work listed under the swap engine. A
+branch gate covers the cache entries and the operand registers, and closes
+when no operation is in S or R and no writeback or fill is on its way. Leaf gates, inferred by
 synthesis from register enables, cover each cache entry by lane, the operand
 registers, the instruction buffers, the scoreboard, the queue entries, the
 ``WSET`` registers and the writeback registers.

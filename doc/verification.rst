@@ -63,7 +63,9 @@ page, by someone other than the RTL's author, with the reference model in
 the register-port master, checks every operand against the model (in order
 for each warp, undefined registers left out), and checks ``issue_ready``,
 ``STATUS``, ``ERROR`` and the other registers through the register port. Its
-twelve runs take a few seconds together in Verilator.
+twelve runs take about six seconds together in Verilator. Sign-off allows no
+more than twelve, so later tests join the run whose rules they test and can
+also be run alone by their own ``+test`` name.
 
 .. list-table::
    :header-rows: 1
@@ -113,32 +115,103 @@ twelve runs take a few seconds together in Verilator.
        clear, ``STATUS`` fields
      -
    * - ``ordering``
-     - the six counterexamples of the ordering rules, replayed at the ports
+     - the six counterexamples of the ordering rules, replayed at the ports,
+       then the three tests below
      - R4, R5
+   * - ``ordering`` (``+test=late_load_prefetch`` alone)
+     - a load into a pinned r5 or an uncached r9 of warp 0 lands after warp
+       0's far-load count is back at zero, from 6 cycles before to 10 cycles
+       after a slot is free for it, in the legal event order and also with
+       the wake ahead of the data, which the interface does not allow; warp 0
+       reads the loaded value, and a filled r5 hits
+     - R15
+   * - ``ordering`` (``+test=slow_lanes`` alone)
+     - threshold 5, a demotion held 12 to 120 cycles by a late arithmetic
+       result while every bank gate closes, in every bank, with a pinned
+       entry drained after the gates closed again; ``STATUS`` with every gate
+       closed before the stall, and with only the engine's open while the
+       demotion waits
+     - R16
+   * - ``ordering`` (``+test=fill_pressure`` alone)
+     - a one-bank swap of four drains and four fills, in every bank, while
+       results hold the write port in every planned fill cycle at lane
+       latency 1 to 3, and stores that miss in the bank wait in S or in R;
+       then a swap of one fill alone, kept waiting by a burst of eight
+       results while a store waits in R for the same bank
+     - R17
+
+Each of the three review tests was seen to fail on a copy of the RTL with one
+of the rules it covers taken out, built and run in Verilator outside the
+repository. "Other runs" are the remaining eleven runs and, where the change
+was tried on it, the ``ordering`` run before these tests joined it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the copy
+     - test that fails, and how
+     - other runs
+   * - a pending warp is ready on its count alone, tagged entries or not
+     - ``late_load_prefetch``: r5 is not filled at warp 0's return and reads
+       in 6 cycles instead of 3
+     - ``masks`` fails at the cache's assertion that no register is tagged
+       in two entries, the others pass
+   * - the fill list ignores the scoreboard
+     - ``late_load_prefetch``: the prefetched r9 holds the value from before
+       the load
+     - all pass
+   * - the engine is not woken while a demotion waits
+     - ``slow_lanes``: time-out, warp 1 never issues
+     - ``loads`` fails, ``swap`` passes
+   * - the engine is woken while warp 10 is active with no far load counted
+       (the earlier survivor at ``rfc_sched.sv`` line 894, which the mutant
+       check applies to one warp of the loop)
+     - ``slow_lanes``: ``STATUS`` shows the engine's gate open with nothing
+       to do
+     - all other runs pass
+   * - the bank of the engine's first step is not woken at the decision
+     - ``slow_lanes``: assertion, bank access while its clock is gated
+     - ``swap``, ``loads`` and the replays fail too
+   * - fills are started back to back with a cached result in flight
+     - ``fill_pressure``: assertion, two fills waiting for the write port
+     - the replay of counterexample 4 fails too
+   * - a miss may read a bank that the engine holds for a fill
+     - ``fill_pressure``: warp 1 reads a store's word in place of its r3
+     - all pass
+   * - bank 1 is not held in the cycle after its fill finds the write port
+       taken (the earlier survivor at ``rfc_swap.sv`` line 288)
+     - ``fill_pressure``: warp 1 reads a store's word in place of its r0, in
+       the swaps of one fill alone
+     - all other runs pass
 
 The sign-off's mutant check drew 30 mutants over all modules and 20 more in
-control logic. The bench caught 27 of 30 (90%, bar 85%) and 16 of 20 (80%,
-bar 70%). These survived, as the check printed them, and each is owed a better
-test. Why each one escapes has not been analysed yet.
+control logic. The bench caught 28 of 30 (93%, bar 85%) and 17 of 20 (85%,
+bar 70%). Before the three review tests it caught 27 and 16, and the tests
+took the survivors at ``rfc_swap.sv`` line 288 and ``rfc_sched.sv`` line 894
+(see the table above). These survived, as the check printed them, and each is
+owed a better test.
 
 .. code-block:: text
 
    rtl/rfc_csr.sv:73: '!ack_synced' stuck at 1 in the request accept
    u_sched.sb_clear: bit 11 of 'sb_clear[w][cache_done_reg] = 1'b1' stuck at 0
-   rtl/rfc_swap.sv:288: bit 1 of 'hold_next[fly2_bank_q] = 1'b1' stuck at 0
    rtl/rfc_swap.sv:133: 'if (pending[k] && !STEP_IS_FILL[k])' stuck at 1
    rtl/rfc_csr.sv:81: 'accept_request' stuck at 1 as the capture enable
    rtl/rfc_sched.sv:440: 'grant_hit_dst | hit_dst[s]' stuck at 1
-   rtl/rfc_sched.sv:894: 'far_count_q[w] != 3'd0' inverted in 'stalled_active'
 
-With another draw (``--seed 2``) the bench catches 23 of 30 over all modules,
-under the bar, and 19 of 20 in control logic. The default draw passes by one
-mutant, so a later RTL edit that moves the draw can fail CI.
+The one at ``rfc_swap.sv`` line 133 stops the engine from taking a drain
+ahead of a fill that is held back, so a swap under writeback traffic only
+gets slower. No run bounds that time, so none can catch it.
+
+With another draw (``--seed 2``), before the review tests, the bench caught 23
+of 30 over all modules, under the bar, and 19 of 20 in control logic. That
+draw has not been repeated.
 
 Line and branch coverage over all runs was 100% and 99.75% in a sign-off
 coverage run, but coverage is not yet in CI. It joins at RTL freeze. Every run
 also passed on the synthesized netlist from three random starts and from all
-ones. The routed netlist does not exist yet.
+ones. The routed netlist does not exist yet. Coverage and the netlist runs date from before the
+review tests joined the ``ordering`` run and have not been repeated since.
 
 Known weaknesses
 ----------------
@@ -154,3 +227,16 @@ Known weaknesses
   not bound this wait.
 * ``opnd_*`` fields other than ``opnd_valid`` are undefined while
   ``opnd_valid`` is low, so mutants that change them there cannot be caught.
+* Taking the tag condition out of readiness (ordering rule 8) changes no
+  operand in any run, because a register with its bit set is never filled and
+  each bank keeps request order. Only the hit check in ``late_load_prefetch``
+  and the cache's assertion that no register is tagged twice show it.
+* Under writeback pressure a swap is much slower than its figure. In
+  ``fill_pressure`` the promoted warp's first operand came up to 37 cycles
+  after the stall, against 13 without contention. No limit covers this case,
+  and the bench checks none.
+* The three review tests run inside ``ordering``, because sign-off allows
+  twelve runs. That run now takes about 99,000 cycles, 110 us in Verilator.
+  The four-state simulator keeps the bench's time to whole nanoseconds, which
+  stretches the clock to 2 ns, so there it takes about 200 us. The watchdog
+  was raised from 150 us to 400 us for it.

@@ -367,6 +367,10 @@ module rfc_cache #(
         else $error("fill lands in an entry whose drain is not yet read");
       assert (!(request_first && request_rd_b && request_hit_b && (|drain_select)))
         else $error("drain and read request on port B in one cycle");
+      for (int e = 0; e < ENTRIES; e++)
+        for (int f = e + 1; f < ENTRIES; f++)
+          assert (!(valid_q[e] && valid_q[f] && (tag_warp_q[e] == tag_warp_q[f]) && (tag_reg_q[e] == tag_reg_q[f])))
+            else $error("a register is tagged in two entries");
     end
   end
 

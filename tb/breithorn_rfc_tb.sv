@@ -906,7 +906,7 @@ module breithorn_rfc_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("limit_ns=%f", limit_ns))
-      limit_ns = 150000.0;
+      limit_ns = 400000.0;
     model = new();
     rng = new(longint'(seed));
     fork
@@ -931,6 +931,9 @@ module breithorn_rfc_tb;
       "random": runs.test_random();
       "registers": runs.test_registers();
       "ordering": runs.test_ordering();
+      "late_load_prefetch": runs.test_late_load_prefetch();
+      "slow_lanes": runs.test_slow_lanes();
+      "fill_pressure": runs.test_fill_pressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     close_figures();

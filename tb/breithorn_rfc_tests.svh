@@ -1830,4 +1830,377 @@
       ce_reset_result(1'b0);
       ce_reset_result(1'b1);
       check_idle_status();
+
+      // Review cases on the same rules. They also run alone, but the bench is held to twelve runs.
+      test_late_load_prefetch();
+      test_slow_lanes();
+      test_fill_pressure();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // A load that lands after its warp's far loads are over, with a slot free for the warp
+
+    // Warp 0 has r1, r2, r3 and r5 cached. A near load into r5 (number 5), or into an uncached r9
+    // that joins the working set (number 9), is still due when warp 0 is demoted by a far load to
+    // r20. In form 0 the far load's wake comes after its own writeback, as the load unit sends it.
+    // In form 1 there is no far load, and the near load's own wake comes ahead of its data, which
+    // the interface does not allow but the slice must survive. Warp 1 then frees slot 1, and the
+    // near load's data arrives `delay` cycles after that.
+    task late_load_round(int form, int number, int delay, logic [7:0] mask);
+      rfc_op near;
+      rfc_op far;
+      rfc_op leave;
+      rfc_op follow;
+      rfc_op probe;
+      longint stall_at;
+      longint free_at;
+
+      fresh_core();
+      set_wset(0, 32'h0000_002E);
+      for (int r = 0; r < 24; r++)
+        push(write_op(0, r));
+      wait_quiet();
+      occupy('{1, 2, 3});
+      if (number == 9)
+        set_wset(0, 32'h0000_020E);
+      push(write_op(4, 2));
+
+      near = load_op(0, number, mask, 1'b0, 1, 1, 1);
+      near.manual = 1;
+      push(near);
+      if (form == 0) begin
+        far = load_op(0, 20, 8'hFF, 1'b0, 1, 1, 1);
+        far.manual = 1;
+        push(far);
+      end
+      follow = read_op(0, number, 1);
+      push(follow);
+      wait_out(form == 0 ? far : near);
+      stall_at = cycle + 1;
+      raw_event(EVENT_STALL, 0, stall_at);
+      if (form == 0)
+        raw_event(EVENT_WB, 0, stall_at + 1, 20);
+      raw_event(EVENT_WAKE, 0, stall_at + 3);
+      cycles(10);
+      if (model.is_active(0))
+        fail("warp 0 kept its slot with a far load counted and only loads in flight");
+
+      // The slot that warp 1 leaves is the first that warp 0 could take. It is free about four
+      // cycles after warp 1's operand, and a negative delay sends the data before warp 1 issues.
+      leave = yield_op(1, 31, 300);
+      if (delay < 0) begin
+        raw_event(EVENT_WB, 0, cycle + 1, number, mask);
+        cycles(-delay);
+      end
+      push(leave);
+      wait_out(leave);
+      free_at = cycle + 4;
+      if (delay >= 0)
+        raw_event(EVENT_WB, 0, free_at + delay, number, mask);
+      wait_out(follow);
+      if (follow.out <= near.written)
+        fail($sformatf("warp 0 read r%0d in cycle %0d, before its load landed in cycle %0d", number, follow.out,
+                       near.written));
+
+      // With nothing else in flight, a filled r5 hits. Whether r9 is filled depends on the cycle in
+      // which its bit clears, which the model does not follow.
+      cycles(6);
+      probe = read_op(0, number, 2);
+      push(probe);
+      wait_out(probe);
+      if (number == 5 && !model.hit(0, 5))
+        fail("the model does not fill r5 at warp 0's return");
+      if (number == 5 && probe.out - probe.taken != HIT_LATENCY)
+        fail($sformatf("r%0d of warp 0 was not filled at the return (%0d cycles from issue)", number,
+                       probe.out - probe.taken));
+      note($sformatf("late load form %0d into r%0d, data %0d cycles after the free slot: read in cycle %0d, load in %0d",
+                     form, number, delay, follow.out, near.written));
+      wait_quiet();
+      csr_check(ADDR_ERROR);
+    endtask
+
+    task test_late_load_prefetch();
+      int delays[$] = '{-6, -1, 0, 1, 2, 3, 4, 5, 7, 10};
+      logic [7:0] masks[3] = '{8'h01, 8'hFF, 8'h5A};
+      foreach (delays[i]) begin
+        late_load_round(0, 5, delays[i], masks[i % 3]);
+        late_load_round(1, 5, delays[i], masks[(i + 1) % 3]);
+        late_load_round(0, 9, delays[i], masks[(i + 2) % 3]);
+      end
+      check_idle_status();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Slow lanes: a demotion that waits for a late result until every bank gate has closed
+
+    // Warp 0 holds four dirty registers of one bank, and pending warp 1 fills four of its own from
+    // that bank. The threshold is 5. Warp 0 takes a far load while an arithmetic result of it is
+    // due `latency` cycles after its operand, so the demotion is decided after the gates closed.
+    // The far load's own data comes well after the swap, into a pinned entry or around the cache.
+    // Three other warps, which change from round to round, hold the other slots with no work.
+    task slow_lanes_round(int bank, int latency, bit pinned, bit cached_result, int fillers[$], bit read_status);
+      int bank_x[$];
+      int bank_y[$];
+      rfc_op reads[$];
+      rfc_op held;
+      rfc_op load;
+      longint stall_at;
+      logic [31:0] status;
+
+      for (int r = 0; r < 16; r++) begin
+        if (bank_of(0, r) == bank)
+          bank_x.push_back(r);
+        if (bank_of(1, r) == bank)
+          bank_y.push_back(r);
+      end
+      fresh_core();
+      csr_write(ADDR_IDLE_CFG, 5);
+      set_wset(0, regs_mask(bank_x));
+      set_wset(1, regs_mask(bank_y));
+      foreach (bank_y[i])
+        push(write_op(1, bank_y[i]));
+      wait_quiet();
+      push(yield_op(1, 31));
+      wait_quiet();
+      for (int r = 0; r < 32; r++)
+        push(write_op(0, r));
+      wait_quiet();
+      occupy(fillers);
+      reads.push_back(read_op(1, bank_y[0], bank_y[1]));
+      reads.push_back(read_op(1, bank_y[2], bank_y[3]));
+      foreach (reads[i])
+        push(reads[i]);
+      cycles(20);
+
+      // With every slot taken and no far load counted, the engine has no work and its gate closes.
+      csr_read(ADDR_STATUS, status);
+      if (status[25:21] != 5'b00000)
+        fail($sformatf("STATUS %h with nothing to do: a gate is open", status));
+
+      held = alu_op(0, cached_result ? bank_x[1] : 17, bank_x[2], bank_x[3]);
+      held.wb_delay = latency;
+      held.mask = 8'hA5;
+      push(held);
+      load = load_op(0, pinned ? bank_x[0] : 24, 8'h3C, 1'b0, 1, 1, 1);
+      load.manual = 1;
+      push(load);
+      wait_out(load);
+      stall_at = cycle + 1;
+      raw_event(EVENT_STALL, 0, stall_at);
+      raw_event(EVENT_WB, 0, stall_at + latency + 40, load.dst, load.mask);
+      raw_event(EVENT_WAKE, 0, stall_at + latency + 42);
+
+      // Every bank gate is closed while the demotion waits, and the engine keeps its own open.
+      if (read_status) begin
+        cycles(12);
+        csr_read(ADDR_STATUS, status);
+        if (status[25:21] != 5'b10000 || !status[0])
+          fail($sformatf("STATUS %h while warp 0 waits for its result: wrong gates open or warp 0 gone", status));
+        if (held.written >= 0)
+          fail("the result that holds the demotion came before STATUS was read");
+      end
+
+      foreach (reads[i])
+        wait_out(reads[i]);
+      if (reads[0].out <= held.written)
+        fail($sformatf("warp 1 issued in cycle %0d, before warp 0's result in cycle %0d", reads[0].out, held.written));
+      note($sformatf("bank %0d, latency %0d: result in cycle %0d, stall in %0d, warp 1 out in %0d", bank, latency,
+                     held.written, stall_at, reads[0].out));
+
+      // warp 0 returns and reads every register, its drained ones and the late load among them
+      while (load.written < 0)
+        cycles(1);
+      read_all(0);
+      wait_rotating();
+      csr_check(ADDR_ERROR);
+    endtask
+
+    task test_slow_lanes();
+      int latencies[3] = '{12, 20, 28};
+      int round = 0;
+      int fillers[$];
+      for (int bank = 0; bank < 4; bank++) begin
+        foreach (latencies[i]) begin
+          fillers = '{2 + (3 * round) % 14, 2 + (3 * round + 1) % 14, 2 + (3 * round + 2) % 14};
+          slow_lanes_round(bank, latencies[i], (bank + i) % 2 == 0, i != 2, fillers, 1'b0);
+          round++;
+        end
+      end
+      slow_lanes_round(2, 120, 1'b1, 1'b1, '{2, 3, 4}, 1'b1);
+      check_idle_status();
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // Fill pressure: four fills from one bank while results take the write port every cycle
+
+    // Warps 2 and 3 keep one result a cycle coming back into cached registers, at lane latency
+    // `latency`, and warp 4 holds stores that miss in the swap's bank. Warp 0 is demoted `offset`
+    // cycles into that stream, with four dirty registers (or three and a pinned one) in the bank,
+    // and warp 1 fills its four working-set registers from the same bank.
+    task fill_pressure_round(int bank, int offset, int latency, bit pinned, logic [1:0] kind);
+      int bank_x[$];
+      int bank_y[$];
+      rfc_op reads[$];
+      rfc_op stream[$];
+      rfc_op gates[$];
+      rfc_op load;
+      rfc_op op;
+      longint stall_at;
+      int overlap;
+      int store_reg = 4 + bank;
+
+      for (int r = 0; r < 16; r++) begin
+        if (bank_of(0, r) == bank)
+          bank_x.push_back(r);
+        if (bank_of(1, r) == bank)
+          bank_y.push_back(r);
+      end
+      fresh_core();
+      set_wset(0, regs_mask(bank_x));
+      set_wset(1, regs_mask(bank_y));
+      for (int w = 2; w < 5; w++)
+        set_wset(w, 32'hF);
+      foreach (bank_y[i])
+        push(write_op(1, bank_y[i]));
+      wait_quiet();
+      push(yield_op(1, 31));
+      wait_quiet();
+      for (int r = 0; r < 16; r++)
+        push(write_op(0, r));
+      wait_quiet();
+      for (int w = 2; w < 5; w++)
+        for (int r = 0; r < 8; r++)
+          push(write_op(w, r));
+      wait_quiet();
+      // The reads are of the stream's type, so that type preference does not hold them back.
+      reads.push_back(read_op(1, bank_y[0], bank_y[1], kind));
+      reads.push_back(read_op(1, bank_y[2], bank_y[3], kind));
+      foreach (reads[i])
+        push(reads[i]);
+
+      // warp 0's far load goes out first, and its stall is placed in the stream
+      load = load_op(0, pinned ? bank_x[0] : 24, 8'h01, 1'b0, 1, 1, 1);
+      load.manual = 1;
+      push(load);
+      wait_out(load);
+      // Warps 2 and 3 write r0 to r3 in turn, so no scoreboard bit holds the stream up once it
+      // runs. Each first waits behind a held result to r0, so that both buffers are full at the
+      // start. Warp 4's stores come once the stream runs. In an INT stream the type preference
+      // keeps them waiting until a waiting fill stops every result. A stream of loads into cached
+      // registers has the stores' type, so a store can also wait in R while a fill is on its way.
+      for (int w = 2; w < 4; w++) begin
+        op = write_op(w, 0);
+        op.manual = 1;
+        gates.push_back(op);
+        push(op);
+      end
+      for (int k = 0; k < 48; k++) begin
+        for (int w = 2; w < 4; w++) begin
+          op = write_op(w, k % 4, k % 5 == 0 ? 8'h0F : 8'hFF, kind);
+          op.wb_delay = latency;
+          stream.push_back(op);
+          push(op);
+        end
+      end
+      foreach (gates[i])
+        wait_out(gates[i]);
+      cycles(8);
+      foreach (gates[i])
+        raw_event(EVENT_WB, gates[i].warp, cycle + 1 + i, 0);
+      wait_out(stream[0]);
+      for (int k = 0; k < 4; k++)
+        push(make_op(4, OP_MEM, 0, 1'b0, store_reg, 1'b1, k, 1'b1));
+      cycles(offset);
+      stall_at = cycle + 1;
+      raw_event(EVENT_STALL, 0, stall_at);
+      raw_event(EVENT_WB, 0, stall_at + 3, load.dst, load.mask);
+      raw_event(EVENT_WAKE, 0, stall_at + 12);
+      foreach (reads[i])
+        wait_out(reads[i], 4000);
+
+      // The planned steps put the four fills at the write port in D+4, D+5, D+7 and D+8, and the
+      // stream's results must hold the port in those cycles.
+      overlap = 0;
+      foreach (stream[i])
+        if (stream[i].written >= stall_at + 4 && stream[i].written <= stall_at + 8)
+          overlap++;
+      note($sformatf("bank %0d, offset %0d, L=%0d, %s: %0d of 5 writebacks in the planned fill cycles, warp 1 out %0d cycles after the stall",
+                     bank, offset, latency, type_name(kind), overlap, reads[0].out - stall_at));
+      if (overlap < (kind == OP_INT ? 4 : 2))
+        fail($sformatf("only %0d writebacks in the planned fill cycles, the run does not load the write port", overlap));
+
+      read_all(0);
+      read_all(1);
+      wait_rotating();
+      csr_check(ADDR_ERROR);
+    endtask
+
+    // A swap with one fill and no drain, so that no later step holds the bank while the fill
+    // waits. Eight held results of warps 2 and 3 come back in a burst that keeps the fill
+    // waiting, and a store of warp 4 that misses in the bank sits in R from about `store_at`
+    // cycles after the stall.
+    task fill_alone_round(int bank, int store_at);
+      int fill_reg = (bank + 3) & 3;
+      int store_reg = 4 + bank;
+      rfc_op held[$];
+      rfc_op read;
+      rfc_op load;
+      rfc_op op;
+      bench_event item;
+      longint stall_at;
+
+      fresh_core();
+      set_wset(0, 32'h0);
+      set_wset(1, 32'h1 << fill_reg);
+      for (int w = 2; w < 5; w++)
+        set_wset(w, 32'hF);
+      push(write_op(1, fill_reg));
+      wait_quiet();
+      push(yield_op(1, 31));
+      wait_quiet();
+      push(write_op(0, 24));
+      wait_quiet();
+      for (int w = 2; w < 5; w++)
+        for (int r = 0; r < 8; r++)
+          push(write_op(w, r));
+      wait_quiet();
+      read = read_op(1, fill_reg, fill_reg);
+      push(read);
+      load = load_op(0, 24, 8'hFF, 1'b0, 1, 1, 1);
+      load.manual = 1;
+      push(load);
+      for (int k = 0; k < 8; k++) begin
+        op = write_op(2 + k % 2, k / 2);
+        op.manual = 1;
+        held.push_back(op);
+        push(op);
+      end
+      foreach (held[i])
+        wait_out(held[i]);
+      wait_out(load);
+      stall_at = cycle + 1;
+      raw_event(EVENT_STALL, 0, stall_at);
+      raw_event(EVENT_WAKE, 0, stall_at + 20);
+      foreach (held[i]) begin
+        item = new(EVENT_WB, held[i].warp, stall_at + 1);
+        item.number = held[i].dst;
+        item.op = held[i];
+        wb_queue.push_back(item);
+      end
+      while (cycle < stall_at + store_at - 2)
+        @(core_tick);
+      push(make_op(4, OP_MEM, 0, 1'b0, store_reg, 1'b1, 0, 1'b1));
+      wait_out(read, 4000);
+      raw_event(EVENT_WB, 0, cycle + 1, 24);
+      wait_rotating();
+    endtask
+
+    task test_fill_pressure();
+      for (int bank = 0; bank < 4; bank++)
+        for (int offset = 0; offset < 6; offset++)
+          fill_pressure_round(bank, 4 + offset, 1 + offset % 3, (offset / 2) % 2 == 1, offset % 2 ? OP_MEM : OP_INT);
+      for (int bank = 0; bank < 4; bank++)
+        for (int store_at = 1; store_at < 4; store_at++)
+          fill_alone_round(bank, store_at);
+      check_idle_status();
     endtask
