@@ -1030,7 +1030,7 @@ module breithorn_rfc_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("limit_ns=%f", limit_ns))
-      limit_ns = 150000.0;
+      limit_ns = 400000.0;
     model = new();
     rng = new(longint'(seed));
     fork
@@ -1058,6 +1058,9 @@ module breithorn_rfc_tb;
       "idle_warps": runs.test_idle_warps();
       "pending_stalls": runs.test_pending_stalls();
       "reset_loads": runs.test_reset_loads();
+      "late_load_prefetch": runs.test_late_load_prefetch();
+      "slow_lanes": runs.test_slow_lanes();
+      "fill_pressure": runs.test_fill_pressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     close_figures();
