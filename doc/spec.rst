@@ -311,24 +311,69 @@ is ``swap_cycles = 9`` against the limit of 12.
 Clock gating and idle
 ---------------------
 
-Five root gates sit next to the clock entry: one for each bank and one for the
-swap engine, each under an ``rfc_idle`` detector with a threshold of 5 to 10
-cycles from ``IDLE_CFG``. A detector closes its gate after that many cycles with
-no request and no work, and a request opens it with its first clock edge at the
-end of the cycle after the request. A bank's requests are a predicted miss in
-S, a queue entry for the bank, and any captured load event. A branch gate covers
-the cache entries and the operand registers, and closes when no operation is
-in S or R and no writeback or fill is on its way. Leaf gates, inferred by
-synthesis from register enables, cover each cache entry by lane, the operand
-registers, the instruction buffers, the scoreboard, the queue entries, the
-``WSET`` registers and the writeback registers.
+Six root gates sit next to the clock entry: one for each bank, one for the
+swap engine and one for the write-around queue. The bank and swap gates are
+each under an ``rfc_idle`` detector with a threshold of 5 to 10 cycles from
+``IDLE_CFG``. A detector closes its gate after that many cycles with no request
+and no work, and a request opens it with its first clock edge at the end of the
+cycle after the request. A bank's requests are a predicted miss in S, a queue
+entry for the bank, and any captured load event. The queue's gate has no
+detector. Its enable is high during a core reset, in a cycle with a push, and
+while any entry is in use. Those are the only cycles in which a queue register
+can change, so the queue is clocked exactly when it needs an edge, and its
+synchronous reset still sees the clock. A branch gate covers the cache entries
+and the operand registers, and closes when no operation is in S or R and no
+writeback or fill is on its way.
 
-In idle only the input capture flops, the detectors, the register block and
-the scheduler's small state run. We estimate the idle share of standard-cell
-power at SS before layout as follows. About 9,800 of 10,300 flops sit behind a
-gate (95%). The free-running part is about 500 flops and the clock tree up to
-the root and branch gates, which at 1.111 ns gives roughly 10 to 13% of the
-full-load power, below the 15% limit but with little margin.
+Leaf gates, inferred by synthesis from register enables, cover each cache entry
+by lane, the operand registers, the instruction buffers, the scoreboard, the
+queue entries, the ``WSET`` registers, the writeback registers, and in the
+scheduler the cached masks, the slot rows and the far-load counts. Synthesis
+infers a gate only for an enable that starts at flops of its own clock on a
+timed path and is not late. An enable that reads the reset, which test mode wires
+straight from the pin, or the register port's held request fields, which cross
+from ``cfg_clk``, keeps its multiplexer. So does an enable that the data makes
+redundant. Hence a few rules in the RTL:
+
+* A ``WSET`` mask is written one cycle after the access is performed, from a
+  strobe and a warp index registered in the core domain. The held data word is
+  still stable then, because the acknowledge has not yet crossed back.
+* The far-load counts clear on a registered copy of the core reset, so they
+  clear at the second edge of a reset. Nothing reads them while the slice is in
+  reset.
+* A slot's cached mask clears in the slot's fresh cycle after a promotion,
+  when S does not read it, and its scoreboard row loads only when a pop, a
+  clear or a new warp can change it.
+
+Inferred gates use the x2 gate cell, which drives about 12 flops where the x1
+drives about 6, so a 32-bit row such as a ``WSET`` mask takes three gates.
+
+In idle only the input capture flops, the detectors, the register block, the
+scheduler's small state and the leaf gates of the scheduler and register block
+run. After synthesis 12,107 of 12,467 flops (97.1%) sit behind a gate, and the
+free-running clock reaches about 680 sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - free-running sinks in idle, after synthesis
+     - count
+   * - flops behind no gate (scheduler 173, register block 66, cache 80,
+       crossbar 12, detectors 25, reset synchronizers 4)
+     - 360
+   * - leaf gates whose clock is not behind a root or branch gate (scheduler
+       230, register block 54 of which 48 for ``WSET``, cache writeback
+       registers 39)
+     - 323
+   * - total
+     - 683
+
+The routed block measured 3.63 mW in idle against 13.91 mW at full load (TT)
+when about 1,850 sinks ran free, of which the tree took 1.95 mW. A free flop
+costs about 2 uW with its share of the tree, and a free leaf gate about 1.8 uW.
+With 850 fewer free flops and 320 fewer free gates we estimate idle power at
+about 1.5 mW, or 11% of full load, against the limit of 15%. This is an
+estimate until the routed block is measured again.
 
 Clocks and resets
 -----------------

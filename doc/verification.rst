@@ -167,13 +167,13 @@ test. Why each one escapes has not been analysed yet.
 
 .. code-block:: text
 
-   rtl/rfc_csr.sv:73: '!ack_synced' stuck at 1 in the request accept
+   rtl/rfc_csr.sv:75: '!ack_synced' stuck at 1 in the request accept
    u_sched.sb_clear: bit 11 of 'sb_clear[w][cache_done_reg] = 1'b1' stuck at 0
    rtl/rfc_swap.sv:288: bit 1 of 'hold_next[fly2_bank_q] = 1'b1' stuck at 0
    rtl/rfc_swap.sv:133: 'if (pending[k] && !STEP_IS_FILL[k])' stuck at 1
-   rtl/rfc_csr.sv:81: 'accept_request' stuck at 1 as the capture enable
-   rtl/rfc_sched.sv:455: 'grant_hit_dst | hit_dst[s]' stuck at 1
-   rtl/rfc_sched.sv:944: 'far_count_q[w] != 3'd0' inverted in 'stalled_active'
+   rtl/rfc_csr.sv:83: 'accept_request' stuck at 1 as the capture enable
+   rtl/rfc_sched.sv:461: 'grant_hit_dst | hit_dst[s]' stuck at 1
+   rtl/rfc_sched.sv:959: 'far_count_q[w] != 3'd0' inverted in 'stalled_active'
 
 The idle-warp and ``ld_drained`` changes to ``rfc_sched`` moved the default
 draw by one mutant, bit 6 of the non-load mask that holds off a demotion. It
@@ -182,7 +182,15 @@ issue (see above), and the fixed watch and the per-register demotion test now
 catch it, so the counts are unchanged. With another draw (``--seed 2``, before
 these changes and not run again) the bench catches 23 of 30 over all modules,
 under the bar, and 19 of 20 in control logic. The default draw passes by one
-mutant, so a later RTL edit that moves the draw can fail CI.
+mutant, so a later RTL edit that moves the draw can fail CI. The clock-gating
+changes to ``rfc_csr`` and ``rfc_sched`` kept the draw and the same seven
+survivors, at new line numbers.
+
+``rfc_sched`` asserts that the scoreboard row held for a valid slot equals its
+warp's row, except in the slot's fresh cycle. The row register loads only when
+a pop, a clear or a new warp can change it, and with the assertion every bench
+run checks that this enable misses no change. With the queue's clear left out
+of the enable, it fired in the ``uncached`` run.
 
 Line and branch coverage over all runs was 100% and 99.75% in a sign-off
 coverage run, but coverage is not yet in CI. It joins at RTL freeze. Every run

@@ -7,7 +7,7 @@ load_checkpoint 2_pdn
 source flow/scan_swap.tcl
 
 # Root clock gates at the clock entry
-# The bank, swap and cache gates sit in the rows nearest the core_clk pin before global placement,
+# The bank, swap, cache and queue gates sit in the rows nearest the core_clk pin before global placement,
 # so that the tree spends its insertion delay behind them and not on the way to them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -202,6 +202,8 @@ module breithorn_rfc #(
   logic                          swap_clk;
   logic                          cache_enable;
   logic                          cache_clk;
+  logic                          queue_enable;
+  logic                          queue_clk;
 
   // scheduler
   rfc_sched #(
@@ -470,9 +472,16 @@ module breithorn_rfc #(
     .bank_busy       (bank_busy)
   );
 
-  // write-around queue
+  // write-around queue, on its own root gate
+  rfc_clock_gate u_gate_queue (
+    .clk         (core_clk),
+    .enable      (queue_enable),
+    .test_enable (test_mode),
+    .gated_clk   (queue_clk)
+  );
+
   rfc_wbq u_wbq (
-    .clk            (core_clk),
+    .clk            (queue_clk),
     .rst_n          (core_rst_sync_n),
     .push           (queue_push),
     .push_warp      (queue_push_warp),
@@ -496,7 +505,8 @@ module breithorn_rfc #(
     .done_warp      (queue_done_warp),
     .done_reg       (queue_done_reg),
     .done_load      (queue_done_load),
-    .bank_wake      (queue_bank_wake)
+    .bank_wake      (queue_bank_wake),
+    .clock_enable   (queue_enable)
   );
 
   // banks, each on its own root gate

@@ -52,6 +52,8 @@ module rfc_csr (
   logic        error_hit;
   logic        unmapped;
   logic [31:0] read_value;
+  logic        wset_write_q;
+  logic [3:0]  wset_index_q;
   logic [15:0] wset_write;
   logic [31:0] wset_q [16];
   logic [15:0] wset_written_q;
@@ -162,7 +164,17 @@ module rfc_csr (
   end
 
   // WSET
-  assign wset_write = (write_access && wset_hit) ? 16'd1 << req_address_q[3:0] : 16'd0;
+  // A mask is written one cycle after the access, from a strobe and index registered here. An
+  // enable decoded straight from the held address would start on the untimed crossing, and
+  // synthesis then keeps a multiplexer on all 512 bits instead of clock gates. The cfg side
+  // holds the word until well after the acknowledge, so it is still stable at that edge.
+  always_ff @(posedge core_clk) begin
+    wset_write_q <= write_access && wset_hit;
+    if (perform)
+      wset_index_q <= req_address_q[3:0];
+  end
+
+  assign wset_write = wset_write_q ? 16'd1 << wset_index_q : 16'd0;
 
   // The masks themselves have no reset, so that synthesis gates them on the write alone. A flag per
   // warp records a write since the last core reset, and an unwritten mask reads as 0.

@@ -215,6 +215,7 @@ module rfc_sched #(
   logic [ACTIVE_WARPS-1:0][OP_BITS-1:0]  head_q;
   logic [ACTIVE_WARPS-1:0][31:0]         slot_row_q;
   logic [ACTIVE_WARPS-1:0]               fresh_q;
+  logic                                  in_reset_q;
 
   // combinational
   logic [OP_BITS-1:0]                    port_op;
@@ -375,8 +376,13 @@ module rfc_sched #(
         head_q[s] <= head_next;
     end
 
+    // The row can only change on a pop, which needs a valid head, on a scoreboard clear, or for
+    // a new warp. Otherwise it already equals row_next, so it loads under that enable and gets
+    // clock gates. After a reset it may hold an old row until the slot's next promotion, which
+    // S never reads, because the slot is invalid or fresh until then.
     always_ff @(posedge clk) begin
-      slot_row_q[s] <= row_next;
+      if ((slot_valid_q[s] && head_valid_q[s]) || cache_done_valid || queue_done_valid || fresh_q[s])
+        slot_row_q[s] <= row_next;
     end
   end
 
@@ -668,9 +674,16 @@ module rfc_sched #(
     end
   end
 
+  // The counts clear on a registered copy of the reset. An enable read from the reset itself
+  // starts on the reset pin, which test mode wires straight through, and synthesis gives such
+  // an enable no clock gate. The counts go unread while a slice is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n || stall_q || wake_q)
-      far_count_q <= rst_n ? far_next : '0;
+    in_reset_q <= !rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_reset_q || stall_q || wake_q)
+      far_count_q <= in_reset_q ? '0 : far_next;
   end
 
   assign stall_error = |stall_refused;
@@ -902,10 +915,12 @@ module rfc_sched #(
         fresh_q[s] <= start_here;
     end
 
-    // An empty slot never reads its mask, and a promotion clears it.
+    // An empty slot never reads its mask, and a promotion clears it in the slot's fresh cycle,
+    // when S does not read it either. The enable then starts at flops rather than at the swap
+    // decision, which is too late for a clock gate.
     always_ff @(posedge clk) begin
-      if (start_here || fill_here)
-        cached_q[s] <= start_here ? 32'd0 : (cached_q[s] | (32'd1 << fill_land_reg));
+      if (fresh_q[s] || fill_here)
+        cached_q[s] <= (fresh_q[s] ? 32'd0 : cached_q[s]) | (fill_here ? (32'd1 << fill_land_reg) : 32'd0);
     end
   end
 
@@ -977,6 +992,9 @@ module rfc_sched #(
         else $error("a warp sits in two slots");
       assert (!(swap_start || late_start) || swap_may_start)
         else $error("decision without the queue held back");
+      for (int s = 0; s < ACTIVE_WARPS; s++)
+        assert (!slot_valid_q[s] || fresh_q[s] || (slot_row_q[s] == sb[slot_warp_q[s]]))
+          else $error("slot row out of step with the scoreboard");
     end
   end
 

@@ -30,7 +30,8 @@ module rfc_wbq (
   output logic [3:0]   done_warp,
   output logic [4:0]   done_reg,
   output logic         done_load,
-  output logic [3:0]   bank_wake
+  output logic [3:0]   bank_wake,
+  output logic         clock_enable
 );
 
   localparam int DEPTH = 6;
@@ -262,6 +263,10 @@ module rfc_wbq (
   assign done_warp = done_warp_q;
   assign done_reg = done_reg_q;
   assign done_load = done_load_q;
+
+  // Enable of the queue's root gate. Every register here changes only in reset, on a push or
+  // while an entry is in use, so the gate opens exactly then.
+  assign clock_enable = !rst_n || push || (state_q != {DEPTH{FREE}});
 
   // invariants
   always_ff @(posedge clk) begin

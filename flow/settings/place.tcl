@@ -7,7 +7,7 @@ set max_chain_length 600
 set setup_margin 0
 
 # Root clock gates, fixed in a column beside the core_clk pin; inset from the core's west edge (um)
-set root_gates {u_gate_bank0 u_gate_bank1 u_gate_bank2 u_gate_bank3 u_gate_swap u_gate_cache}
+set root_gates {u_gate_bank0 u_gate_bank1 u_gate_bank2 u_gate_bank3 u_gate_swap u_gate_cache u_gate_queue}
 set root_gate_inset 0.54
 
 # Port buffers
