@@ -240,6 +240,12 @@ repeated.
 
 NETLIST_FIGURES
 
+``rfc_sched`` asserts that the scoreboard row held for a valid slot equals its
+warp's row, except in the slot's fresh cycle. The row register loads only when
+a pop, a clear or a new warp can change it, and with the assertion every bench
+run checks that this enable misses no change. With the queue's clear left out
+of the enable, it fired in the ``uncached`` run.
+
 Known weaknesses
 ----------------
 
