@@ -1,7 +1,7 @@
 # Idle against full-load power from the workload run in the simulator, for the Makefile to include
 
 POWER_DIR ?= build/power
-POWER_NETLIST ?= build/pnr/views/breithorn_rfc.v
+POWER_NETLIST ?= $(PNR_DIR)/views/breithorn_rfc.v
 POWER_SPEF ?= $(basename $(POWER_NETLIST)).spef
 POWER_SDC ?= $(basename $(POWER_NETLIST)).sdc
 MAX_IDLE_PCT ?= 15
