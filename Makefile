@@ -177,7 +177,7 @@ clean-layout:
 	rm -rf $(PNR_DIR)
 
 # Continuous integration
-# The bench, its mutants and the design description, and the bench in the four-state simulator; then the flow through placement with its own
+# The bench, its coverage and mutants and the design description, and the bench in the four-state simulator; then the flow through placement with its own
 # stage checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
 # the sign-off's early checks of the constraints and taps on the placed DEF.
 CI_DIR := build/ci
@@ -185,7 +185,7 @@ CI_DIR := build/ci
 ci: ci-function ci-layout
 
 ci-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) sim-bench
 
 ci-layout: place
