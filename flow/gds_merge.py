@@ -38,24 +38,21 @@ used = {layout.cell(index).name for index in top.called_cells()}
 for path in setting("SC_GDS"):
     layout.read(path)
 
-# Macros without a layout in the kit keep their LEF abstract: pins and obstructions
-for name in setting("MACRO_CELLS"):
+# Macros without a layout in the kit stay empty black boxes, as the kit's flow streams them. Their
+# LEF abstract drawn as metal would put 34 signal pins of each SRAM 24 nm from the ends of its own
+# M4 supply pins, which the deck reads as spacing faults of the macro and of every wire to those pins.
+black_boxes = set(setting("MACRO_CELLS"))
+for name in black_boxes:
     cell = layout.cell(name)
-    if cell is None or not cell.is_empty():
-        continue
-    abstract = db.Layout()
-    abstract_options = technology.load_layout_options
-    abstract.read(os.path.abspath(setting("MACRO_LEFS")[0]), abstract_options)
-    source = abstract.cell(name)
-    if source is None:
-        sys.exit(f"gds merge: no {name} in {setting('MACRO_LEFS')[0]}")
-    cell.copy_tree(source)
+    if cell is not None:
+        cell.clear()
 
 # Only the block and the cells that it uses
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
-empty = sorted(layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty())
+empty = sorted(layout.cell(index).name for index in top.called_cells()
+               if layout.cell(index).is_empty() and layout.cell(index).name not in black_boxes)
 if empty:
     sys.exit(f"gds merge: {len(empty)} cells without a layout, first {empty[0]}")
 
