@@ -1893,6 +1893,7 @@
     // the interface does not allow but the slice must survive. Warp 1 then frees slot 1, and the
     // near load's data arrives `delay` cycles after that.
     task late_load_round(int form, int number, int delay, logic [7:0] mask);
+      rfc_op hold;
       rfc_op near;
       rfc_op far;
       rfc_op leave;
@@ -1909,7 +1910,6 @@
       occupy('{1, 2, 3});
       if (number == 9)
         set_wset(0, 32'h0000_020E);
-      push(write_op(4, 2));
 
       near = load_op(0, number, mask, 1'b0, 1, 1, 1);
       near.manual = 1;
@@ -1922,6 +1922,15 @@
       follow = read_op(0, number, 1);
       push(follow);
       wait_out(form == 0 ? far : near);
+      // Warp 4 gets work only now, while warp 0 has results in flight and is not idle. It takes
+      // slot 0 at the demotion and keeps it with a held result, so that warp 0 can only come back
+      // through the slot that warp 1 leaves.
+      push(write_op(4, 2));
+      hold = write_op(4, 29);
+      hold.manual = 1;
+      push(hold);
+      parked[4] = hold;
+      parked_mask[4] = 1'b1;
       stall_at = cycle + 1;
       raw_event(EVENT_STALL, 0, stall_at);
       if (form == 0)
@@ -1938,6 +1947,7 @@
         raw_event(EVENT_WB, 0, cycle + 1, number, mask);
         cycles(-delay);
       end
+      unpark(1);
       push(leave);
       wait_out(leave);
       free_at = cycle + 4;
@@ -1961,6 +1971,7 @@
                        probe.out - probe.taken));
       note($sformatf("late load form %0d into r%0d, data %0d cycles after the free slot: read in cycle %0d, load in %0d",
                      form, number, delay, follow.out, near.written));
+      unpark_all();
       wait_quiet();
       csr_check(ADDR_ERROR);
     endtask
