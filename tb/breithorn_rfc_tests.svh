@@ -2129,12 +2129,6 @@
         for (int r = 0; r < 8; r++)
           push(write_op(w, r));
       wait_quiet();
-      // The reads are of the stream's type, so that type preference does not hold them back.
-      reads.push_back(read_op(1, bank_y[0], bank_y[1], kind));
-      reads.push_back(read_op(1, bank_y[2], bank_y[3], kind));
-      foreach (reads[i])
-        push(reads[i]);
-
       // warp 0's far load goes out first, and its stall is placed in the stream
       load = load_op(0, pinned ? bank_x[0] : 24, 8'h01, 1'b0, 1, 1, 1);
       load.manual = 1;
@@ -2167,6 +2161,13 @@
       wait_out(stream[0]);
       for (int k = 0; k < 4; k++)
         push(make_op(4, OP_MEM, 0, 1'b0, store_reg, 1'b1, k, 1'b1));
+      // Warp 1 gets its reads only now that every active warp has work, so that no idle warp hands
+      // it a slot before the demotion. They are of the stream's type, so that type preference does
+      // not hold them back.
+      reads.push_back(read_op(1, bank_y[0], bank_y[1], kind));
+      reads.push_back(read_op(1, bank_y[2], bank_y[3], kind));
+      foreach (reads[i])
+        push(reads[i]);
       cycles(offset);
       stall_at = cycle + 1;
       raw_event(EVENT_STALL, 0, stall_at);
@@ -2221,6 +2222,8 @@
         for (int r = 0; r < 8; r++)
           push(write_op(w, r));
       wait_quiet();
+      // Warp 4 holds a result, so that it is not idle and hands warp 1 no slot before the demotion.
+      park(4);
       read = read_op(1, fill_reg, fill_reg);
       push(read);
       load = load_op(0, 24, 8'hFF, 1'b0, 1, 1, 1);
@@ -2249,6 +2252,7 @@
       push(make_op(4, OP_MEM, 0, 1'b0, store_reg, 1'b1, 0, 1'b1));
       wait_out(read, 4000);
       raw_event(EVENT_WB, 0, cycle + 1, 24);
+      unpark(4);
       wait_rotating();
     endtask
 
