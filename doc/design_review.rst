@@ -87,7 +87,9 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - serious
      - Channel of about 26 um and east strip of about 41 um.
      - first placement's density map and global-route overflow by region,
-       recorded in ``runs/``
+       recorded in ``runs/``. The channel held 45% of its rows at placement
+       and none of its gcell edges overflowed at global route in the routed
+       runs (``runs/2026-12-20-first-route.rst``).
    * - R9
      - The queue, ``WSET``, the writeback registers and the cached masks were
        left ungated (about 2,300 flops), so about 78% of flops are gated and
@@ -96,7 +98,10 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - Those registers are gated, a branch gate covers the cache strip, and
        the specification estimates the idle ratio.
      - gated-flop share (at least 90%) and idle-power script on the final
-       netlist
+       netlist. The first routed netlist had 90.4% gated but idle power at
+       26% of full load, since 1,190 free flops and 641 inferred gates on the
+       free clock kept the tree running. After the changes in R18 the share
+       is 97.1% and idle power 14.75% (``runs/2026-12-20-first-route.rst``).
    * - R10
      - ``bench_swap_cycles`` reads one run, so a failing swap in a later run
        passes.
@@ -196,3 +201,17 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - bench run ``fill_pressure``: every bank, lane latency 1 to 3, a result
        in every planned fill cycle, stores waiting to miss in the bank; the
        assertion that two fills never wait
+   * - R18
+     - Found by the first idle-power run rather than by review. Idle power
+       was 26% of full load. The ``WSET`` masks (512 flops) kept their
+       multiplexer because their enable came from the register port's
+       ``cfg_clk`` fields, registers with a synchronous reset got no gate
+       because the reset is untimed through the test bypass, and the queue's
+       260 inferred gates sat on the free clock.
+     - serious
+     - ``WSET`` written from a strobe registered in the core domain, enables
+       on the scheduler's slot state, a sixth root gate ``u_gate_queue`` over
+       the queue, and the x2 gate cell for inferred gates. This changes the
+       clock structure, and it has not had a review of its own.
+     - bench runs (all), equivalence of the netlist, gated-flop and
+       idle-power checks on every routed run

@@ -601,3 +601,13 @@ The bench measures three figures at the ports.
   fill). The bench measures it only when the demoted warp has nothing in
   flight, the other slots have no work and the promoted warp's first
   operation hits. The limit is 12.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that the README names for the full sign-off
+run. A later change to ``rtl/`` needs a reason from a sign-off or run report, a
+design review or a failing test, and the commit that makes it names that
+reason. The testbench, the reference model and the layout scripts may still
+change, and a change of the RTL after the freeze is reviewed again as the
+design review describes.
