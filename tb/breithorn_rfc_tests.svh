@@ -2023,10 +2023,6 @@
         push(write_op(0, r));
       wait_quiet();
       occupy(fillers);
-      reads.push_back(read_op(1, bank_y[0], bank_y[1]));
-      reads.push_back(read_op(1, bank_y[2], bank_y[3]));
-      foreach (reads[i])
-        push(reads[i]);
       cycles(20);
 
       // With every slot taken and no far load counted, the engine has no work and its gate closes.
@@ -2042,6 +2038,12 @@
       load.manual = 1;
       push(load);
       wait_out(load);
+      // Warp 1 gets its reads only now, while warp 0 has results in flight and is not idle, so
+      // that the demotion and not an idle warp hands it slot 0.
+      reads.push_back(read_op(1, bank_y[0], bank_y[1]));
+      reads.push_back(read_op(1, bank_y[2], bank_y[3]));
+      foreach (reads[i])
+        push(reads[i]);
       stall_at = cycle + 1;
       raw_event(EVENT_STALL, 0, stall_at);
       raw_event(EVENT_WB, 0, stall_at + latency + 40, load.dst, load.mask);
@@ -2059,7 +2061,7 @@
 
       foreach (reads[i])
         wait_out(reads[i]);
-      if (reads[0].out <= held.written)
+      if (held.written < 0 || reads[0].out <= held.written)
         fail($sformatf("warp 1 issued in cycle %0d, before warp 0's result in cycle %0d", reads[0].out, held.written));
       note($sformatf("bank %0d, latency %0d: result in cycle %0d, stall in %0d, warp 1 out in %0d", bank, latency,
                      held.written, stall_at, reads[0].out));
@@ -2068,6 +2070,7 @@
       while (load.written < 0)
         cycles(1);
       read_all(0);
+      unpark_all();
       wait_rotating();
       csr_check(ADDR_ERROR);
     endtask
@@ -2129,6 +2132,8 @@
         for (int r = 0; r < 8; r++)
           push(write_op(w, r));
       wait_quiet();
+      // Warp 4 holds a result until its stores come, so that it is not idle and hands warp 1 no slot.
+      park(4);
       // warp 0's far load goes out first, and its stall is placed in the stream
       load = load_op(0, pinned ? bank_x[0] : 24, 8'h01, 1'b0, 1, 1, 1);
       load.manual = 1;
@@ -2155,19 +2160,19 @@
       end
       foreach (gates[i])
         wait_out(gates[i]);
+      // Warp 1 gets its reads only now that every active warp has work, so that no idle warp hands
+      // it a slot before the demotion, and they are taken before the stream needs the issue port.
+      // They are of the stream's type, so that type preference does not hold them back.
+      reads.push_back(read_op(1, bank_y[0], bank_y[1], kind));
+      reads.push_back(read_op(1, bank_y[2], bank_y[3], kind));
+      foreach (reads[i])
+        push(reads[i]);
       cycles(8);
       foreach (gates[i])
         raw_event(EVENT_WB, gates[i].warp, cycle + 1 + i, 0);
       wait_out(stream[0]);
       for (int k = 0; k < 4; k++)
         push(make_op(4, OP_MEM, 0, 1'b0, store_reg, 1'b1, k, 1'b1));
-      // Warp 1 gets its reads only now that every active warp has work, so that no idle warp hands
-      // it a slot before the demotion. They are of the stream's type, so that type preference does
-      // not hold them back.
-      reads.push_back(read_op(1, bank_y[0], bank_y[1], kind));
-      reads.push_back(read_op(1, bank_y[2], bank_y[3], kind));
-      foreach (reads[i])
-        push(reads[i]);
       cycles(offset);
       stall_at = cycle + 1;
       raw_event(EVENT_STALL, 0, stall_at);
@@ -2189,6 +2194,7 @@
 
       read_all(0);
       read_all(1);
+      unpark(4);
       wait_rotating();
       csr_check(ADDR_ERROR);
     endtask
@@ -2222,10 +2228,7 @@
         for (int r = 0; r < 8; r++)
           push(write_op(w, r));
       wait_quiet();
-      // Warp 4 holds a result, so that it is not idle and hands warp 1 no slot before the demotion.
       park(4);
-      read = read_op(1, fill_reg, fill_reg);
-      push(read);
       load = load_op(0, 24, 8'hFF, 1'b0, 1, 1, 1);
       load.manual = 1;
       push(load);
@@ -2238,6 +2241,13 @@
       foreach (held[i])
         wait_out(held[i]);
       wait_out(load);
+      // Warp 1 gets its read only now that every active warp holds a result, warp 4 the parked one,
+      // so that no idle warp hands it a slot. It is ready before the stall.
+      read = read_op(1, fill_reg, fill_reg);
+      push(read);
+      while (to_issue[1].size() != 0)
+        @(core_tick);
+      cycles(2);
       stall_at = cycle + 1;
       raw_event(EVENT_STALL, 0, stall_at);
       raw_event(EVENT_WAKE, 0, stall_at + 20);
