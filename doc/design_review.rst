@@ -215,3 +215,94 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        clock structure, and it has not had a review of its own.
      - bench runs (all), equivalence of the netlist, gated-flop and
        idle-power checks on every routed run
+   * - R19
+     - The branch gate over the cache closes when nothing is in S or R and no
+       writeback or fill is on its way. With the gate shut, a core reset would
+       leave valid and pinned bits of warps 0 to 3 standing, ``opnd_valid``
+       would stay high after an operand, and a late drain or an invalidate at
+       a decision would lose its clear, so a warp is never promoted again.
+     - serious
+     - No change to the RTL. The gate covers only the data words, the tags and
+       the two operand registers, and opens in every cycle that loads one of
+       them. The state bits, ``opnd_valid`` and the operation fields are on
+       the free clock. The specification now lists what the gate covers and
+       when it opens.
+     - bench run ``reset_core`` (review checks at its end: a core reset with
+       entries valid and the gate shut through it, then warp 0 issues); the
+       operand check of every run; the cache's assertion that no gated
+       register loads while the gate is closed
+   * - R20
+     - A warp promoted with no fills is selected by S in its fresh cycle,
+       while the slot's cached mask still holds the previous warp's bits, so
+       a source predicted to hit has no tag and the operand is wrong.
+     - serious
+     - No change to the RTL. S already takes nothing from a slot in its fresh
+       cycle, and the slot's row loads from the new warp then. The
+       specification now says so.
+     - assertion in ``rfc_sched`` that no operation issues from a fresh slot,
+       checked in every bench run
+   * - R21
+     - Clearing the ``WSET`` masks and the scoreboard rows in a core reset puts
+       the reset into their enables, so 512 and more flops keep their
+       multiplexers on the free clock and idle power rises to about 17%.
+     - serious
+     - No change. The masks and rows have no reset, and a per-warp flag reset
+       with the core makes an unwritten mask or row read as zero. In the
+       netlist all 512 ``WSET`` flops and all 512 row flops sit behind 48 leaf
+       gates each. The specification now states the rule.
+     - bench run ``reset_core``: ``WSET`` read after a core reset; gated-flop
+       check on the netlist
+   * - R22
+     - A ``cfg_clk`` reset between the access to ``WSET[3]`` and the mask write
+       one core cycle later clears the held data word, so the mask loads 0.
+     - serious
+     - No change to the RTL, whose held fields have no reset. The interface
+       page said the cfg side clears them, and now says they keep their
+       values.
+     - bench run ``reset_core`` (review checks at its end: ``cfg_rst_n`` at
+       each core cycle of a ``WSET`` write)
+   * - R23
+     - The queue's gate closes when no entry is in use, so a credit-return
+       flop set as the last entry frees never falls, and credits are returned
+       every cycle until the next push.
+     - serious
+     - No change to the RTL. An entry stays in use through its retiring cycle,
+       in which the credit flop is high, so the flop falls at the edge that
+       ends its use. The specification now says so.
+     - the queue's assertion that retirement stays in step with its entries,
+       and the scheduler's assertion on the credit pool, in every bench run
+   * - R24
+     - By the stated inference rule the writeback capture registers and the
+       instruction buffers, whose enables start at input ports, get no gate,
+       yet the count of free flops leaves them out.
+     - minor
+     - The rule was inaccurate. Synthesis gates an enable from an input port
+       with its input delay, and the netlist has 18 gates on the 256 capture
+       flops and gates on every instruction buffer. The specification now
+       says so, and the count stands.
+     - gated-flop check on the netlist
+   * - R25
+     - A ``WSET`` write meets a promotion of the same warp, and the outcome is
+       not stated.
+     - minor
+     - The interface page now lists the case. Until ``csr_ack`` rises the
+       promotion may fill from the old or the new mask, and after it from the
+       new one.
+     - none beyond ``random``, which changes working sets in traffic; the
+       order is free
+   * - R26
+     - The reset state of the idle detectors is not given, so ``STATUS`` bits
+       25:21 after a reset are unknown, and a gate that reset shut would give
+       its unit only one reset edge.
+     - minor
+     - No change to the RTL. The detectors run on the free clock and reset
+       open. The specification and the ``STATUS`` row now give the reset state.
+     - bench run ``reset_core`` (review checks at its end: ``STATUS`` read
+       just after a core reset shows every gate open)
+   * - R27
+     - The insertion estimate of 330 ps leaves out the root or branch gate and
+       the leaf gate in front of each gated flop, against a 350 ps cap.
+     - minor
+     - The specification now adds the gates and gives the routed figure with
+       every gate in place, 276.7 to 316.2 ps with 39.6 ps of skew.
+     - clock-tree check on every routed run

@@ -252,7 +252,9 @@ mid-handshake can take a stale acknowledge for the next request.
      - read
      - see bits
      - bits 15:0 active warps, bits 20:16 pending warp count, bits 25:21
-       gate open for banks 0 to 3 and the swap engine
+       gate open for banks 0 to 3 and the swap engine; 0x03F0_0000 at the
+       end of a core reset (16 pending warps, every gate open), and the gate
+       bits clear once ``IDLE_CFG`` cycles pass with no work
    * - 0x12
      - ``ERROR``
      - read, write 1 to clear
@@ -312,6 +314,10 @@ Requests that meet
      - dropped, ``ERROR`` bit 1
    * - register write and a core reset
      - a write acknowledged before the reset is undone by it
+   * - ``WSET[w]`` write and a promotion of warp ``w``
+     - order free until ``csr_ack`` rises: the promotion fills from the old or
+       the new mask; a promotion decided after ``csr_ack`` rises uses the new
+       mask
    * - writeback, issue and load events in the first cycle after a core reset,
        ``ld_drained`` high at the second edge
      - a writeback or load event sampled at the third edge with
@@ -355,9 +361,11 @@ Resets
   operation at the fourth.
 
 ``cfg_rst_n`` alone
-  The cfg side clears its request, ``csr_ack`` and its captured fields at once
-  and ignores ``csr_req`` while in reset. The core side finishes an access in
-  progress and waits for the internal request to fall. After the reset the
+  The cfg side clears its request and ``csr_ack`` and ignores ``csr_req`` while
+  in reset. The captured address, data and direction keep their values,
+  because the core side writes a ``WSET`` mask from them one cycle after it
+  performs the access, and a write performed before the reset completes. The
+  core side finishes an access in progress and waits for the internal request to fall. After the reset the
   cfg side raises no new request until the returned acknowledge is low, so a
   request held on ``csr_req`` in the first cycle after the reset is performed
   once. The core logic is not affected.

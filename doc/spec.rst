@@ -329,16 +329,27 @@ swap engine and one for the write-around queue. The bank and swap gates are
 each under an ``rfc_idle`` detector with a threshold of 5 to 10 cycles from
 ``IDLE_CFG``. A detector closes its gate after that many cycles with no request
 and no work, and a request opens it with its first clock edge at the end of the
-cycle after the request. A bank's requests are a predicted miss in S, a queue
+cycle after the request. The detectors run on the free clock and reset open, so
+every unit behind them is clocked from the second edge of a core reset and its
+synchronous reset acts. With no work the gates close again 10 cycles after the
+reset, at the reset threshold. A bank's requests are a predicted miss in S, a queue
 entry for the bank, any captured load event, and a swap or late drain that
 still has to use the bank. The engine's requests are a captured load event, a
 decision, and the waiting work listed under the swap engine. The queue's gate
 has no detector. Its enable is high during a core reset, in a cycle with a
-push, and while any entry is in use. Those are the only cycles in which a
-queue register can change, so the queue is clocked exactly when it needs an
-edge, and its synchronous reset still sees the clock. A branch gate covers the
-cache entries and the operand registers, and closes when no operation is in S
-or R and no writeback or fill is on its way.
+push, and while any entry is in use. An entry is in use up to and including
+its retiring cycle, in which the flop that returns its credit is high, so that
+flop falls at the edge that ends the entry's use. Those are the only cycles in
+which a queue register can change, so the queue is clocked exactly when it
+needs an edge, and its synchronous reset still sees the clock.
+
+A branch gate covers the data words and tags of the cache entries and the two
+256-bit operand registers. It is open in exactly the cycles that load one of
+them: a writeback or a fill on the write port, and an operand taken from a hit
+or from a miss. The entries' valid, dirty, pending and pinned bits,
+``opnd_valid`` and the operation fields stay on the free clock. A core reset, the
+end of an operand, an invalidate at a decision, a pin and a drain's clear
+therefore need no edge of the branch gate.
 
 Leaf gates, inferred by synthesis from register enables, cover each cache entry
 by lane, the operand registers, the instruction buffers, the scoreboard, the
@@ -348,7 +359,10 @@ infers a gate only for an enable that starts at flops of its own clock on a
 timed path and is not late. An enable that reads the reset, which test mode wires
 straight from the pin, or the register port's held request fields, which cross
 from ``cfg_clk``, keeps its multiplexer. So does an enable that the data makes
-redundant. Hence a few rules in the RTL:
+redundant. An enable from an input port of ``core_clk`` counts as a timed path
+with its input delay, so the writeback capture registers and the instruction
+buffers get gates from ``wb_valid`` and ``issue_valid``. Hence a few rules in
+the RTL:
 
 * A ``WSET`` mask is written one cycle after the access is performed, from a
   strobe and a warp index registered in the core domain. The held data word is
@@ -356,9 +370,13 @@ redundant. Hence a few rules in the RTL:
 * The far-load counts clear on a registered copy of the core reset, so they
   clear at the second edge of a reset. Nothing reads them while the slice is in
   reset.
-* A slot's cached mask clears in the slot's fresh cycle after a promotion,
-  when S does not read it, and its scoreboard row loads only when a pop, a
-  clear or a new warp can change it.
+* The ``WSET`` masks and the scoreboard rows have no reset. A flag per warp,
+  reset with the core, records a write of the mask or a set of the row since
+  the reset, and a mask or row without its flag reads as zero.
+* S takes no operation from a slot in its fresh cycle, the cycle after a
+  promotion. The slot's cached mask clears in that cycle, and its scoreboard
+  row loads the new warp's row then. Otherwise the row loads only when a pop
+  or a clear can change it.
 
 Inferred gates use the x2 gate cell, which drives about 12 flops where the x1
 drives about 6, so a 32-bit row such as a ``WSET`` mask takes three gates.
@@ -558,8 +576,12 @@ block is flat, so the sign-off timing of the block is its flat timing, and no
 timing across a hierarchy needs a separate run.
 
 The far corners of the east strip are about 230 um of wire from the clock entry,
-which estimates about 330 ps of insertion at SS against the 350 ps cap. The
-tree is built on M5 and above and the root gates sit next to the entry.
+which estimates about 330 ps of insertion at SS against the 350 ps cap. A
+gated flop also sits behind one or two gates (a root or branch gate, then an
+inferred x2 leaf gate), which the wire estimate leaves out. The routed block
+with every gate in place measured 276.7 to 316.2 ps at SS, macros included,
+with 39.6 ps of skew, so the gates fit inside the cap. The tree is built on M5
+and above and the root gates sit next to the entry.
 
 Test
 ----

@@ -102,8 +102,9 @@ also be run alone by their own ``+test`` name.
      - core reset in mid-traffic and at each phase of a register read and
        write, an access in the first cycle after it, a writeback in the first
        cycle after it; far loads out across a core reset with lanes that keep
-       their events, held back by ``ld_drained``
-     - R6, R7, R13
+       their events, held back by ``ld_drained``; then the review checks of
+       the clock gates
+     - R6, R7, R13, R19, R21, R22, R26
    * - ``reset_cfg``
      - cfg reset in mid-handshake with a request held into the first cycle
        after it
@@ -245,6 +246,56 @@ warp's row, except in the slot's fresh cycle. The row register loads only when
 a pop, a clear or a new warp can change it, and with the assertion every bench
 run checks that this enable misses no change. With the queue's clear left out
 of the enable, it fired in the ``uncached`` run.
+
+The review checks of the clock-gating arrangement (``tb/review_checks.svh``)
+run at the end of ``reset_core``, after ``reset_loads``, and alone as
+``+test=review_checks``. Two assertions join them in the RTL. Each was seen to
+fail on a copy of the RTL built and run in Verilator outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - seen failing on a copy of the RTL with
+   * - core reset with the branch gate shut
+     - warps 0 to 3 cache four registers each and the slice goes idle, so the
+       branch gate is shut through a core reset. ``WSET`` reads 0 after it,
+       warp 0's first operation comes out within 200 cycles, and every warp
+       then writes and reads its registers.
+     - the state bits reset only while the gate is open (``review_checks``
+       alone: warp 0's operation never comes out; ``reset_core`` times out
+       earlier), and the written flags of ``WSET`` left out of the reset
+       (``WSET[0]`` reads 0x0F0F at the older check in the same run)
+   * - register-port reset in a mask write
+     - ``cfg_rst_n`` falls 0 to 35 core cycles after a write to ``WSET[3]`` is
+       put on the port, so one reset lands between the access and the mask
+       write. ``WSET[3]`` then holds its old or its new value, and
+       ``WSET[0]`` to ``WSET[2]`` are unchanged.
+     - held fields cleared at once by ``cfg_rst_n`` (``WSET[3]`` reads 0 at a
+       delay of 18 cycles)
+   * - detectors out of reset
+     - a ``STATUS`` read put on the port during a core reset is performed
+       just after it and shows every gate open (0x03F0_0000), and a read 20
+       cycles later shows every gate shut
+     - detectors that reset shut (``STATUS`` reads 0x0010_0000)
+   * - assertion in ``rfc_cache``
+     - no data word, tag or operand register loads while the branch gate is
+       closed
+     - ``load_b`` left out of the gate's enable (``swap`` fails, ``workload``
+       passes)
+   * - assertion in ``rfc_sched``
+     - no operation issues from a slot in its fresh cycle
+     - the fresh-cycle term left out of S's eligibility (``swap`` fails,
+       ``masks`` passes)
+
+Three more copies showed that existing checks cover the rest of the review:
+``opnd_valid`` loaded only with the branch gate open (``workload`` fails at
+the operand check), a drain's invalidate lost with the gate shut (``swap`` and
+``loads`` fail at the assertion that a fill never lands in an entry whose
+drain is unread), and the queue's gate shut in an entry's retiring cycle
+(``uncached`` fails at the assertion on the credit pool, ``workload``
+passes).
 
 Known weaknesses
 ----------------

@@ -361,6 +361,8 @@ module rfc_cache #(
         else $error("predicted hit of source B differs from the tag match");
       assert (!(request_first && request_wr) || ((|match_dst) == request_hit_dst))
         else $error("predicted hit of the destination differs from the tag match");
+      assert (!(load_a || load_b || (|write_entry)) || clock_enable)
+        else $error("cache register loads while the branch gate is closed");
       assert (!(fill_valid && wb_write_q))
         else $error("fill and writeback on the write port in one cycle");
       assert (!(|(fill_select & valid_q & ~drain_select)))

@@ -992,6 +992,8 @@ module rfc_sched #(
         else $error("a warp sits in two slots");
       assert (!(swap_start || late_start) || swap_may_start)
         else $error("decision without the queue held back");
+      assert (!(issue_now && (|(grant & fresh_q))))
+        else $error("operation issued from a slot in its fresh cycle");
       for (int s = 0; s < ACTIVE_WARPS; s++)
         assert (!slot_valid_q[s] || fresh_q[s] || (slot_row_q[s] == sb[slot_warp_q[s]]))
           else $error("slot row out of step with the scoreboard");

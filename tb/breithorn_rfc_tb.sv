@@ -989,6 +989,7 @@ module breithorn_rfc_tb;
     endtask
 
     `include "breithorn_rfc_tests.svh"
+    `include "review_checks.svh"
   endclass
 
   bench_runs runs;
@@ -1050,7 +1051,10 @@ module breithorn_rfc_tb;
       "masks": runs.test_masks();
       "uncached": runs.test_uncached();
       "loads": runs.test_loads();
-      "reset_core": runs.test_reset_core();
+      "reset_core": begin
+        runs.test_reset_core();
+        runs.review_checks();
+      end
       "reset_cfg": runs.test_reset_cfg();
       "random": runs.test_random();
       "registers": runs.test_registers();
@@ -1061,6 +1065,7 @@ module breithorn_rfc_tb;
       "late_load_prefetch": runs.test_late_load_prefetch();
       "slow_lanes": runs.test_slow_lanes();
       "fill_pressure": runs.test_fill_pressure();
+      "review_checks": runs.review_checks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     close_figures();
