@@ -60,8 +60,12 @@ for {set y $bump_offset} {$y + $bump_pad / 2.0 <= $die_height} {set y [expr {$y 
           continue
         }
         set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        if {abs($centre - $x) <= $bump_pad / 2.0} {
-          dict lappend feed_points $net [format {["M9", %.3f, %.3f]} $centre $y]
+        if {abs($centre - $x) > $bump_pad / 2.0} {
+          continue
+        }
+        # A pad joins each strap under it along its whole width, not at one point.
+        for {set step [expr {-$bump_pad / 2.0}]} {$step <= $bump_pad / 2.0} {set step [expr {$step + $feed_step}]} {
+          dict lappend feed_points $net [format {["M9", %.3f, %.3f]} $centre [expr {$y + $step}]]
         }
       }
     }

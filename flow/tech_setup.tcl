@@ -303,10 +303,11 @@ write_list $out/libs_synthesis.txt $synthesis_libs
 # Capacitance follows the rules' tables (pF per um and side) for a minimum-width wire whose two
 # sides each have a neighbour at minimum spacing with the probability of the track occupancy, and
 # which lies over the layer below and under the layer above with that same probability. The
-# occupancy of each signal layer is fitted to the extraction of this block's first routing
-# (2026-12-20-first-route in runs/), where one figure of 0.4 for all layers left M5 to M7 up to
-# 9% high. M1, M8 and M9 carry no routed signal and keep 0.4.
-array set occupancy {M1 0.40 M2 0.44 M3 0.38 M4 0.39 M5 0.36 M6 0.35 M7 0.33 M8 0.40 M9 0.40}
+# occupancy of each signal layer is fitted to the mean extracted capacitance of this block's
+# first three routings (2026-12-20-first-route in runs/). One figure of 0.4 for all layers left
+# M5 to M7 up to 9% high, and a fit to the first routing alone left M6 5.8% high on a later one.
+# M1, M8 and M9 carry no routed signal and keep 0.4.
+array set occupancy {M1 0.400 M2 0.424 M3 0.380 M4 0.384 M5 0.349 M6 0.329 M7 0.325 M8 0.400 M9 0.400}
 set rules_file $kit/rcx_patterns.rules
 set channel [open $rules_file r]
 set table ""

@@ -8,8 +8,10 @@ set rail_pitch 0.54
 set straps(M5) {0.12 5.28 10.8 2.7}
 set straps(M6) {0.288 5.112 10.8 2.7}
 set straps(M7) {0.544 4.856 10.8 5.4}
-set straps(M8) {1.6 3.8 10.8 1.0}
-set straps(M9) {1.6 3.8 10.8 1.0}
+# M8 and M9 at half the pitch of the straps below: M9 is thin, and at 10.8 um the west strip
+# dropped 2.6% of VDD between its bumps with every pad feeding its straps along their width.
+set straps(M8) {1.6 1.1 5.4 1.0}
+set straps(M9) {1.6 1.1 5.4 1.0}
 
 # Macro grid joining the SRAM supply pins on M4 to M5
 set sram_strap {0.12 0.96 2.16 0.9}
@@ -26,3 +28,5 @@ set cut_pitch(M8,M9) 0.114
 set bump_pitch 40.0
 set bump_offset 20.0
 set bump_pad 16.0
+# Spacing of the feed points along a strap under a pad
+set feed_step 2.0
