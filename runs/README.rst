@@ -49,3 +49,27 @@ router's violations, and area the standard-cell area.
      - 117 (trial route)
      - not routed
      - 13,932 placed
+   * - ``2026-12-20-first-route.rst``, run 1
+     - GDS, sign-off on the build
+     - +26.3 (extracted), +42.6 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 28
+     - 0 (router), 320 M4.S.2 markers (sign-off drc)
+     - 14,564 routed
+   * - ``2026-12-20-first-route.rst``, run 3
+     - GDS, own checks
+     - +45.3 (extracted)
+     - 0
+     - +5.6 (FF)
+     - 44
+     - 0 (router)
+     - 14,547 routed
+   * - ``2026-12-20-first-route.rst``, first clean sign-off
+     - full ``make signoff`` from a clean checkout
+     - +56.6 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 19
+     - 0 (sign-off drc)
+     - 14,259 routed
