@@ -230,7 +230,17 @@ operation credit, so the watch could not issue even after a wrong demotion,
 and the check could not fail. It now issues an operation without a result.
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. MUTANT_FIGURES
+control logic. On the frozen RTL with every review test in place, the bench
+caught 28 of 30 (93%, bar 85%) and 17 of 20 (85%, bar 70%). These survived,
+as the check printed them, and each is owed a better test:
+
+.. code-block:: text
+
+   rtl/rfc_csr.sv:75: '!ack_synced' stuck at 1 in the request accept
+   u_sched.sb_clear: bit 11 of 'sb_clear[w][cache_done_reg] = 1'b1' stuck at 0
+   rtl/rfc_swap.sv:133: 'if (pending[k] && !STEP_IS_FILL[k])' stuck at 1
+   rtl/rfc_csr.sv:83: 'accept_request' stuck at 1 as the capture enable
+   rtl/rfc_sched.sv:461: 'grant_hit_dst | hit_dst[s]' stuck at 1
 
 The one at ``rfc_swap.sv`` line 133 stops the engine from taking a drain
 ahead of a fill that is held back, so a swap under writeback traffic only
@@ -239,7 +249,12 @@ gets slower. No run bounds that time, so none can catch it. With another draw
 modules, under the bar, and 19 of 20 in control logic. That draw has not been
 repeated.
 
-NETLIST_FIGURES
+Line coverage over all runs is 100% (961 of 961) and branch coverage 99.76%
+(412 of 413; the one left is the test-mode arm of the reset synchronizer's
+bypass), and CI runs coverage from the RTL freeze on. The sign-off's netlist
+simulation runs every bench run on the synthesized and the routed netlist from
+three random starts and from all ones, and the full sign-off record in
+``runs/`` gives its result.
 
 ``rfc_sched`` asserts that the scoreboard row held for a valid slot equals its
 warp's row, except in the slot's fresh cycle. The row register loads only when
@@ -336,7 +351,14 @@ Known weaknesses
   after the stall, against 13 without contention. No limit covers this case,
   and the bench checks none.
 * The three review tests run inside ``ordering``, because sign-off allows
-  twelve runs. That run now takes about 99,000 cycles, 110 us in Verilator.
+  twelve runs. That run now takes about 90,000 cycles, 100 us in Verilator.
   The four-state simulator keeps the bench's time to whole nanoseconds, which
   stretches the clock to 2 ns, so there it takes about 200 us. The watchdog
   was raised from 150 us to 400 us for it.
+* The reference model frees an idle warp's slot a fixed 3, 5 or 7 cycles after
+  its last writeback, while the RTL can be later under contention. A directed
+  test that makes a pending warp ready while an active warp is idle can see
+  the model's active set differ from the RTL's, as one of the fill-pressure
+  rounds did before its set-up was changed.
+* Idle standard-cell power passes by 0.25 points (14.75% against 15%), so a
+  small change of the gating or of the workload's window can fail it.
