@@ -171,7 +171,7 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        set instead of waiting for it. The ordering page now says that the
        first rule also covers this case. An assertion checks that no register
        is tagged in two entries.
-     - bench run ``late_load_prefetch``: a pinned r5 and an uncached r9, data
+     - bench run ``ordering`` (``late_load_prefetch`` at its end): a pinned r5 and an uncached r9, data
        from 6 cycles before to 10 cycles after a slot is free for warp 0
    * - R16
      - At an idle threshold of 5, a stall wakes the engine and the banks, but
@@ -184,7 +184,7 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        waits for it and wakes the bank of each step from the decision to the
        end of the swap or late drain. The specification now states these
        wakes.
-     - bench run ``slow_lanes``: every bank, result latency 12 to 120 cycles,
+     - bench run ``ordering`` (``slow_lanes`` at its end): every bank, result latency 12 to 120 cycles,
        ``STATUS`` read with every bank gate closed while the demotion waits;
        the assertion that no bank is accessed while gated
    * - R17
@@ -198,7 +198,7 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        a fill only when no earlier fill is unwritten, so at most one ever
        waits, and misses and the queue keep off the bank until the waiting
        word is written.
-     - bench run ``fill_pressure``: every bank, lane latency 1 to 3, a result
+     - bench run ``ordering`` (``fill_pressure`` at its end): every bank, lane latency 1 to 3, a result
        in every planned fill cycle, stores waiting to miss in the bank; the
        assertion that two fills never wait
    * - R18
