@@ -360,5 +360,6 @@ Known weaknesses
   test that makes a pending warp ready while an active warp is idle can see
   the model's active set differ from the RTL's, as one of the fill-pressure
   rounds did before its set-up was changed.
-* Idle standard-cell power passes by 0.25 points (14.75% against 15%), so a
-  small change of the gating or of the workload's window can fail it.
+* Idle standard-cell power passes by 0.8 points (14.21% against 15% in the
+  full sign-off run), so a small change of the gating or of the workload's
+  window can fail it.

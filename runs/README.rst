@@ -73,3 +73,11 @@ router's violations, and area the standard-cell area.
      - 19
      - 0 (sign-off drc)
      - 14,259 routed
+   * - ``2026-12-20-full-signoff.rst``
+     - full ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +66.6 (sign-off)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 45 over the adjusted capacity, all with free tracks
+     - 0 (sign-off drc)
+     - 14,293 routed

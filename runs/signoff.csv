@@ -1,0 +1,25 @@
+name,figure,value
+breithorn_rfc,bench_hit_ipc,1
+breithorn_rfc,bench_idle_end_ns,4009.6
+breithorn_rfc,bench_idle_start_ns,3509.65
+breithorn_rfc,bench_load_end_ns,3419.66
+breithorn_rfc,bench_load_start_ns,1154.33
+breithorn_rfc,bench_miss_cycles,5
+breithorn_rfc,bench_swap_cycles,9
+breithorn_rfc,bench_uncached_ipc,0.4487
+breithorn_rfc,bench_uncached_ipc_after_reset,0.2384
+breithorn_rfc,bench_uncached_ipc_lat6,0.3114
+breithorn_rfc,bench_uncached_rmw_ipc,0.4023
+breithorn_rfc,cell_area_um2,8368.25
+breithorn_rfc,core_area_um2,25917.4
+breithorn_rfc,die_area_um2,27391.7
+breithorn_rfc,excepted_endpoints,3196
+breithorn_rfc,exceptions,10
+breithorn_rfc,hold_slack_ns,0.007821
+breithorn_rfc,max_delays_ns,1.111
+breithorn_rfc,period_ns,1.111
+breithorn_rfc,power_mw,45.2946
+breithorn_rfc,setup_slack_ns,0.066566
+breithorn_rfc,synth_cells,46076
+breithorn_rfc,timed_endpoints,55446
+breithorn_rfc,wire_length_um,524207

@@ -7,38 +7,47 @@ cache backed by four SRAM banks (sixteen `fakeram7_128x64`), and swaps working
 sets in and out as warps stall on far loads. It is built flat in ASAP7 for
 900 MHz at the SS corner (0.63 V, 100 C).
 
-<img src="doc/layout.png" alt="placed layout" width="210">
+<img src="doc/layout.png" alt="routed layout" width="210">
 
-The picture shows the placed block (`make picture`, from the first-placement
-run): the west strip with the scheduler and register port, two columns of
-eight macros grouped by lane pair, the channel with the bank registers and
-crossbar, and the cache strip on the east edge.
+The picture shows the routed block (`make picture`): the west strip with the
+scheduler, register port and root clock gates, two columns of eight macros
+grouped by lane pair, the channel with the bank registers and crossbar, and
+the cache strip on the east edge.
 
-**Status: not signed off.** The block is placed at the real clock with its
-constraints, scan chains and power grid. The clock tree, routing, GDS and the
-full sign-off run have not been done. The placement figures come from commit
-857ad00 and the bench figures from commit 4d34eed. Later commits change no RTL
-or layout script.
+**Status: SIGNOFF PASS.** The block signs off in full, and every own check
+passes. The RTL is frozen (see the specification's last section). The figures
+below come from `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean
+checkout of commit 7a7aee8 (record `runs/2026-12-20-full-signoff.rst`),
+bench figures included. Later commits change no RTL or layout script.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk at SS, setup | 1,111 ps | +48.0 ps WNS after placement, ideal clocks, 5% OCV | runs/2026-12-20-first-placement.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run` |
+| core_clk at SS, setup | 1,111 ps, 5% OCV, 33 ps uncertainty | +66.6 ps WNS, extracted | sign-off slack |
+| hold, every corner | not negative | +7.8 ps at FF | sign-off slack |
 | hit throughput (`bench_hit_ipc`) | at least 1.0 | 1.0 | bench run `workload` |
-| swap of 4 dirty + 4 live (`bench_max_swap_cycles`) | at most 12 | 9 | bench run `swap` |
-| miss (`bench_max_miss_cycles`) | at most 5 | 5 (two sources in one bank), 4 for one | bench run `miss` |
-| uncached-destination rate | 4/(7+L) | 0.449 at L = 2 | bench run `uncached` |
-| cells | about 50,000, ceiling 100,000 | 46,676 after synthesis | `make synth` |
-| utilization | 48% | 48.2% of the core | floorplan check |
-| scan chains | at most 600 flops, one clock each | 24 chains of 78 to 538 | floorplan check |
-| SLVT share | at most 28% | 5.79% after placement | `checks/slvt_share.py` |
-| global-route overflow | none before detailed routing | 117 tracks in a trial global route, mostly M6 at mid-height | runs/2026-12-20-first-placement.rst |
-| insertion delay, skew | 350 ps, 80 ps | not built yet | |
-| gated flops | at least 90% | not measured yet | |
-| idle power | at most 15% of full load | not measured yet | |
-| static IR drop | 2.5% per rail | not measured yet | |
-| layer RC against extraction | within 5% | not measured yet | |
-| stage setup margins | within each stage's margin | not measured yet | |
-| sign-off | SIGNOFF PASS | not run in full; lock, design, bench and mutants (27 of 30, 16 of 20) pass, and the early checks pass on the placed DEF | `make ci` |
+| swap of 4 dirty + 4 live (`bench_max_swap_cycles`) | at most 12 | 9 | bench, all runs |
+| miss (`bench_max_miss_cycles`) | at most 5 | 5 | bench, all runs |
+| uncached-destination rate | 4/(7+L) | 0.4487 at L = 2 | bench run `uncached` |
+| cells | about 50,000, ceiling 100,000 | 46,076 after synthesis, 55,246 placed | sign-off size |
+| utilization | 48% | 47.9% of the core at the floorplan, 55% routed | floorplan check, sign-off |
+| scan chains | at most 600 flops, one clock each | 24 chains of 78 to 539, every chain shifts | floorplan and scan shift checks |
+| insertion delay, skew | 350 ps, 80 ps, macros included | 283.9 to 320.2 ps, 36.3 ps | `make clock-tree-check` |
+| SLVT share | at most 28% | 2.9% | `checks/slvt_share.py` |
+| gated flops | at least 90% | 97.1% | `checks/gated_flops.py` |
+| idle power | at most 15% of full load | 14.21% (1.62 of 11.41 mW at TT) | `make idle-power-check` |
+| static IR drop | 2.5% per rail | 1.67% | sign-off ir |
+| layer RC against extraction | within 5% | within 4.5% on M2 to M7 | `checks/layer_rc_table.tcl` |
+| stage setup margins | 56, 44 and 33 ps | +2.2, -27.4 and -23.4 ps | `checks/stage_margins.py` |
+| reset from an unknown start | no control output unknown | none | `make reset-x-check` |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; 100% lines, 99.8% branches | sign-off |
+
+Nothing fails, so there is no `signoff/pending` list. The main sign-off figures
+are recorded in `runs/signoff.csv`, against which every later run is
+compared. Open points, none of them a failing check: idle power passes by 0.8
+points, hold at FF has 7.8 ps in hand at the block level, M7's capacitance
+estimate sits 4.5% from extraction, and five mutants survive
+(`doc/verification.rst`).
 
 ## Running
 
@@ -46,11 +55,24 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the testbench and its mutants through the sign-off command, then the
-flow through placement with its stage checks, the floorplan and scan check,
-the equivalence of the placed netlist with the RTL, and the sign-off's early
-checks on the placed DEF. Other targets: `make synth`, `make place`,
-`make picture`, `make model` (the two Murphi models, outside CI).
+It runs the testbench with its coverage and mutants through the sign-off
+command, the bench in the four-state simulator, then the flow through
+placement with its stage checks, the floorplan and scan check, the
+equivalence of the placed netlist with the RTL, and the sign-off's early
+checks on the placed DEF. It takes about 8 minutes.
+
+`make signoff` builds everything from the committed files (synthesis, the
+layout stages, the GDS and the hand-off views) and then runs the sign-off
+command and the project's own checks: the power sources against the grid,
+insertion and skew with the macros' clock pins, the per-layer RC table
+against extraction, the SLVT share, the stage margins, the gated-flop share,
+idle against full-load power, a scan shift through every chain and a
+four-state reset simulation. It takes about 90 minutes at `THREADS=8` and
+much memory, so only one runs at a time. The block is flat, so its sign-off
+timing is its flat timing. Other targets: `make synth`, `make place`,
+`make final`, `make handoff` (GDS, LEF, netlist, SPEF, SDC and Liberty for
+each corner), `make picture` and `make model` (the two Murphi models,
+outside CI).
 
 Everything builds under `build/`, from the committed files and the installed
 tools.
@@ -68,12 +90,12 @@ platform is read from `$FLOW_HOME/platforms/asap7` as installed.
 
 | folder | what |
 |---|---|
-| `doc/` | the specification, interface, ordering rules, design review and integration notes |
+| `doc/` | the specification, interface, ordering rules, design review, verification and integration notes |
 | `rtl/` | the RTL, one module per file |
-| `tb/`, `model/` | the testbench, its reference model, the SRAM model and the Murphi models |
+| `tb/`, `model/` | the testbench, its reference model, the SRAM model, the scan, reset and power benches, and the Murphi models |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the technology set-up and one script per layout stage |
 | `checks/` | the project's own checks |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the sign-off record |
 | `tools/` | the tool layer |
