@@ -90,3 +90,9 @@ max = 12
 [[goal]]
 figure = "bench_max_miss_cycles"   # longest miss, registered request to operand register, over all runs
 max = 5
+
+# Outline, fixed at RTL freeze: the 1.8:1 rectangle at 48% utilization of the frozen netlist
+# (27,391.7 um2 in the full sign-off of the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 27400
