@@ -68,6 +68,8 @@ set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 judge aspect [expr {abs($die_height / $die_width - 1.8) <= 0.018}] \
   [format "die %.3f x %.3f um, %.3f:1, east edge long" $die_width $die_height [expr {$die_height / $die_width}]]
+judge outline [expr {abs($die_width - $core_width - 2.0 * $core_margin) < 0.001 && abs($die_height - $core_height - 2.0 * $core_margin) < 0.001}] \
+  [format "die %.3f x %.3f um against the fixed core %.3f x %.3f um and %.2f um margins" $die_width $die_height $core_width $core_height $core_margin]
 
 # Macros: columns, orientation, lane-pair levels, grid
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

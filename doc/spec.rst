@@ -504,6 +504,33 @@ one. The core is sized for 48% utilization by cell and macro area. Sixteen
 macros of 16.72 x 21.6 um take 5,778 um2. With about 6,800 um2 of cells, the
 core is about 26,200 um2, or 121 x 217 um.
 
+The outline was fixed at the RTL freeze, since the parent places it. The frozen
+netlist has 6,635.1 um2 of cells, so the core needs 12,413.5 / 0.48 = 25,861
+um2. With a margin m of 2.16 um all round, a die 1.8 times as tall as wide
+gives a core width w from 1.8 w^2 + 2m (1.8 - 1) w = 25,861, or w = 118.9 um,
+which rounds to 118.80 um on the 0.432 um macro grid. The core height is then
+1.8 (w + 2m) - 2m = 217.3 um, which rounds to 218.16 um on the 2.16 um grid.
+
+.. list-table:: Fixed outline
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 118.80
+     - 218.16
+     - 25,917.4
+   * - die
+     - 123.12
+     - 222.48
+     - 27,391.7
+
+The floorplan settings hold these dimensions, and the floorplan stage no longer
+derives them from the netlist. The floorplan check reports the utilization and
+aspect that they give (47.9% and 1.807:1 for the frozen netlist).
+
 Data moves east and west inside its lane pair, and control runs north and
 south:
 

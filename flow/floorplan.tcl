@@ -32,19 +32,12 @@ if {[llength $macros] != 16} {
   error "expected 16 $sram_master, found [llength $macros]"
 }
 
-# Core for the utilization, die 1.8 times as tall as wide
-# With a fixed margin m, the core height is aspect * core width + 2m * (aspect - 1).
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set margin_term [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
-set core_width [expr {(-$margin_term + sqrt($margin_term ** 2 + 4.0 * $aspect_ratio * $core_target)) / (2.0 * $aspect_ratio)}]
-set core_width [expr {round($core_width / $macro_grid_x) * $macro_grid_x}]
-set core_height [expr {$aspect_ratio * ($core_width + 2.0 * $core_margin) - 2.0 * $core_margin}]
-set core_height [expr {round($core_height / $macro_grid_y) * $macro_grid_y}]
+# Fixed outline, with the utilization and aspect that it gives this netlist
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2), utilization %.3f, aspect %.3f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$die_height / $die_width}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

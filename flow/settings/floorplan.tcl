@@ -4,6 +4,12 @@ set utilization 0.48
 set aspect_ratio 1.8
 set core_margin 2.16
 
+# Outline, fixed at the RTL freeze
+# The 1.8:1 rectangle at 48% of the frozen netlist's cell and macro area, on the macro grid. The
+# parent places this outline, so a later netlist must fit it rather than move it.
+set core_width 118.800
+set core_height 218.160
+
 # Macro grid: 2.16 is a multiple of the row (0.27) and the M4 track (0.048), so the SRAM pins
 # stay on track; 0.432 is one of the site (0.054) and the M5 track (0.048)
 set macro_grid_y 2.16
