@@ -26,11 +26,15 @@ Own checks
      - SLVT cells are at most 28% of the standard cells
      - a netlist made 40% SLVT and a DEF made 100% SLVT
    * - ``checks/floorplan_check.tcl`` (``make floorplan-check``, in CI)
-     - utilization, aspect ratio and east long edge, macro columns and
+     - utilization, aspect ratio and east long edge, the die against the
+       fixed outline of the floorplan settings, macro columns and
        orientation, halos, pin sides and lane order, scan chains of at most
        600 flops in one clock domain, signal and supply layers, and the
        flow's settings for them
-     - a DEF with one macro turned (``u_bank3.u_sram1.u_macro is MY, not R0``)
+     - a DEF with one macro turned (``u_bank3.u_sram1.u_macro is MY, not R0``),
+       and settings whose core is one macro grid step wider than the placed
+       die (``die 123.120 x 222.480 um against the fixed core 119.232 x
+       218.160 um``)
    * - ``flow/stage_checks.tcl`` (every layout stage)
      - no constraint matches nothing, no endpoint is unconstrained in the
        functional mode, every macro is fixed inside the core on the grid
