@@ -90,7 +90,7 @@ platform is read from `$FLOW_HOME/platforms/asap7` as installed.
 
 | folder | what |
 |---|---|
-| `doc/` | the specification, interface, ordering rules, design review, verification and integration notes |
+| `doc/` | the specification, interface, ordering rules, design review, verification and integration notes, and the flow baseline for the other shader blocks |
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/` | the testbench, its reference model, the SRAM model, the scan, reset and power benches, and the Murphi models |
 | `constraints/` | SDC by mode (`func`, `shift`) |
