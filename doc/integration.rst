@@ -2,7 +2,50 @@ Integration notes
 =================
 
 Breithorn-RFC is placed four times in each sub-core, next to the lanes, and the
-notes below are what the sub-core needs to know to place and connect it.
+notes below are what the sub-core needs to know to place, connect, time and
+power it. Figures come from the full sign-off run of commit 7a7aee8 (run record
+*Full sign-off from a clean checkout*) unless they name another run. Figures
+that go through the SRAMs rest on their placeholder views (see SRAM views
+below) and are estimates.
+
+Views
+-----
+
+``make handoff`` builds the views from the routed block and collects them in
+the hand-off folder, with a manifest of the files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - corners and modes
+   * - GDS
+     - the routed block with the kit's cell layouts, the 16 SRAMs as empty
+       cells
+     -
+   * - LEF
+     - abstract of the block, with its outline, pins and blockages
+     -
+   * - netlist
+     - Verilog of the routed block, taps and fillers left out
+     -
+   * - SPEF
+     - extraction of the routed block with the kit's rules
+     - one for every corner, since the kit has one set of rules
+   * - Liberty
+     - timing model of the slice
+     - slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C), fast (FF,
+       0.77 V, 0 C)
+   * - SDC
+     - the slice's clocks, port budgets and exceptions
+     - functional (``func``) and scan shift (``shift``)
+   * - manifest
+     - the list of the files above
+     -
+
+The flow baseline that goes with the views (cell lists, layer RC table, stage
+margins) is described in *Flow baseline for the shader blocks*.
 
 Edges and pins
 --------------
@@ -15,13 +58,98 @@ edge, with the clocks at mid-height. The output budget of the operands (390 ps
 of the 1,111 ps period) assumes that the lanes abut and capture the operands in
 their first flop.
 
+Every pin is on M4, 0.24 by 0.024 um, on every fourth M4 track. The LEF gives
+the exact places. ``flow/floorplan.tcl`` places the pins and
+``constraints/func.sdc`` holds the budgets. What each port does is specified
+in *Breithorn-RFC interface*, section Ports.
+
+.. list-table:: Pins by edge, south to north
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - place
+     - budget
+   * - east
+     - for lane ``l``: bits ``32l`` to ``32l+31`` of ``wb_data``, ``opnd_a``
+       and ``opnd_b``, interleaved bit by bit, then ``wb_mask[l]``
+     - centred on the lane's eighth of the core height, lane 0 at about
+       15.8 um from the die's south edge and each next lane 27.27 um higher
+     - ``opnd_*`` out 390 ps with 2 fF, ``wb_*`` in 500 ps
+   * - east
+     - ``opnd_valid``, ``opnd_warp``, ``opnd_type``, ``opnd_dst``,
+       ``opnd_wr``, ``wb_valid``, ``wb_warp``, ``wb_reg``
+     - centred at mid-height, between lanes 3 and 4
+     - as above
+   * - west
+     - ``ld_stall_*``, ``ld_wake_*``, ``ld_drained``, ``issue_*`` inputs,
+       ``issue_ready``, ``core_rst_n``, ``test_mode``, ``scan_en``
+     - in that order, ending about 2 um below ``core_clk``
+     - ``ld_*`` in 610 ps, ``issue_*`` in 450 ps, ``issue_ready`` out
+       450 ps, reset asynchronous, test pins static
+   * - west
+     - ``core_clk``, ``cfg_clk``
+     - 1 um below and 1 um above mid-height
+     -
+   * - west
+     - ``cfg_rst_n``, ``csr_req``, ``csr_we``, ``csr_addr``,
+       ``csr_wdata``, ``csr_ack``, ``csr_rdata``
+     - in that order, starting about 2 um above ``cfg_clk``
+     - ``csr_*`` 5 ns each way on ``cfg_clk``, reset asynchronous
+   * - west
+     - ``scan_in[i]`` and ``scan_out[i]``
+     - one pair in each 24th of the core height, chain 0 at the south
+     - 30% of the period of the chain's clock
+
+A budget is the part of the period that belongs to the sub-core. For an input
+it is the latest arrival at the pin, and for an output the time that the
+sub-core needs after the pin before the next edge. Both count from the mean
+clock arrival at the slice's registers, not from the clock pin. Inputs may
+change right at that arrival, and outputs are timed for a hold time of 0
+outside the slice. The slice was timed with a ``BUFx2_ASAP7_75t_R`` driving
+each input and 4 fF on each pin (2 fF on ``opnd_*``), so a weaker driver or a
+larger load takes time from the budget. In the shift mode every clocked port
+has 3 ns of the 10 ns period outside the slice.
+
 Clocks and resets
 -----------------
 
 ``core_clk`` must arrive at the slice's clock pin with the insertion delay of
 the sibling slices. The slice's own tree is held to 350 ps of insertion and
 80 ps of skew, measured to every register and macro clock pin, so that four
-slices balance at the sub-core's clock tree.
+slices balance at the sub-core's clock tree. Because the port budgets count
+from the mean arrival at the slice's registers, the sub-core's registers on
+the other side of a port should see ``core_clk`` at that same time. Every
+picosecond by which they lead or lag it comes out of one side's budget.
+
+.. list-table:: core_clk insertion delay from the clock pin, macros included
+   :header-rows: 1
+
+   * - corner
+     - least
+     - mean
+     - most
+     - macro clock pins
+     - skew
+     - run
+   * - slow (SS)
+     - 283.9 ps
+     - see the hand-off record
+     - 320.2 ps
+     - 306.7 to 320.2 ps
+     - 36.3 ps
+     - full sign-off
+   * - typical (TT), fast (FF)
+     - see the hand-off record
+     - see the hand-off record
+     - see the hand-off record
+     - see the hand-off record
+     - see the hand-off record
+     - hand-off
+
+Typical and fast: see the hand-off record. ``make clock-tree-check`` measures
+the slow corner on the extracted block. Sign-off's own latency figure for the
+same run, over the registers alone, is 297 ps with 29.6 ps of skew.
 
 ``cfg_clk`` is asynchronous to ``core_clk``. Only the register port uses it, and
 its handshake carries every crossing inside the slice. Both resets are
@@ -36,11 +164,30 @@ report on ``ld_drained`` (west edge, with the other load-event inputs and their
 load event or operation until it has seen ``ld_drained`` high. A sub-core that
 resets the lanes and the load unit together with the slice ties ``ld_drained``
 high, and the slice then takes an operation in the first cycle after its reset
-as before. Leaving it low keeps the slice from issuing at all.
+as before. Leaving it low keeps the slice from issuing at all. The cycle rules
+are in *Breithorn-RFC interface*, sections Load events and Resets, and the
+reasons in *Breithorn-RFC specification*, section Clocks and resets. A
+register-port request made during a core reset waits and is performed after
+it, and a ``cfg_rst_n`` alone leaves the core logic running.
 
-In scan shift, ``test_mode`` and ``scan_en`` are high, both clocks run at
-100 MHz, and the 24 chains go from ``scan_in[i]`` to ``scan_out[i]``. Every chain
-stays inside one clock domain and inverts at each stage.
+Hold at the parent
+------------------
+
+The slice meets hold at the fast corner with +7.8 ps to spare (functional
+mode, extracted, 5% OCV and 8 ps of hold uncertainty). Flat timing of a block
+inside its parent has been seen to read hold inside the block 4 to 6 ps worse
+than the block alone, which would leave only about 2 to 4 ps here. The flow
+keeps 5 ps of hold margin in its repairs for that reason, and the rest of the
+risk is the sub-core's. The sub-core should time the slice flat at the fast
+corner, with the slice's netlist and SPEF, rather than rely on its Liberty
+view, which leaves out the paths inside the slice.
+
+The Liberty views were each written in a session with only their own corner
+loaded, and without the SDC's driving cells. A driving cell on the clock port
+is counted into every arc of the view and makes hold at the sub-core look
+better than flat timing does, and a view written with several corners loaded
+takes the slow clock-to-output at the fast corner. A view that the sub-core
+writes again from the slice's netlist must follow the same two rules.
 
 Power
 -----
@@ -51,8 +198,135 @@ lists. M8 and M9 carry only power. Static IR drop inside the slice is held to
 their own drop, so the sub-core must budget its own share on top of the
 slice's.
 
+The slice's supply pins are its M9 straps, 1.6 um wide and running north to
+south, with a VDD and a VSS strap in every 5.4 um. ``flow/pdn.tcl`` assumes a
+square array of bumps at 40 um pitch from (20, 20) um, VDD and VSS alternating
+like a checkerboard with VDD at the south-west site, and pads 16 um wide. It
+writes the sites and the feed points under each pad to ``bump_sites.txt``, and
+the sources of the sign-off configuration (``signoff/breithorn_rfc.toml``) are
+those feed points, which ``make power-sources-check`` compares.
+
+.. list-table:: Assumed bump sites (um from the die's south-west corner)
+   :header-rows: 1
+
+   * - y
+     - x = 20
+     - x = 60
+     - x = 100
+   * - 180
+     - VDD
+     - VSS
+     - VDD
+   * - 140
+     - VSS
+     - VDD
+     - VSS
+   * - 100
+     - VDD
+     - VSS
+     - VDD
+   * - 60
+     - VSS
+     - VDD
+     - VSS
+   * - 20
+     - VDD
+     - VSS
+     - VDD
+
+.. list-table:: Power and IR drop
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - static IR drop at TT over the workload's full-load window
+     - 1.67% (11.7 mV), estimate
+     - 2.5%
+   * - power at TT over the same window
+     - 45.3 mW, of which 34.1 mW the SRAMs' assumed 2 mW each, estimate
+     -
+
+The drops of the levels add. If the sub-core keeps 2.5% for the whole path
+from its bumps to a cell of the slice, its own grid, bumps and package may
+take 0.83 points of it. The drop was measured only with the sites above. A
+sub-core whose bumps fall elsewhere over a slice, for example because the
+slices are not placed on the 40 um bump grid or one is mirrored, must have
+the sites in ``flow/settings/pdn.tcl`` and the sign-off sources rewritten and
+the drop measured again.
+
 Routing
 -------
 
-Signals of the slice use M1 to M7. The parent may route over the slice on M8 and
-M9 only where its power mesh leaves room.
+Signals of the slice use M1 to M7, and its pins are on M4 at the east and west
+edges. M8 and M9 hold the slice's power mesh over the whole core, with a VDD and
+a VSS strap of 1.6 um in every 5.4 um and 1.1 um free between strap pairs. The
+sub-core should therefore route no signal over the slice, and reach its pins at
+the edges.
+
+Scan
+----
+
+In scan shift, ``test_mode`` and ``scan_en`` are high, both clocks run at
+100 MHz, and the 24 chains go from ``scan_in[i]`` to ``scan_out[i]``. Every chain
+stays inside one clock domain and inverts at each stage. There are 23 chains on
+``core_clk`` and one on ``cfg_clk``, of 78 to 539 flops, and the placement
+stage writes the order of the flops in each (``scan_chains.txt`` in the layout
+folder). ``test_mode`` also
+opens every clock gate and takes each reset pin past its synchronizer to the
+registers, so the tester drives the resets directly and holds them high while
+shifting. ``scan_out[i]`` is the chain's last flop through an AND with
+``test_mode``, so it is 0 in functional mode, where the sub-core holds
+``test_mode`` and ``scan_en`` low.
+
+``constraints/shift.sdc`` times the shift mode at 10 ns on both clocks, and
+``tb/scan_shift_tb.sv`` shifts streams through every chain of the netlist and
+compares each output bit, both as part of ``make signoff``. Capture cycles
+(``scan_en`` low with ``test_mode`` high) are not timed, since the slice's
+modes are functional and scan shift only.
+
+SRAM views
+----------
+
+The sixteen ``fakeram7_128x64`` macros are the kit's placeholders, and the
+slice was built and signed off with these views of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - what the slice uses
+   * - LEF
+     - the kit's abstract, 16.72 by 21.6 um, with every signal pin on its west
+       edge on M4 (the west column is mirrored, so its pins face the channel)
+   * - Liberty
+     - the kit's, at TT (0.7 V, 25 C) only. Every corner uses it with 10% of
+       early and late derate on the macro's own delays
+       (``constraints/boundary.sdc``).
+   * - power
+     - an assumed 2 mW per macro for the power and IR-drop figures
+   * - GDS
+     - empty cells, since the kit has no layout of the macro, so DRC and LVS
+       do not see inside the macros
+   * - simulation
+     - the project's own model (``model/fakeram7_128x64.sv``), since the kit
+       ships an empty stub
+
+Setup and hold through a macro, the slice's Liberty views, the power and the
+IR drop are therefore estimates. When the real macros arrive:
+
+* their LEF, Liberty at each corner and GDS take the place of the kit's in
+  ``flow/tech_setup.tcl``, and their model replaces the project's in the
+  sign-off configuration and the testbench,
+* the 10% derate comes out of ``constraints/boundary.sdc``, and the slice is
+  timed and repaired again at every corner, including the hold buffers on the
+  SRAM inputs,
+* a different size or pin side moves the macro columns, the channel and the
+  level gaps in ``flow/floorplan.tcl``, and a macro that no longer fits the
+  fixed outline changes the sub-core's floorplan too,
+* power and IR drop are measured again with the macros' own power in place of
+  2 mW each,
+* the GDS merge draws the macros' layouts, and DRC and LVS then cover them.
+
+The views of the slice are then written again, and the figures on this page
+are refreshed from that run.
