@@ -990,6 +990,7 @@ module breithorn_rfc_tb;
 
     `include "breithorn_rfc_tests.svh"
     `include "review_checks.svh"
+    `include "mutant_checks.svh"
   endclass
 
   bench_runs runs;
@@ -1066,8 +1067,10 @@ module breithorn_rfc_tb;
       "slow_lanes": runs.test_slow_lanes();
       "fill_pressure": runs.test_fill_pressure();
       "review_checks": runs.review_checks();
+      "slow_core_cfg_resets", "clears_every_register", "fill_checks", "order_after_empty_slots", "held_demotions": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    runs.mutant_checks(test_name);
     close_figures();
     finish_run();
   end
