@@ -230,24 +230,189 @@ operation credit, so the watch could not issue even after a wrong demotion,
 and the check could not fail. It now issues an operation without a result.
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. On the frozen RTL with every review test in place, the bench
-caught 28 of 30 (93%, bar 85%) and 17 of 20 (85%, bar 70%). These survived,
-as the check printed them, and each is owed a better test:
+control logic. CI runs the default draw. We also ran a second draw
+(``--seed 2``) by hand, as a probe of how well the bench holds beyond the
+mutants that it was improved against. The figures come from
+``signoff run signoff/breithorn_rfc.toml --only mutants -j 4``, with and
+without ``--seed 2``, on the frozen RTL with every review test in place,
+before and after the checks in ``tb/mutant_checks.svh``. Each draw picked the
+same mutants both times. The bars are 85% over all modules and 70% in control
+logic.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   rtl/rfc_csr.sv:75: '!ack_synced' stuck at 1 in the request accept
-   u_sched.sb_clear: bit 11 of 'sb_clear[w][cache_done_reg] = 1'b1' stuck at 0
-   rtl/rfc_swap.sv:133: 'if (pending[k] && !STEP_IS_FILL[k])' stuck at 1
-   rtl/rfc_csr.sv:83: 'accept_request' stuck at 1 as the capture enable
-   rtl/rfc_sched.sv:461: 'grant_hit_dst | hit_dst[s]' stuck at 1
+   * - draw
+     - all modules, before
+     - all modules, after
+     - control logic, before
+     - control logic, after
+   * - default
+     - 28 of 30 (93%)
+     - 30 of 30 (100%)
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+   * - ``--seed 2``
+     - 24 of 30 (80%, under the bar)
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
 
-The one at ``rfc_swap.sv`` line 133 stops the engine from taking a drain
-ahead of a fill that is held back, so a swap under writeback traffic only
-gets slower. No run bounds that time, so none can catch it. With another draw
-(``--seed 2``), before the review tests, the bench caught 23 of 30 over all
-modules, under the bar, and 19 of 20 in control logic. That draw has not been
-repeated.
+The survivors of both draws before the new checks are listed below, in short,
+each with the check that now catches it or the reason why nothing at the
+ports can.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - draw
+     - check, or why none can catch it
+   * - ``rfc_csr.sv`` line 75, ``!ack_synced`` stuck at 1 in the request
+       accept
+     - default
+     - ``slow_core_cfg_resets`` in ``reset_cfg``
+   * - ``rfc_csr.sv`` line 83, ``accept_request`` stuck at 1 as the enable of
+       the held request fields
+     - default
+     - ``slow_core_cfg_resets`` in ``reset_cfg``
+   * - ``rfc_sched.sv`` line 572, bit 11 of warp 3's scoreboard clear from the
+       cache lost in a cycle in which the queue clears a register of warp 3
+     - default
+     - ``clears_every_register`` in ``uncached``
+   * - ``rfc_swap.sv`` line 133, the flag that some drain is pending stuck at
+       1 where the engine chooses its next step
+     - default
+     - None, because the mutant is equivalent. The engine takes a drain ahead
+       of a held fill only when the first pending drain is eligible, and that
+       already includes its pending bit. A SAT proof of ``choose_step`` with
+       the flag forced high (Yosys, outside the repository) found no input
+       that changes the step, and it found one at once for a copy that never
+       takes a drain ahead. That copy also fails six runs with wrong operands,
+       so the rule itself is covered. The sign-off's own proof did not finish
+       in its minute.
+   * - ``rfc_sched.sv`` line 461, ``grant_hit_dst`` stuck at 1 for a grant of
+       slot 1
+     - default
+     - None. An entry is only set pending when the destination's tag matches,
+       which the cached mask predicts exactly, so the one change is
+       ``write_risk`` high for a cycle when slot 1 issues a result to an
+       uncached register. That can hold a fill of another slot's swap back by
+       a cycle. Such a swap runs while other slots have work, and the
+       specification bounds no swap time then.
+   * - ``rfc_bank.sv`` line 24, bank 3's ``enable_q`` without its reset
+     - ``--seed 2``
+     - None. A bank access that the crossbar decides in the cycle in which a
+       core reset asserts then reaches the SRAM one edge later, inside the
+       reset, instead of being dropped. Every register's value is undefined
+       after a core reset, so the ports cannot show the write.
+   * - ``rfc_sched.sv`` line 155, r28 encoded as r20 when it is the second
+       fill
+     - ``--seed 2``
+     - ``fill_checks`` in ``masks``
+   * - ``rfc_sched.sv`` line 951, the pending age order updated at a
+       promotion into an empty slot
+     - ``--seed 2``
+     - ``order_after_empty_slots`` in ``loads``
+   * - ``rfc_cache.sv`` line 304, entry 13 invalidated at a demotion although
+       a load is due into it
+     - ``--seed 2``
+     - ``fill_checks`` in ``masks``
+   * - ``rfc_sched.sv`` line 960, warp 13 left out of the engine's own wake
+     - ``--seed 2``
+     - ``held_demotions`` in ``ordering``
+   * - ``rfc_sched.sv`` line 754, bit 26 of the first fill inverted where the
+       third and fourth fills are picked
+     - ``--seed 2``
+     - ``fill_checks`` in ``masks``
+   * - ``rfc_cache.sv`` line 167, the hit flag of source B stuck at 1 in the
+       load of its operand register
+     - ``--seed 2``
+     - None. A source B that misses then loads a wrong word in the request's
+       first cycle, and the miss overwrites it before ``opnd_valid`` rises.
+       ``opnd_b`` is undefined while ``opnd_valid`` is low.
+
+The new checks run at the end of existing runs and can also be run alone by
+their own names. With them, all twelve runs pass in the sign-off's bench check
+(``--only design,bench,coverage``), where they took 3.6 s together in
+Verilator, and in the four-state simulator (``make sim-bench``). The netlist
+simulation and the full sign-off have not been run with them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - inside run
+     - checks
+   * - ``+test=slow_core_cfg_resets``
+     - ``reset_cfg``
+     - With ``core_clk`` at 6.9 ns, 0.69 of the register-port period, 48
+       writes of ``WSET[3]`` are each cut by a ``cfg_rst_n`` pulse that falls
+       between two ``cfg_clk`` edges, two to four cycles after the request.
+       The master drops the write in the reset and holds a read of
+       ``WSET[4]``. The read must return ``WSET[4]``, and ``WSET[3]`` must
+       hold its old or its new value.
+   * - ``+test=clears_every_register``
+     - ``uncached``
+     - Every register of every warp gets a result while cached, in the cycle
+       in which a result of the same warp to an uncached register leaves the
+       queue, by a direct write or a read-modify-write. A read of both
+       registers must then issue.
+   * - ``+test=fill_checks``
+     - ``masks``
+     - Working sets of four registers from each of r0 to r31, so that each
+       register is read as every fill that its number allows, and each fill
+       read alone must hit in 3 cycles. Then, in each slot, four entries pinned by far loads
+       are drained late, and the next warp in the slot must hit on all four
+       of its fills.
+   * - ``+test=order_after_empty_slots``
+     - ``loads``
+     - Warps 5 and 6 leave slots 1 and 0 with no warp ready, and warps 7 and
+       8 fill the empty slots. The slots that free later must go to warp 0,
+       which never left, then to 5 and 6 in the order they left.
+   * - ``+test=held_demotions``
+     - ``ordering``
+     - For each of the 16 warps, a demotion held 40 cycles by an arithmetic
+       result, with the threshold at 5. The pending warp with work must issue
+       within 30 cycles of that result, long before the far load's wake. It
+       issued 10 cycles after it for every warp.
+
+Each new check was seen to fail on a copy of the RTL with the survivor's
+change made by hand, built and run in Verilator outside the repository with
+the RTL's assertions off, as in the mutant check. On each copy every other run
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the copy
+     - test that fails, and how
+   * - a request accepted while the returned acknowledge is still high
+     - ``reset_cfg``: in 9 of the 48 rounds the read returns 0, the word of
+       the cut write, in place of ``WSET[4]``
+   * - the request fields loaded at every ``cfg_clk`` edge
+     - ``reset_cfg``: ``WSET[3]`` reads 0, the data word of the held read, in
+       12 rounds, where the bench stops
+   * - warp 3's cache clear of r11 dropped in a cycle with a queue clear of
+       warp 3
+     - ``uncached``: time-out, warp 3's read of r11 and r23 never issues
+   * - r28 as the second fill encoded as r20
+     - ``masks``: r28 of warp 11, fill 1 of the working set 0x7800_0000, takes
+       7 cycles
+   * - bit 26 of the first fill inverted in the rest
+     - ``masks``: r26 takes 7 cycles as fill 3 of 0x0780_0000 and as fill 2
+       of 0x0F00_0000 (with assertions on, the cache's assertion that no
+       register is tagged twice fires as well)
+   * - entry 13 invalidated at a demotion while a load is due into it
+     - ``masks``: r27 of warp 2 takes 7 cycles in slot 3 after the four
+       pinned entries were drained (with assertions on, the scheduler's
+       assertion on the load credits fires first)
+   * - the age order updated at a promotion into an empty slot
+     - ``loads``: warp 5 takes the first slot that frees, which warp 0 is
+       owed
+   * - warp 13 left out of the engine's own wake
+     - ``ordering``: warp 1 issues 172 cycles after warp 13's held result,
+       after the far load's wake
 
 Line coverage over all runs is 100% (961 of 961) and branch coverage 99.76%
 (412 of 413; the one left is the test-mode arm of the reset synchronizer's
