@@ -335,8 +335,12 @@ ports can.
 The new checks run at the end of existing runs and can also be run alone by
 their own names. With them, all twelve runs pass in the sign-off's bench check
 (``--only design,bench,coverage``), where they took 3.6 s together in
-Verilator, and in the four-state simulator (``make sim-bench``). The netlist
-simulation and the full sign-off have not been run with them yet.
+Verilator, and in the four-state simulator (``make sim-bench``). On the
+sign-off's flattened copy of the synthesized netlist, run by hand in
+Verilator, the five checks passed from three random starts and from all ones,
+and their five host runs from one random start (``ordering`` took 14 s there).
+The sign-off's own netlist simulation, on the synthesized and the routed
+netlist, and the full sign-off have not been run with them yet.
 
 .. list-table::
    :header-rows: 1
