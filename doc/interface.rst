@@ -223,7 +223,11 @@ with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds all four until it sees
 has seen ``csr_req`` low, and then falls. ``csr_rdata`` is valid while
 ``csr_ack`` is high and is 0 after a write. A new request may rise once
 ``csr_ack`` is low. An access takes about two ``cfg_clk`` cycles plus four
-``core_clk`` cycles to be acknowledged. The handshake assumes that the
+``core_clk`` cycles to be acknowledged. The core side performs it at the third
+rising edge of ``core_clk`` after the ``cfg_clk`` edge that takes the request,
+so a read returns the register as it stood in the cycle that this edge ends,
+``STATUS`` included, and a ``WSET`` write takes effect one edge later. The
+handshake assumes that the
 ``core_clk`` period is at most 0.7 of the ``cfg_clk`` period, which holds with a
 wide margin at 1.111 ns against 10 ns. At a smaller ratio a ``cfg_rst_n`` in
 mid-handshake can take a stale acknowledge for the next request.
@@ -332,9 +336,12 @@ Requests that meet
    * - pending warp ready while an active warp is idle and no slot is empty
      - the idle warp in the lowest-numbered slot gives up its slot to the
        oldest ready pending warp
-   * - operation offered to an idle warp in the cycles around its slot
-     - order free: the warp keeps its slot, or leaves and comes back as a
-       ready pending warp; the operation issues either way
+   * - operation offered to an idle warp in the cycles around the decision
+       that gives its slot to a pending warp
+     - taken before the decision cycle, the warp keeps its slot; taken in
+       that cycle or later, it leaves and comes back as a ready pending warp.
+       The decision timing in :doc:`spec` gives that cycle, and the operation
+       issues either way
    * - pending warp with far-load count zero and an empty buffer
      - never promoted
 

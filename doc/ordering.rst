@@ -77,8 +77,9 @@ Swap engine and bank pipeline
     With this order every fill lands in an entry whose drain was read in the
     same cycle or earlier, for every mix of dirty, clean and pinned entries and
     every number of fills.
-11. A drain has port B before issue. An operation in R that reads port B
-    waits one cycle when a drain reads port B in that cycle.
+11. A drain has port B before issue. S holds back an operation whose source B
+    hits in the cycle before a drain step, so no operation in R reads port B
+    while a drain does.
 12. The write port serves, in each cycle, a writeback first, then the fill
     waiting in the read-data register, then the fill at the SRAM output.
 13. A fill that cannot be written moves into its bank's read-data register if

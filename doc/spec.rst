@@ -156,8 +156,13 @@ The queue has two pools: 4 entries for results of INT, FP and other operations,
 and 2 entries for loads (MEM operations with a result). S takes a credit from
 the matching pool when it issues an operation whose destination is not cached,
 so the queue never overflows and a far load never holds up an arithmetic
-result. A credit comes back when its entry has written the bank. Each bank
-takes at most one queue write per cycle, oldest entry first.
+result. A credit comes back when its entry has written the bank. The queue
+starts at most one bank access a cycle, for its oldest waiting entry whose bank
+is free, and none while a read-modify-write merges. A bank is free for the
+queue when no swap step, no miss of the operation in R (waiting or granted) and
+no read-modify-write uses it, and the swap engine has not reserved it. The
+queue starts no read-modify-write in a cycle in which the scheduler can start
+the swap engine.
 
 The round trip of a credit, with the lanes' latency ``L`` counted from the
 ``opnd_valid`` cycle to the writeback port cycle, is:
@@ -208,10 +213,11 @@ and a wake for one warp in one cycle leave the count unchanged. A wake that
 finds the count at zero is ignored and sets ``ERROR`` bit 0, and a stall that
 finds it at 7 is ignored and sets ``ERROR`` bit 2.
 
-An active warp whose count is above zero issues nothing more. It is demoted
-once it has no results in flight other than loads, no operation in R, and the
-swap engine is idle and clocked. A demotion still waiting is cancelled when the
-count returns to zero, and the warp issues again.
+An active warp whose count is above zero issues nothing more. Its demotion is
+due once it has no results in flight other than loads, no operation in R and no
+fill still to come, and it is decided when the swap engine is idle and clocked
+and no lower-numbered slot is due. A demotion still waiting is cancelled when
+the count returns to zero, and the warp issues again.
 
 An active warp is idle when its buffer is empty, it has no result in flight
 (loads included), no operation of it is in R, and its count is zero. A warp
@@ -245,6 +251,68 @@ A pending warp with work gets a slot once an active warp stalls on a far load
 or runs out of work. An active warp that the issue stage keeps supplying and
 that never stalls keeps its slot, because the slice does not share slots by
 time.
+
+Demotions are served by slot number, not by age. In every cycle in which the
+engine is idle and clocked, the due demotion in the lowest-numbered slot is
+decided, however long a higher slot's demotion has been due, and a due
+demotion also goes ahead of every promotion. A late drain is decided only in a
+cycle with no slot decision. A demotion due in slot 3 therefore waits for as
+long as slots 0 to 2 present a due demotion each time the engine becomes free,
+for example while pending warps with work keep taking those slots and stalling
+there, and nothing bounds that wait. :doc:`verification` gives the longest wait
+in each run.
+
+Decision timing
+~~~~~~~~~~~~~~~
+
+The decisions read flops only, so each input reaches them a fixed number of
+cycles after its event at the ports, as long as nothing else holds it up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - event at the ports
+     - first decision cycle that sees it
+   * - far-load count
+     - ``ld_stall`` or ``ld_wake`` in cycle ``c``
+     - ``c+2``
+   * - operation in the buffer
+     - taken in cycle ``t``
+     - ``t+1``
+   * - no result in flight, cached destination
+     - writeback in cycle ``W``
+     - ``W+4``
+   * - no result in flight, write-around of full macros
+     - writeback in cycle ``W``
+     - ``W+6`` when the queue writes at once
+   * - no result in flight, read-modify-write
+     - writeback in cycle ``W``
+     - ``W+8`` when the queue starts it at once
+   * - no operation in R
+     - last operand out in cycle ``o``
+     - ``o``
+
+A pending warp's tag flag is registered, so a drain that clears its last entry
+in cycle ``d`` lets it be ready from ``d+2``. The oldest ready pending warp is
+registered as the promotion candidate, and its fill list is formed in the two
+cycles after that from its ``WSET`` mask and scoreboard. A decision in cycle
+``D`` promotes warp ``p`` only if ``p`` was the oldest ready pending warp in
+``D-3`` and in ``D-1`` and is still ready in ``D``, and its fills are the
+registers that its mask and scoreboard gave in ``D-2``. A warp whose first
+operation is taken in cycle ``t`` is therefore promoted in ``t+4`` at the
+earliest. The engine is idle when no step of a swap or late drain is listed or
+in flight and no fill waits, and clocked while its detector keeps its gate
+open. A decision acts at the end of its cycle: the old warp is pending from
+``D+1``, the new warp's slot is fresh in ``D+1``, and the engine takes its
+first step in ``D+1``.
+
+For example, warps 0 to 3 sit in slots 0 to 3 and the engine is idle with its
+gate open. Warp 1's last result, to a cached register, comes back in cycle
+100, so warp 1 is idle from 104. An operation for pending warp 6 is taken in
+110, so warp 6 is ready from 111, the candidate from 112, and the decision in
+114 hands slot 1 to warp 6. An operation taken for warp 1 in 113 keeps it in
+slot 1. One taken in 114 waits in warp 1's buffer until warp 1 returns.
 
 Swap engine
 -----------
@@ -299,9 +367,12 @@ not pinned. Its fills are the lowest-numbered registers set in its ``WSET``
 mask, up to four, and a register whose scoreboard bit is set is skipped and
 stays uncached for this residency.
 
-While a drain uses read port B, an operation in R that reads port B waits a
-cycle. While a fill waits for the write port, S issues no operation that
-produces a result. The new warp issues once all its fills are in.
+A drain reads port B in its step cycle. S issues no operation whose source B
+hits in the cycle before a drain step, nor in a cycle in which a demotion, a
+late drain or an idle warp's slot can be decided, so no operation in R reads
+port B while a drain does. While a
+fill waits for the write port, S issues no operation that produces a result.
+The new warp issues once all its fills are in.
 
 The engine's wake and all four banks' wakes are raised from the flops that
 capture ``ld_stall`` and ``ld_wake``, so the two wake cycles overlap the
