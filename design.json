@@ -26,7 +26,7 @@
   ],
   "bench": {
     "top": "breithorn_rfc_tb",
-    "files": ["model/rfc_model.sv", "tb/breithorn_rfc_tb.sv"],
+    "files": ["model/rfc_control.sv", "model/rfc_model.sv", "tb/breithorn_rfc_tb.sv"],
     "inc": ["tb"],
     "data": [],
     "seconds": 3,

@@ -1,11 +1,11 @@
 // Reference model of the Breithorn-RFC slice as seen at its ports
 package rfc_model;
+  import rfc_control::control_model;
 
   localparam int WARPS = 16;
   localparam int REGS = 32;
   localparam int LANES = 8;
   localparam int SLOTS = 4;
-  localparam int ENTRIES = 4;
   localparam int FAR_MAX = 7;
 
   localparam logic [1:0] OP_INT = 2'd0;
@@ -183,16 +183,8 @@ package rfc_model;
     logic [31:0] idle_cfg;
     logic [3:0] error;
 
-    // slots, pending age order, cached registers and pinned entries, and the first cycle in which
-    // each warp's last result is clear in the scoreboard
-    int slot_warp[SLOTS];
-    int age[$];
-    logic [31:0] cached[WARPS];
-    int pinned_slot[$];
-    int pinned_warp[$];
-    int pinned_reg[$];
-    longint settled_at[WARPS];
-    longint now;
+    // slots, cache entries and the rest of the control state, cycle by cycle
+    control_model control;
 
     // After a core reset, inputs are taken from the edge after ld_drained is first sampled high, and
     // issue_ready can rise one edge after that.
@@ -204,6 +196,7 @@ package rfc_model;
         far_count[w] = 0;
         far_from[w] = -1;
       end
+      control = new();
       reset_core(0);
     endfunction
 
@@ -223,22 +216,11 @@ package rfc_model;
         far_count[w] = 0;
         far_from[w] = -1;
         wset[w] = '0;
-        cached[w] = '0;
-        settled_at[w] = cycle;
       end
-      now = cycle;
       open = 0;
       open_edge = 0;
       idle_cfg = IDLE_CFG_RESET;
       error = '0;
-      age.delete();
-      for (int w = 0; w < WARPS; w++)
-        age.push_back(w);
-      for (int s = 0; s < SLOTS; s++)
-        slot_warp[s] = -1;
-      pinned_slot.delete();
-      pinned_warp.delete();
-      pinned_reg.delete();
     endfunction
 
     // ld_drained sampled at an edge from the second with core_rst_n high
@@ -259,7 +241,6 @@ package rfc_model;
     function void take(rfc_op op, longint cycle);
       op.taken = cycle;
       waiting[op.warp].push_back(op);
-      promote_ready();
     endfunction
 
     function int outstanding(int warp);
@@ -353,12 +334,10 @@ package rfc_model;
         if (results[warp][i].dst == number) begin
           results[warp][i].written = cycle;
           results[warp].delete(i);
-          settled_at[warp] = cycle + settle_delay(warp, number, mask);
           bits = lane_mask(mask);
           value[warp][number] = (value[warp][number] & ~bits) | (data & bits);
           known[warp][number] |= mask;
           written_at[warp][number] = cycle;
-          unpin(warp, number);
           return 1;
         end
       end
@@ -388,7 +367,6 @@ package rfc_model;
             far_low[wake_warp].push_back(far_from[wake_warp]);
             far_high[wake_warp].push_back(cycle);
             far_from[wake_warp] = -1;
-            promote_ready();
           end
         end
       end
@@ -424,14 +402,10 @@ package rfc_model;
         error[ERROR_ADDRESS] = 1'b1;
     endfunction
 
-    // Slots
+    // Slots, from the control state
 
     function logic [15:0] active_mask();
-      logic [15:0] mask = '0;
-      for (int s = 0; s < SLOTS; s++)
-        if (slot_warp[s] >= 0)
-          mask[slot_warp[s]] = 1'b1;
-      return mask;
+      return control.active_mask();
     endfunction
 
     function logic [31:0] status(logic [4:0] gates);
@@ -440,10 +414,11 @@ package rfc_model;
     endfunction
 
     function int slot_of(int warp);
-      for (int s = 0; s < SLOTS; s++)
-        if (slot_warp[s] == warp)
-          return s;
-      return -1;
+      return control.slot_of(warp);
+    endfunction
+
+    function int warp_in_slot(int slot);
+      return control.slot_valid[slot] ? control.slot_warp[slot] : -1;
     endfunction
 
     function bit is_active(int warp);
@@ -451,157 +426,7 @@ package rfc_model;
     endfunction
 
     function bit hit(int warp, int number);
-      return is_active(warp) && cached[warp][number];
-    endfunction
-
-    function bit holds_entry(int warp);
-      foreach (pinned_warp[i])
-        if (pinned_warp[i] == warp)
-          return 1;
-      return 0;
-    endfunction
-
-    function bit ready(int warp);
-      return slot_of(warp) < 0 && far_count[warp] == 0 && waiting[warp].size() != 0 && !holds_entry(warp);
-    endfunction
-
-    function bit load_waits(int warp, int number);
-      foreach (results[warp][i])
-        if (results[warp][i].dst == number && results[warp][i].is_load())
-          return 1;
-      return 0;
-    endfunction
-
-    function bit arithmetic_in_flight(int warp);
-      foreach (results[warp][i])
-        if (!results[warp][i].is_load())
-          return 1;
-      return 0;
-    endfunction
-
-    function void unpin(int warp, int number);
-      foreach (pinned_warp[i]) begin
-        if (pinned_warp[i] == warp && pinned_reg[i] == number) begin
-          pinned_slot.delete(i);
-          pinned_warp.delete(i);
-          pinned_reg.delete(i);
-          return;
-        end
-      end
-    endfunction
-
-    // Fills: the lowest working-set registers with no result pending, into the entries that are not pinned
-    function void fill(int warp, int slot);
-      int room = ENTRIES;
-      cached[warp] = '0;
-      foreach (pinned_slot[i])
-        if (pinned_slot[i] == slot)
-          room--;
-      for (int r = 0; r < REGS && room > 0; r++) begin
-        if (wset[warp][r] && !result_waits(warp, r)) begin
-          cached[warp][r] = 1'b1;
-          room--;
-        end
-      end
-    endfunction
-
-    function int oldest_ready();
-      foreach (age[i])
-        if (ready(age[i]))
-          return age[i];
-      return -1;
-    endfunction
-
-    function void promote(int warp, int slot);
-      foreach (age[i])
-        if (age[i] == warp) begin
-          age.delete(i);
-          break;
-        end
-      slot_warp[slot] = warp;
-      fill(warp, slot);
-    endfunction
-
-    function void promote_ready();
-      int warp;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (slot_warp[s] < 0) begin
-          warp = oldest_ready();
-          if (warp < 0)
-            return;
-          promote(warp, s);
-        end
-      end
-    endfunction
-
-    function void demote(int slot);
-      int warp = slot_warp[slot];
-      for (int r = 0; r < REGS; r++) begin
-        if (cached[warp][r] && load_waits(warp, r)) begin
-          pinned_slot.push_back(slot);
-          pinned_warp.push_back(warp);
-          pinned_reg.push_back(r);
-        end
-      end
-      cached[warp] = '0;
-      slot_warp[slot] = -1;
-      age.push_back(warp);
-    endfunction
-
-    // Cycles from a writeback at the port to the last cycle in which an operation taken for the warp
-    // still keeps it from being idle: 3 through the cache, 5 through the queue and 7 with a
-    // read-modify-write, without contention.
-    function int settle_delay(int warp, int number, logic [7:0] mask);
-      bit half = 0;
-      if (hit(warp, number))
-        return 3;
-      for (int m = 0; m < 4; m++)
-        half |= mask[2*m] != mask[2*m+1];
-      return half ? 7 : 5;
-    endfunction
-
-    // An active warp with nothing taken, nothing in flight and no far load
-    function bit idle(int warp);
-      return waiting[warp].size() == 0 && results[warp].size() == 0 && far_count[warp] == 0 && now >= settled_at[warp];
-    endfunction
-
-    // Demotions and promotions that must have happened once the slice is quiet: far-load
-    // demotions, then empty slots, then the lowest slot whose warp is idle, one at a time
-    function void settle();
-      bit changed;
-      int next;
-      do begin
-        changed = 0;
-        for (int s = 0; s < SLOTS; s++) begin
-          if (slot_warp[s] >= 0 && far_count[slot_warp[s]] > 0 && !arithmetic_in_flight(slot_warp[s])) begin
-            demote(s);
-            next = oldest_ready();
-            if (next >= 0)
-              promote(next, s);
-            changed = 1;
-          end
-        end
-        for (int s = 0; s < SLOTS; s++) begin
-          if (slot_warp[s] < 0) begin
-            next = oldest_ready();
-            if (next >= 0) begin
-              promote(next, s);
-              changed = 1;
-            end
-          end
-        end
-        next = oldest_ready();
-        if (!changed && next >= 0) begin
-          for (int s = 0; s < SLOTS; s++) begin
-            if (slot_warp[s] >= 0 && idle(slot_warp[s])) begin
-              demote(s);
-              promote(next, s);
-              changed = 1;
-              break;
-            end
-          end
-        end
-      end while (changed);
+      return control.hit(warp, number);
     endfunction
   endclass
 

@@ -40,6 +40,10 @@ module breithorn_rfc_tb;
   logic csr_we;
   logic [7:0] csr_addr;
   logic [31:0] csr_wdata;
+  logic csr_req_next;
+  logic csr_we_next;
+  logic [7:0] csr_addr_next;
+  logic [31:0] csr_wdata_next;
   logic csr_ack;
   logic [31:0] csr_rdata;
   logic test_mode;
@@ -165,6 +169,11 @@ module breithorn_rfc_tb;
   longint opnd_count;
   longint opnd_cycles[$];
 
+  // one register access at a time; STATUS is read at every change while status_watch is set
+  bit csr_busy;
+  bit status_watch;
+  int status_reads;
+
   event core_tick;
   event cfg_tick;
 
@@ -187,7 +196,8 @@ module breithorn_rfc_tb;
     finished = 1;
     if (errors == 0 && model.busy())
       fail("operations still due at the end of the run");
-    $display("%0d operations out over %0d cycles", opnd_count, cycle);
+    $display("%0d operations out over %0d cycles, STATUS read at %0d changes", opnd_count, cycle, status_reads);
+    report_demotion_waits();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -195,11 +205,32 @@ module breithorn_rfc_tb;
     $finish;
   endfunction
 
+  // The longest waits of a demotion, from the stall and from the cycle in which it is due
+  function automatic void report_demotion_waits();
+    report_demotion_wait("demotion_after_stall", "after its stall", model.control.longest_stalled);
+    report_demotion_wait("demotion_wait", "once due", model.control.longest_due);
+  endfunction
+
+  function automatic void report_demotion_wait(string name, string what, rfc_control::demotion_wait_t longest);
+    if (longest.wait_cycles < 0) begin
+      $display("no demotion waited %0s in this run", what);
+      return;
+    end
+    $display("FIGURE %0s %0d", name, longest.wait_cycles);
+    $display("longest wait %0s: warp %0d in slot %0d from cycle %0d, %0s after %0d cycles, %0d other decisions meanwhile",
+             what, longest.warp, longest.slot, longest.from, longest.cancelled ? "cancelled by its wake" : "demoted",
+             longest.wait_cycles, longest.served);
+  endfunction
+
   // Scan stays off in every run
   initial begin
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    csr_req = 1'b0;
+    csr_we = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
   end
 
   // Clocks
@@ -239,6 +270,11 @@ module breithorn_rfc_tb;
   // Core domain: edges and resets
 
   always @(posedge core_clk) begin
+    if (model != null)
+      model.control.core_edge(core_rst_n, issue_valid, int'(issue_warp),
+                              {issue_type, issue_src_a, issue_src_b, issue_dst, issue_rd_a, issue_rd_b, issue_wr},
+                              ld_stall_valid, int'(ld_stall_warp), ld_wake_valid, int'(ld_wake_warp), ld_drained,
+                              wb_valid, int'(wb_warp), int'(wb_reg), wb_mask, $realtime);
     commit(core_rst_n && high_edges >= 2);
     if (core_rst_n && high_edges >= 1 && model != null)
       model.drained(ld_drained, cycle);
@@ -254,6 +290,7 @@ module breithorn_rfc_tb;
 
   always @(negedge core_rst_n) begin
     low_edges = 0;
+    model.control.core_reset_asserted();
     model.reset_core(cycle);
     foreach (to_issue[w])
       to_issue[w].delete();
@@ -348,6 +385,7 @@ module breithorn_rfc_tb;
         fail($sformatf("unknown control output: issue_ready %b opnd_valid %b", issue_ready, opnd_valid));
       if (scan_out !== '0)
         fail($sformatf("scan_out is %b outside scan", scan_out));
+      control_outputs();
     end
     if (core_in_reset()) begin
       if (issue_ready !== '0)
@@ -378,6 +416,20 @@ module breithorn_rfc_tb;
     end
     drive_issue();
     drive_events();
+  endfunction
+
+  // Issue and operand ports against the control state of the model, in every cycle
+  function automatic void control_outputs();
+    rfc_control::control_model control = model.control;
+    if (issue_ready !== control.ready_q)
+      fail($sformatf("issue_ready is %h, the model gives %h", issue_ready, control.ready_q));
+    if (opnd_valid !== control.opnd_valid)
+      fail($sformatf("opnd_valid is %b, the model gives %b", opnd_valid, control.opnd_valid));
+    else if (opnd_valid === 1'b1 && (opnd_warp !== 4'(control.opnd_warp) || opnd_type !== control.opnd_kind
+                                     || opnd_dst !== 5'(control.opnd_dst) || opnd_wr !== control.opnd_wr))
+      fail($sformatf("operand of warp %0d type %0d dst r%0d wr %0d, the model gives warp %0d type %0d dst r%0d wr %0d",
+                     opnd_warp, opnd_type, opnd_dst, opnd_wr, control.opnd_warp, control.opnd_kind, control.opnd_dst,
+                     control.opnd_wr));
   endfunction
 
   // Lanes and load unit: what follows an operand pair
@@ -505,7 +557,6 @@ module breithorn_rfc_tb;
   function automatic void commit(bit taking);
     if (finished || model == null)
       return;
-    model.now = cycle;
     if (!taking) begin
       if (offered != null || wb_sent != null || stall_sent != null || wake_sent != null)
         requeue();
@@ -551,7 +602,6 @@ module breithorn_rfc_tb;
       if (wake_sent != null)
         note($sformatf("wake warp %0d", wake_sent.warp));
     end
-    model.settle();
     offered = null;
     wb_sent = null;
     stall_sent = null;
@@ -596,6 +646,8 @@ module breithorn_rfc_tb;
   logic [31:0] rdata_first;
 
   always @(posedge cfg_clk) begin
+    if (model != null)
+      model.control.cfg_edge(cfg_rst_n, csr_req, csr_we, csr_addr, csr_wdata, $realtime);
     req_at_edge <= csr_req;
     we_at_edge <= csr_we;
     if (!cfg_rst_n) begin
@@ -607,17 +659,39 @@ module breithorn_rfc_tb;
     end
   end
 
-  always @(negedge cfg_rst_n)
+  always @(negedge cfg_rst_n) begin
     cfg_low_edges = 0;
+    if (model != null)
+      model.control.cfg_reset_asserted();
+  end
 
   function automatic bit cfg_in_reset();
     return (!cfg_rst_n && cfg_low_edges >= 2) || (cfg_rst_n && cfg_reset_seen && cfg_high_edges < 3);
   endfunction
 
+  // The register port's inputs change only here, a cfg_clk cycle after a task sets them. Verilator
+  // does not update the slice's logic when a class task writes an input, so the slice saw csr_req
+  // fall one cycle later there than in the four-state simulator.
   always @(negedge cfg_clk) begin
     csr_monitor();
+    csr_req = csr_req_next;
+    csr_we = csr_we_next;
+    csr_addr = csr_addr_next;
+    csr_wdata = csr_wdata_next;
     ->cfg_tick;
   end
+
+  // Register port against the model's register block, in every cfg_clk cycle. STATUS is read in the
+  // core cycle in which the access is performed, so this compares the active warps, the pending
+  // count and the gates at that cycle.
+  function automatic void csr_outputs();
+    rfc_control::control_model control = model.control;
+    if (csr_ack !== control.csr_ack)
+      fail($sformatf("csr_ack is %b, the model gives %b", csr_ack, control.csr_ack));
+    else if (csr_ack === 1'b1 && csr_rdata !== control.csr_rdata)
+      fail($sformatf("csr_rdata is %h, the model gives %h (access performed in cycle %0d)", csr_rdata,
+                     control.csr_rdata, control.performed_cycle));
+  endfunction
 
   // Phases: 0 idle, 1 request up, 2 acknowledged, 3 request down and acknowledge still up
   function automatic void csr_monitor();
@@ -625,6 +699,7 @@ module breithorn_rfc_tb;
       return;
     if ($isunknown(csr_ack))
       fail("csr_ack unknown");
+    csr_outputs();
     if (cfg_in_reset()) begin
       if (csr_ack !== 1'b0 && cfg_low_edges >= 2)
         fail("csr_ack high in register-port reset");
@@ -813,6 +888,9 @@ module breithorn_rfc_tb;
 
     task csr_access(bit write, logic [7:0] address, logic [31:0] wdata, output logic [31:0] rdata);
       int waited;
+      while (csr_busy)
+        @(cfg_tick);
+      csr_busy = 1;
       @(cfg_tick);
       waited = 0;
       while (csr_ack !== 1'b0) begin
@@ -822,10 +900,10 @@ module breithorn_rfc_tb;
           break;
         end
       end
-      csr_req = 1'b1;
-      csr_we = write;
-      csr_addr = address;
-      csr_wdata = wdata;
+      csr_req_next = 1'b1;
+      csr_we_next = write;
+      csr_addr_next = address;
+      csr_wdata_next = wdata;
       waited = 0;
       do begin
         @(cfg_tick);
@@ -835,11 +913,11 @@ module breithorn_rfc_tb;
         end
       end while (csr_ack !== 1'b1);
       rdata = csr_rdata;
-      csr_req = 1'b0;
+      csr_req_next = 1'b0;
       if (noise) begin
-        csr_we = rng.chance(50);
-        csr_addr = 8'(rng.next());
-        csr_wdata = 32'(rng.next());
+        csr_we_next = rng.chance(50);
+        csr_addr_next = 8'(rng.next());
+        csr_wdata_next = 32'(rng.next());
       end
       waited = 0;
       do begin
@@ -849,6 +927,7 @@ module breithorn_rfc_tb;
           break;
         end
       end while (csr_ack !== 1'b0);
+      csr_busy = 0;
     endtask
 
     task csr_write(logic [7:0] address, logic [31:0] data);
@@ -868,12 +947,39 @@ module breithorn_rfc_tb;
         fail($sformatf("register %h reads %h, expected %h %s", address, data, expected, what));
     endtask
 
-    // Reads a register against the model; STATUS with every gate closed
+    // Reads a register against the model. The port compares STATUS with the model in the cycle of
+    // the access, and the caller gives the gates that it expects open (none by default).
     task csr_check(logic [7:0] address, logic [4:0] gates = '0);
-      logic [31:0] expected;
-      model.settle();
-      expected = model.csr_read(address, gates);
-      csr_expect(address, expected, "(model)");
+      logic [31:0] data;
+      if (address == ADDR_STATUS) begin
+        csr_read(address, data);
+        if (data[25:21] !== gates)
+          fail($sformatf("STATUS reads %h, expected gates %b open", data, gates));
+      end else begin
+        csr_expect(address, model.csr_read(address, gates), "(model)");
+      end
+    endtask
+
+    // Tests that time the register port themselves, or measure power, keep these reads off it.
+    task hold_status_watch();
+      status_watch = 0;
+      while (csr_busy)
+        @(cfg_tick);
+    endtask
+
+    // Reads STATUS whenever it has changed since the last read, while a run lets it
+    task watch_status();
+      logic [31:0] seen = '1;
+      logic [31:0] data;
+      forever begin
+        @(core_tick);
+        if (status_watch && !csr_busy && core_running() && !cfg_in_reset() && cfg_rst_n === 1'b1
+            && model.control.status() !== seen) begin
+          csr_read(ADDR_STATUS, data);
+          seen = data;
+          status_reads++;
+        end
+      end
     endtask
 
     task cycles(int count);
@@ -891,7 +997,6 @@ module breithorn_rfc_tb;
         end
       end
       cycles(settle);
-      model.settle();
     endtask
 
     task wait_out(rfc_op op, int limit = 2000);
@@ -933,10 +1038,10 @@ module breithorn_rfc_tb;
       ld_stall_warp = '0;
       ld_wake_warp = '0;
       ld_drained = 1'b1;
-      csr_req = 1'b0;
-      csr_we = 1'b0;
-      csr_addr = '0;
-      csr_wdata = '0;
+      csr_req_next = 1'b0;
+      csr_we_next = 1'b0;
+      csr_addr_next = '0;
+      csr_wdata_next = '0;
       repeat (3) @(cfg_tick);
       cfg_rst_n = 1'b1;
       @(core_tick);
@@ -1019,6 +1124,9 @@ module breithorn_rfc_tb;
     max_swap = 0;
     max_miss = 0;
     csr_phase = 0;
+    csr_busy = 0;
+    status_watch = 1;
+    status_reads = 0;
     req_at_edge = 1'b0;
     we_at_edge = 1'b0;
     offered = null;
@@ -1044,6 +1152,9 @@ module breithorn_rfc_tb;
     join_none
     runs = new();
     runs.start_run();
+    fork
+      runs.watch_status();
+    join_none
     case (test_name)
       "workload": runs.test_workload();
       "swap": runs.test_swap();

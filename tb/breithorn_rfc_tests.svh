@@ -23,9 +23,8 @@
     // An active warp with nothing to do gives its slot up through a far load
     task make_room(logic [15:0] keep = '0);
       int warp;
-      model.settle();
       for (int s = 0; s < SLOTS; s++) begin
-        warp = model.slot_warp[s];
+        warp = model.warp_in_slot(s);
         if (warp >= 0 && !keep[warp] && !parked_mask[warp] && model.waiting[warp].size() == 0
             && to_issue[warp].size() == 0 && model.far_count[warp] == 0) begin
           push(yield_op(warp));
@@ -55,7 +54,6 @@
         end
       end
       cycles(30);
-      model.settle();
     endtask
 
     // Every warp takes a slot once more and leaves it, so that all end pending whatever the slots held.
@@ -110,6 +108,7 @@
       csr_check(ADDR_STATUS);
 
       // The stream waits behind one held result per warp until every buffer is full.
+      hold_status_watch();
       for (int w = 0; w < 4; w++) begin
         gate[w] = write_op(w, 4 * w);
         gate[w].manual = 1;
@@ -172,6 +171,7 @@
       figure("idle_start_ns", ns_of(cycle));
       cycles(450);
       figure("idle_end_ns", ns_of(cycle));
+      status_watch = 1;
       check_idle_status();
     endtask
 
@@ -1327,6 +1327,7 @@
       csr_write(ADDR_ERROR, 32'h2);
 
       // each phase of a read and of a write, with traffic running
+      hold_status_watch();
       for (int phase = 0; phase < 5; phase++) begin
         for (int write = 0; write < 2; write++) begin
           traffic_setup();
@@ -1341,6 +1342,7 @@
       end
       csr_after_reset(1'b0);
       csr_after_reset(1'b1);
+      status_watch = 1;
       wait_quiet();
       check_idle_status();
       reset_loads();
@@ -1372,14 +1374,15 @@
       second_value = 32'h3300_0000 | (phase << 4) | second_write;
       set_wset(9, old_value);
       set_wset(10, second_write ? 32'h0 : second_value);
+      hold_status_watch();
 
       // the first access: a write of WSET[9]
       @(cfg_tick);
       if (phase != 4) begin
-        csr_req = 1'b1;
-        csr_we = 1'b1;
-        csr_addr = ADDR_WSET + 8'd9;
-        csr_wdata = first_value;
+        csr_req_next = 1'b1;
+        csr_we_next = 1'b1;
+        csr_addr_next = ADDR_WSET + 8'd9;
+        csr_wdata_next = first_value;
       end
       case (phase)
         0: @(cfg_tick);
@@ -1388,7 +1391,7 @@
         end
         2: begin
           wait_ack(1'b1);
-          csr_req = 1'b0;
+          csr_req_next = 1'b0;
           @(cfg_tick);
           if (csr_ack !== 1'b1)
             note("the acknowledge fell within one cycle of the request");
@@ -1400,10 +1403,10 @@
       // reset part-way into a cfg_clk cycle, with the second request on the port
       #1.7;
       cfg_rst_n = 1'b0;
-      csr_req = 1'b1;
-      csr_we = second_write;
-      csr_addr = ADDR_WSET + 8'd10;
-      csr_wdata = second_value;
+      csr_req_next = 1'b1;
+      csr_we_next = second_write;
+      csr_addr_next = ADDR_WSET + 8'd10;
+      csr_wdata_next = second_value;
       cfg_cycles(2);
       if (csr_ack !== 1'b0)
         fail("csr_ack still high in register-port reset");
@@ -1422,7 +1425,7 @@
       if (!second_write && data !== second_value)
         fail($sformatf("phase %0d: the read held through the reset returned %h, expected %h", phase, data,
                        second_value));
-      csr_req = 1'b0;
+      csr_req_next = 1'b0;
       wait_ack(1'b0);
       cfg_cycles(3);
 
@@ -1434,6 +1437,7 @@
       model.wset[9] = data;
       model.wset[10] = second_value;
       csr_check(ADDR_WSET + 8'd10);
+      status_watch = 1;
     endtask
 
     task test_reset_cfg();
@@ -1486,11 +1490,7 @@
             csr_write(ADDR_IDLE_CFG, rng.below(16));
             csr_check(ADDR_IDLE_CFG);
           end
-          4: begin
-            csr_read(ADDR_STATUS, data);
-            if ($countones(data[15:0]) > SLOTS || 32'(data[20:16]) + $countones(data[15:0]) != WARPS || data[31:26] != 0)
-              fail($sformatf("STATUS %h is not a possible state", data));
-          end
+          4: csr_read(ADDR_STATUS, data);
           default: cfg_cycles(rng.range(1, 20));
         endcase
       end
@@ -2023,6 +2023,7 @@
         push(write_op(0, r));
       wait_quiet();
       occupy(fillers);
+      hold_status_watch();
       cycles(20);
 
       // With every slot taken and no far load counted, the engine has no work and its gate closes.
@@ -2059,6 +2060,7 @@
           fail("the result that holds the demotion came before STATUS was read");
       end
 
+      status_watch = 1;
       foreach (reads[i])
         wait_out(reads[i]);
       if (held.written < 0 || reads[0].out <= held.written)

@@ -40,20 +40,21 @@
 
       for (int w = 0; w < 3; w++)
         set_wset(w, 32'h0101_0101 << w);
+      hold_status_watch();
       for (int delay = 0; delay < 36; delay++) begin
         old_value = 32'hA500_0000 | delay;
         new_value = 32'h5A00_0000 | (delay << 8);
         set_wset(3, old_value);
         cfg_cycles(2);
         @(cfg_tick);
-        csr_req = 1'b1;
-        csr_we = 1'b1;
-        csr_addr = ADDR_WSET + 8'd3;
-        csr_wdata = new_value;
+        csr_req_next = 1'b1;
+        csr_we_next = 1'b1;
+        csr_addr_next = ADDR_WSET + 8'd3;
+        csr_wdata_next = new_value;
         repeat (delay) @(core_tick);
         #0.2;
         cfg_rst_n = 1'b0;
-        csr_req = 1'b0;
+        csr_req_next = 1'b0;
         cfg_cycles(2);
         cfg_rst_n = 1'b1;
         cfg_cycles(4);
@@ -67,6 +68,7 @@
         for (int w = 0; w < 3; w++)
           csr_check(ADDR_WSET + 8'(w));
       end
+      status_watch = 1;
     endtask
 
     // The detectors reset open. A STATUS read that waits out a core reset is performed in the first
@@ -75,6 +77,7 @@
       logic [31:0] data;
       logic [31:0] expected;
 
+      hold_status_watch();
       fork
         begin
           #0.3;
@@ -87,12 +90,12 @@
           csr_read(ADDR_STATUS, data);
         end
       join
-      model.settle();
-      expected = model.csr_read(ADDR_STATUS, 5'h1F);
+      expected = model.status(5'h1F);
       if (data !== expected)
         fail($sformatf("STATUS reads %h right after a core reset, expected %h with every gate open", data, expected));
       wait_core_running();
       cycles(20);
+      status_watch = 1;
       check_idle_status();
     endtask
 
