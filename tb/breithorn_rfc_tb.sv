@@ -1176,6 +1176,7 @@ module breithorn_rfc_tb;
       "late_load_prefetch": runs.test_late_load_prefetch();
       "slow_lanes": runs.test_slow_lanes();
       "fill_pressure": runs.test_fill_pressure();
+      "demotion_order": runs.test_demotion_order();
       "review_checks": runs.review_checks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1096,6 +1096,71 @@
       loads_errors();
       pending_stalls();
       loads_demote_everywhere();
+      demotion_order();
+    endtask
+
+    // Demotions are served lowest slot first. Warps 0 to 3 stall together in slots 0 to 3, and each
+    // pending warp that takes slot 0, 1 or 2 stalls there in turn, so the demotion of warp 3 waits
+    // until no pending warp with work is left. STATUS shows when warp 3 leaves, and the model how
+    // long its demotion was due.
+    task demotion_order();
+      rfc_op first[WARPS];
+      rfc_op op;
+      logic [31:0] status;
+      longint due = -1;
+      longint decided = -1;
+      int reads = 0;
+      int waiting = 0;
+
+      fresh_core();
+      for (int w = 0; w < WARPS; w++)
+        set_wset(w, 32'hF << (4 * (w % 4)));
+      for (int w = 0; w < 4; w++) begin
+        push(write_op(w, 31));
+        wait_quiet();
+      end
+      hold_status_watch();
+      for (int w = 0; w < WARPS; w++) begin
+        for (int k = 0; k < 4; k++) begin
+          op = write_op(w, 4 * (w % 4) + k);
+          if (k == 0)
+            first[w] = op;
+          push(op);
+        end
+        push(yield_op(w, 30, 900));
+      end
+
+      fork
+        while (decided < 0 && reads <= 100) begin
+          @(core_tick);
+          if (model.control.due_since[3] >= 0)
+            due = model.control.due_since[3];
+          if (!model.is_active(3))
+            decided = cycle - 1;
+        end
+        begin
+          do begin
+            csr_read(ADDR_STATUS, status);
+            if (++reads > 100) begin
+              fail("warp 3 never left slot 3");
+              break;
+            end
+          end while (status[3]);
+          // pending warps whose first operation was not out when STATUS showed warp 3 gone
+          for (int w = 4; w < WARPS; w++)
+            if (first[w].out < 0 || first[w].out > model.control.performed_cycle)
+              waiting++;
+        end
+      join
+      status_watch = 1;
+      note($sformatf("warp 3 was demoted %0d cycles after it was due, in cycle %0d", decided - due, decided));
+      if (waiting != 0)
+        fail($sformatf("warp 3 left slot 3 while %0d pending warps with work had not started", waiting));
+      wait_quiet(6000);
+    endtask
+
+    task test_demotion_order();
+      demotion_order();
     endtask
 
     // ---------------------------------------------------------------------------------------------
