@@ -58,3 +58,12 @@ equivalence: $(TECH_DIR)/settings.tcl
 .PHONY: sim-bench
 sim-bench:
 	PYTHON=$(PYTHON) tools/sim_bench.sh build/sim
+
+# The bench with the slice started from random register and memory values, one folder a seed
+SIM_START_SEEDS ?= 1 2 3
+.PHONY: sim-bench-random
+sim-bench-random:
+	status=0; for seed in $(SIM_START_SEEDS); do \
+	  echo "random start, seed $$seed"; \
+	  START=random:$$seed PYTHON=$(PYTHON) tools/sim_bench.sh build/sim_random_$$seed || status=1; \
+	done; exit $$status
