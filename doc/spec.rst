@@ -731,3 +731,22 @@ design review or a failing test, and the commit that makes it names that
 reason. The testbench, the reference model and the layout scripts may still
 change, and a change of the RTL after the freeze is reviewed again as the
 design review describes.
+
+.. list-table:: Changes of the RTL after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason, and the record that gives it
+   * - The invariants of ``rfc_sched``, ``rfc_cache``, ``rfc_wbq``,
+       ``rfc_swap``, ``rfc_xbar`` and ``breithorn_rfc`` are concurrent
+       assertions, disabled while the synchronized reset of their domain is
+       low (and, at the top, in test mode), in place of immediate assertions
+       under an ``if`` on the same reset. Synthesis gives the same netlist,
+       byte for byte, before and after, so no logic has changed.
+     - From a random start the synchronized reset itself starts at a random
+       level, so the immediate assertions checked registers at the first
+       clock edge, before the reset had acted, and fired in every run. The
+       verification notes listed this under Known weaknesses, and
+       :doc:`verification` gives the runs before and after the change. The
+       change touches assertions only, so it was not taken through the design
+       review again.

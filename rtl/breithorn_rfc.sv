@@ -651,14 +651,10 @@ module breithorn_rfc #(
     .idle_threshold (idle_threshold)
   );
 
-  // invariants
-  always_ff @(posedge core_clk) begin
-    if (core_rst_sync_n && !test_mode) begin
-      assert ((bank_access & ~bank_open) == 4'd0)
-        else $error("bank access while its clock is gated");
-      assert (!(swap_start || late_start) || swap_open)
-        else $error("swap started while the engine clock is gated");
-    end
-  end
+  // invariants in operation, once the synchronized core reset has acted
+  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || test_mode) (bank_access & ~bank_open) == 4'd0)
+    else $error("bank access while its clock is gated");
+  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n || test_mode) !(swap_start || late_start) || swap_open)
+    else $error("swap started while the engine clock is gated");
 
 endmodule

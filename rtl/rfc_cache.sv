@@ -350,29 +350,28 @@ module rfc_cache #(
   // branch gate: the strip is clocked only in cycles that write an entry or an operand
   assign clock_enable = wb_write_q || fill_valid || load_a || load_b;
 
-  // invariants
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ($onehot0(match_a) && $onehot0(match_b) && $onehot0(match_dst) && $onehot0(match_wb))
-        else $error("a tag matches more than one entry");
-      assert (!(request_first && request_rd_a) || ((|match_a) == request_hit_a))
-        else $error("predicted hit of source A differs from the tag match");
-      assert (!(request_first && request_rd_b) || ((|match_b) == request_hit_b))
-        else $error("predicted hit of source B differs from the tag match");
-      assert (!(request_first && request_wr) || ((|match_dst) == request_hit_dst))
-        else $error("predicted hit of the destination differs from the tag match");
-      assert (!(load_a || load_b || (|write_entry)) || clock_enable)
-        else $error("cache register loads while the branch gate is closed");
-      assert (!(fill_valid && wb_write_q))
-        else $error("fill and writeback on the write port in one cycle");
-      assert (!(|(fill_select & valid_q & ~drain_select)))
-        else $error("fill lands in an entry whose drain is not yet read");
-      assert (!(request_first && request_rd_b && request_hit_b && (|drain_select)))
-        else $error("drain and read request on port B in one cycle");
-      for (int e = 0; e < ENTRIES; e++)
-        for (int f = e + 1; f < ENTRIES; f++)
-          assert (!(valid_q[e] && valid_q[f] && (tag_warp_q[e] == tag_warp_q[f]) && (tag_reg_q[e] == tag_reg_q[f])))
-            else $error("a register is tagged in two entries");
+  // invariants, once the synchronized reset has acted
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match_a) && $onehot0(match_b) && $onehot0(match_dst) && $onehot0(match_wb))
+    else $error("a tag matches more than one entry");
+  assert property (@(posedge clk) disable iff (!rst_n) !(request_first && request_rd_a) || ((|match_a) == request_hit_a))
+    else $error("predicted hit of source A differs from the tag match");
+  assert property (@(posedge clk) disable iff (!rst_n) !(request_first && request_rd_b) || ((|match_b) == request_hit_b))
+    else $error("predicted hit of source B differs from the tag match");
+  assert property (@(posedge clk) disable iff (!rst_n) !(request_first && request_wr) || ((|match_dst) == request_hit_dst))
+    else $error("predicted hit of the destination differs from the tag match");
+  assert property (@(posedge clk) disable iff (!rst_n) !(load_a || load_b || (|write_entry)) || clock_enable)
+    else $error("cache register loads while the branch gate is closed");
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_valid && wb_write_q))
+    else $error("fill and writeback on the write port in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) !(|(fill_select & valid_q & ~drain_select)))
+    else $error("fill lands in an entry whose drain is not yet read");
+  assert property (@(posedge clk) disable iff (!rst_n) !(request_first && request_rd_b && request_hit_b && (|drain_select)))
+    else $error("drain and read request on port B in one cycle");
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_tag_check
+    for (genvar f = e + 1; f < ENTRIES; f++) begin : g_pair
+      assert property (@(posedge clk) disable iff (!rst_n) !(valid_q[e] && valid_q[f] && (tag_warp_q[e] == tag_warp_q[f]) && (tag_reg_q[e] == tag_reg_q[f])))
+        else $error("a register is tagged in two entries");
     end
   end
 

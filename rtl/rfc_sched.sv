@@ -979,25 +979,23 @@ module rfc_sched #(
   assign active_warps = active;
   assign pending_count = 5'd16 - active_count;
 
-  // invariants
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (op_credit_q <= 3'd4)
-        else $error("operation credits above the pool size");
-      assert (load_credit_q <= 2'd2)
-        else $error("load credits above the pool size");
-      assert (!(|(take & full_buffers(count_q))))
-        else $error("operation taken into a full buffer");
-      assert (active_count == 5'(count_ones(slot_valid_q)))
-        else $error("a warp sits in two slots");
-      assert (!(swap_start || late_start) || swap_may_start)
-        else $error("decision without the queue held back");
-      assert (!(issue_now && (|(grant & fresh_q))))
-        else $error("operation issued from a slot in its fresh cycle");
-      for (int s = 0; s < ACTIVE_WARPS; s++)
-        assert (!slot_valid_q[s] || fresh_q[s] || (slot_row_q[s] == sb[slot_warp_q[s]]))
-          else $error("slot row out of step with the scoreboard");
-    end
+  // invariants, once the synchronized reset has acted
+  assert property (@(posedge clk) disable iff (!rst_n) op_credit_q <= 3'd4)
+    else $error("operation credits above the pool size");
+  assert property (@(posedge clk) disable iff (!rst_n) load_credit_q <= 2'd2)
+    else $error("load credits above the pool size");
+  assert property (@(posedge clk) disable iff (!rst_n) !(|(take & full_buffers(count_q))))
+    else $error("operation taken into a full buffer");
+  assert property (@(posedge clk) disable iff (!rst_n) active_count == 5'(count_ones(slot_valid_q)))
+    else $error("a warp sits in two slots");
+  assert property (@(posedge clk) disable iff (!rst_n) !(swap_start || late_start) || swap_may_start)
+    else $error("decision without the queue held back");
+  assert property (@(posedge clk) disable iff (!rst_n) !(issue_now && (|(grant & fresh_q))))
+    else $error("operation issued from a slot in its fresh cycle");
+
+  for (genvar s = 0; s < ACTIVE_WARPS; s++) begin : g_row_check
+    assert property (@(posedge clk) disable iff (!rst_n) !slot_valid_q[s] || fresh_q[s] || (slot_row_q[s] == sb[slot_warp_q[s]]))
+      else $error("slot row out of step with the scoreboard");
   end
 
   function automatic logic [15:0] full_buffers(input logic [15:0][1:0] counts);

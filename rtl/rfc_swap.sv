@@ -318,18 +318,14 @@ module rfc_swap #(
       bank_wake[next_bank] = 1'b1;
   end
 
-  // invariants
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(wait_valid_q && fly2_valid_q && !wait_lands))
-        else $error("two fills waiting for the write port");
-      assert (!(fill_valid && drain_pending_q[land_index]))
-        else $error("fill lands before the drain of its entry");
-      assert (!(start && !idle))
-        else $error("swap started while the engine is busy");
-      assert (start || (drain_next == (next_valid && next_drain)))
-        else $error("drain announced to S differs from the step taken");
-    end
-  end
+  // invariants, once the synchronized reset has acted
+  assert property (@(posedge clk) disable iff (!rst_n) !(wait_valid_q && fly2_valid_q && !wait_lands))
+    else $error("two fills waiting for the write port");
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_valid && drain_pending_q[land_index]))
+    else $error("fill lands before the drain of its entry");
+  assert property (@(posedge clk) disable iff (!rst_n) !(start && !idle))
+    else $error("swap started while the engine is busy");
+  assert property (@(posedge clk) disable iff (!rst_n) start || (drain_next == (next_valid && next_drain)))
+    else $error("drain announced to S differs from the step taken");
 
 endmodule

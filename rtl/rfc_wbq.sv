@@ -268,18 +268,14 @@ module rfc_wbq (
   // while an entry is in use, so the gate opens exactly then.
   assign clock_enable = !rst_n || push || (state_q != {DEPTH{FREE}});
 
-  // invariants
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!push || (|allocate))
-        else $error("write-around queue overflow");
-      assert ($onehot0(retiring))
-        else $error("two queue entries retire in one cycle");
-      assert (done_valid_q == (|retiring))
-        else $error("queue retirement out of step with its entries");
-      assert ($onehot0(merging))
-        else $error("two queue entries merge in one cycle");
-    end
-  end
+  // invariants, once the synchronized reset has acted
+  assert property (@(posedge clk) disable iff (!rst_n) !push || (|allocate))
+    else $error("write-around queue overflow");
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(retiring))
+    else $error("two queue entries retire in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) done_valid_q == (|retiring))
+    else $error("queue retirement out of step with its entries");
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(merging))
+    else $error("two queue entries merge in one cycle");
 
 endmodule

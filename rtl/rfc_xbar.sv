@@ -207,14 +207,10 @@ module rfc_xbar (
       bank_busy[bank_b] = 1'b1;
   end
 
-  // invariants
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!((stage2_a_q || stage2_b_q) && (|fill_capture) && (((fill_capture >> bank_a) & 4'(stage2_a_q)) != 4'd0 || ((fill_capture >> bank_b) & 4'(stage2_b_q)) != 4'd0)))
-        else $error("miss word and fill load one read-data register");
-      assert (!(queue_valid && !queue_merge && !queue_free[queue_bank]))
-        else $error("queue access to a bank that is not free");
-    end
-  end
+  // invariants, once the synchronized reset has acted
+  assert property (@(posedge clk) disable iff (!rst_n) !((stage2_a_q || stage2_b_q) && (|fill_capture) && (((fill_capture >> bank_a) & 4'(stage2_a_q)) != 4'd0 || ((fill_capture >> bank_b) & 4'(stage2_b_q)) != 4'd0)))
+    else $error("miss word and fill load one read-data register");
+  assert property (@(posedge clk) disable iff (!rst_n) !(queue_valid && !queue_merge && !queue_free[queue_bank]))
+    else $error("queue access to a bank that is not free");
 
 endmodule
