@@ -48,6 +48,11 @@ Own checks
      - every bench run passes in the four-state simulator as well as in
        Verilator
      - a bench entry naming a run that does not exist
+   * - ``make sim-bench-random``
+     - every bench run passes in the four-state simulator with the slice
+       started from random register and memory values, seeds 1 to 3
+     - the RTL as frozen, whose assertions fired at the first clock edge in
+       all 36 runs (see below)
    * - ``make model``
      - the two Murphi models of the ordering rules pass, and each of the six
        counterexamples is found again with its rule set back
@@ -59,13 +64,18 @@ Testbench
 
 The testbench (``tb/``) was written from the specification and the interface
 page, by someone other than the RTL's author, with the reference model in
-``model/rfc_model.sv``. It plays the issue stage, the load unit, the lanes and
-the register-port master, checks every operand against the model (in order
-for each warp, undefined registers left out), and checks ``issue_ready``,
-``STATUS``, ``ERROR`` and the other registers through the register port. Its
-twelve runs take about six seconds together in Verilator. Sign-off allows no
-more than twelve, so later tests join the run whose rules they test and can
-also be run alone by their own ``+test`` name.
+``model/``. It plays the issue stage, the load unit, the lanes and the
+register-port master. The model has two parts. The untimed part
+(``rfc_model.sv``) checks every operand's values (in order for each warp,
+undefined registers left out), the hazards, the far loads and the registers.
+The control part (``rfc_control.sv``) steps the control state of the slice
+once a cycle from the port inputs, as the next section describes, and the
+bench compares ``issue_ready`` and the operand fields with it in every core
+cycle, and ``csr_ack`` and ``csr_rdata`` in every ``cfg_clk`` cycle. Its
+twelve runs took 3.85 s together in Verilator in the sign-off run of this
+change (3.74 s before it). Sign-off allows no more than twelve, so later tests
+join the run whose rules they test and can also be run alone by their own
+``+test`` name.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +106,8 @@ also be run alone by their own ``+test`` name.
    * - ``loads``
      - wake before demotion, stall and wake in one cycle, two far loads of one
        warp, several warps stalled while arithmetic goes on, load returns in
-       the drain window, ``ERROR`` bits 0 and 2, stalls for pending warps
+       the drain window, ``ERROR`` bits 0 and 2, stalls for pending warps, the
+       order in which waiting demotions are served
      - R1, R4, R5, R14
    * - ``reset_core``
      - core reset in mid-traffic and at each phase of a register read and
@@ -195,8 +206,8 @@ has gone out, and check that ``issue_ready`` stays low until the slice has
 seen it high.
 
 The sign-off allows twelve runs, so the tests for the three review findings
-R12 to R14 run at the end of existing runs. Each can also be run alone by its
-own name.
+R12 to R14 and the test of the demotion order run at the end of existing runs.
+Each can also be run alone by its own name.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +228,12 @@ own name.
        written and loaded again after the reset, and a reset in mid-traffic
        with far loads; before the fix the old result was taken for the new
        one
+   * - ``+test=demotion_order``
+     - ``loads``
+     - warps 0 to 3 stall together in slots 0 to 3 while twelve pending warps
+       with work each take slot 0, 1 or 2 and stall there in turn; warp 3
+       may leave only after the last of them has started, which ``STATUS``
+       reads show
    * - ``+test=pending_stalls``
      - ``loads``
      - a second stall while the warp is pending keeps it pending through the
@@ -249,9 +266,12 @@ gets slower. No run bounds that time, so none can catch it. With another draw
 modules, under the bar, and 19 of 20 in control logic. That draw has not been
 repeated.
 
-Line coverage over all runs is 100% (961 of 961) and branch coverage 99.76%
-(412 of 413; the one left is the test-mode arm of the reset synchronizer's
-bypass), and CI runs coverage from the RTL freeze on. The sign-off's netlist
+Line coverage over all runs is 100% (954 of 954) and branch coverage 99.75%
+(406 of 407; the one left is the test-mode arm of the reset synchronizer's
+bypass) in the sign-off run of the change that turned the RTL's invariants into
+concurrent assertions (961 of 961 and 412 of 413 before it, when each
+assertion block's reset guard was a branch), and CI runs coverage from the RTL
+freeze on. The sign-off's netlist
 simulation runs every bench run on the synthesized and the routed netlist from
 three random starts and from all ones, and the full sign-off record in
 ``runs/`` gives its result.
@@ -312,28 +332,206 @@ drain is unread), and the queue's gate shut in an entry's retiring cycle
 (``uncached`` fails at the assertion on the credit pool, ``workload``
 passes).
 
+Control model
+-------------
+
+Which warps hold the slots depends on the cycle of each slot decision, and
+that cycle depends on when results clear in the scoreboard, when the queue
+writes its banks, when misses leave R and when the swap engine is idle and
+clocked. The untimed model guessed a fixed delay after an idle warp's last
+writeback, so the random runs could only check that ``STATUS`` was a possible
+state. The control model therefore steps the scheduler (buffers, scoreboard,
+counts, credits, S, the read request, the slots, the candidate and its fill
+list), the cache entries and writeback stages, the crossbar's miss stages, the
+write-around queue, the swap engine, the five idle detectors and the register
+block with its handshake, as the specification, the interface page and the
+ordering page give them. Where the specification left a rule loose (the decision
+timing, the queue's single bank access a cycle, the port B rule of S, the core
+cycle of a register access), it was first settled there from the frozen RTL.
+
+The bench compares ``issue_ready``, ``opnd_valid`` and the operand fields with
+the model in every core cycle and ``csr_ack`` and ``csr_rdata`` in every
+``cfg_clk`` cycle. Every register read is thus compared with the model's
+register in the core cycle in which the access is performed, so a ``STATUS``
+read checks the active warps, the pending count and the five gates of that
+cycle. A background process reads ``STATUS`` whenever the model's ``STATUS``
+has changed since the last read. A read takes about five ``cfg_clk`` cycles, so
+while the slots keep changing it reads about every 50 core cycles. It stands aside while a test drives the register port by
+hand or times its own accesses (the reset tests, the review checks of the
+register-port reset and the detectors, ``slow_lanes`` and
+``demotion_order``), and during the workload's power windows.
+
+The register port's inputs change only in the bench module's ``cfg_clk``
+block, one ``cfg_clk`` cycle after a task sets them. When a class task wrote
+``csr_req`` directly, Verilator evaluated the slice's logic that reads it only
+after the next ``cfg_clk`` edge, so the slice dropped its request level one
+cycle later than in the four-state simulator, and no model could match both.
+
+Every run also prints two waits of the demotions that the model saw: from the
+first cycle in which the warp's far-load count is above zero in its slot, and
+from the first cycle in which its demotion is due, each until the decision or
+the wake that cancels it (``FIGURE demotion_after_stall`` and ``FIGURE
+demotion_wait``). The figures below come from the sign-off run of the
+assertion change (design, bench and coverage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``STATUS`` reads at a change
+     - longest wait after the stall (cycles)
+     - longest wait once due (cycles)
+   * - ``workload``
+     - 1
+     - none
+     - none
+   * - ``swap``
+     - 62
+     - 5
+     - 5
+   * - ``miss``
+     - 16
+     - none
+     - none
+   * - ``masks``
+     - 88
+     - 18
+     - 17, one other decision meanwhile
+   * - ``uncached``
+     - 17
+     - none
+     - none
+   * - ``loads``
+     - 287
+     - 183
+     - 183, 14 other decisions meanwhile (``demotion_order``)
+   * - ``reset_core``
+     - 59
+     - 15
+     - 5
+   * - ``reset_cfg``
+     - 5
+     - 18, cancelled by the wake
+     - 4
+   * - ``random`` (seed 1)
+     - 81
+     - 23, cancelled by the wake
+     - 17, cancelled by the wake
+   * - ``random`` (seed 2)
+     - 92
+     - 25
+     - 14
+   * - ``registers``
+     - 11
+     - none
+     - none
+   * - ``ordering``
+     - 604
+     - 120, a result held back by the lanes (``slow_lanes``)
+     - 0
+
+The longest wait over the runs is therefore 183 cycles, in ``loads``, where
+the ``demotion_order`` test builds the case on purpose.
+
+Each of the new checks was seen to fail on a copy of the RTL or of the model
+with one change, built and run in Verilator outside the repository. "Before"
+is the bench as it stood before the control model, run on the same copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the copy
+     - runs that fail, and how
+     - before
+   * - RTL: any operation in R, not only the warp's own, holds off its
+       demotion and keeps it from being idle
+     - ``random`` (both seeds), ``masks`` and ``loads`` at the ``issue_ready``
+       comparison, ``swap`` at ``opnd_valid``
+     - all 12 runs pass
+   * - RTL: ``issue_ready`` high only for an empty buffer
+     - ``workload``, ``miss`` and ``random`` (seed 1) at the ``issue_ready``
+       comparison
+     - all runs tried pass (``workload``, ``miss``, ``random`` 1, ``swap``,
+       ``masks``, ``uncached``)
+   * - RTL: the due demotion in the highest-numbered slot is served first
+     - ``demotion_order`` (alone and in ``loads``): ``STATUS`` differs from the
+       model, and warp 3 leaves slot 3 while 4 pending warps have not started;
+       ``random`` (seed 1) at ``issue_ready``
+     - all runs tried pass (``loads``, ``random`` 1 and 2, ``masks``,
+       ``swap``, ``ordering``)
+   * - RTL: ``STATUS`` shows slot 0's warp as active while slot 0 is empty
+     - ``registers`` and ``random`` (both seeds) at ``csr_rdata``, first at a
+       read of the background process
+     - the same runs fail once, at the read at their end
+   * - model: an active warp counts as idle as soon as its scoreboard row is
+       clear, a cycle before the RTL's registered flag shows it
+     - ``random`` (seed 1) at ``issue_ready``; ``swap``, ``masks`` and
+       ``random`` (seed 2) pass
+     -
+
+Assertions from a random start
+------------------------------
+
+The RTL's invariants were immediate assertions under an ``if`` on the
+synchronized reset. From a random start that reset itself starts at a random
+level, so the assertions checked registers at the first clock edge, before
+the reset had acted. They are now concurrent assertions with ``disable iff`` on
+the same reset (and on test mode at the top), which the four-state simulator
+evaluates after the edge's reset has taken effect. Synthesis gives the same
+netlist, byte for byte, before and after (46,076 cells, 12,467 flops).
+``make sim-bench-random`` runs every bench run from seeds 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - runs that pass
+     - what failed
+   * - before the change
+     - 0 of 36
+     - every run stopped with assertion errors at the first edge, although
+       its own checks passed: the queue's retirement check in all 36, the
+       cache's tag and drain checks with seeds 1 and 3, the credit check and
+       the top's gated-bank check with seed 3, the swap engine's waiting-fill
+       check with seed 2
+   * - after it
+     - 36 of 36
+     -
+
+The converted assertions still fire on a fault. With the fresh-cycle term
+taken out of S's eligibility, the check that no operation issues from a slot in
+its fresh cycle stops ``swap`` in Verilator and fails it in the four-state
+simulator, as the immediate one did.
+
 Known weaknesses
 ----------------
 
-* The RTL's assertions in ``rfc_sched``, ``rfc_cache``, ``rfc_wbq`` and
-  ``rfc_swap`` fire at the first clock edge when the simulator starts from a
-  random state, before the reset has acted. Sign-off's RTL runs start from
-  zero and are not affected. The assertions should wait for the synchronized
-  reset.
-* A waiting demotion has no bound. In the ``masks`` run one warp kept its slot
-  for 163 cycles after its stall while 14 demotions of other slots were
-  served, and its wake then cancelled the demotion. The specification does
-  not bound this wait.
+* A waiting demotion has no bound. Demotions are served lowest slot first, as
+  the specification now states, so a due demotion in a high slot waits while
+  lower slots keep presenting due ones. In ``loads`` the ``demotion_order``
+  test holds warp 3's demotion for 183 cycles once due, while 14 other
+  decisions are served. Before the register port's timing moved, the ``masks``
+  run had the same case by chance (176 cycles, 14 decisions). The RTL is
+  frozen and keeps this order, and no limit covers the wait.
+* The control model follows rules that were settled in the specification from
+  the frozen RTL: the decision timing, the queue's and the crossbar's
+  arbitration, the detectors' requests and the core cycle of a register
+  access. A fault that the RTL and those rules share shows in neither, so the
+  model's cycle timing is not an independent statement of intent. The untimed
+  model's value, hazard and far-load checks do not depend on it.
+* The background ``STATUS`` reads stand aside in the reset tests, the review
+  checks of the register-port reset and the detectors, ``slow_lanes``,
+  ``demotion_order`` and the workload's power windows, where ``STATUS`` is
+  compared only at the tests' own reads. Their reads also delay a run's later
+  register accesses by up to one access each, so the stimulus of a run is not
+  what it was before the control model.
+* In Verilator started from random values (``+verilator+rand+reset+2``) the
+  assertions still fire at the first edge, in ``miss`` with seeds 2 and 3,
+  because Verilator evaluates ``disable iff`` before the edge's reset has
+  acted. Sign-off's Verilator runs start from zero, and the four-state
+  simulator's random starts pass.
 * ``opnd_*`` fields other than ``opnd_valid`` are undefined while
   ``opnd_valid`` is low, so mutants that change them there cannot be caught.
-* The reference model gives up an idle warp's slot a fixed number of cycles
-  after its last writeback (3 through the cache, 5 through the queue, 7 with a
-  read-modify-write). The RTL decides later when a bank or the swap engine is
-  busy or the pending warp has only just become ready. An operation offered to
-  that warp in between keeps it in its slot in the RTL and not in the model,
-  and the active set of the two then differs. ``STATUS`` is compared with the
-  model only in directed tests that leave a warp idle for longer, and the
-  random runs check only that it is a possible state.
 * Since an idle warp gives up its slot, the directed tests that need a slot
   held by a warp with nothing to do give that warp a result that the bench
   holds back. A held result to a cached register makes every swap start its
@@ -348,18 +546,15 @@ Known weaknesses
   and the cache's assertion that no register is tagged twice show it.
 * Under writeback pressure a swap is much slower than its figure. In
   ``fill_pressure`` the promoted warp's first operand came up to 37 cycles
-  after the stall, against 13 without contention. No limit covers this case,
-  and the bench checks none.
+  after the stall, against 13 without contention. No limit covers this case.
+  The bench now compares every operand's cycle with the control model, so a
+  swap slower than the rules give fails, but no figure bounds its time.
 * The three review tests run inside ``ordering``, because sign-off allows
-  twelve runs. That run now takes about 90,000 cycles, 100 us in Verilator.
+  twelve runs. That run now takes about 104,000 cycles, 116 us in Verilator.
   The four-state simulator keeps the bench's time to whole nanoseconds, which
-  stretches the clock to 2 ns, so there it takes about 200 us. The watchdog
-  was raised from 150 us to 400 us for it.
-* The reference model frees an idle warp's slot a fixed 3, 5 or 7 cycles after
-  its last writeback, while the RTL can be later under contention. A directed
-  test that makes a pending warp ready while an active warp is idle can see
-  the model's active set differ from the RTL's, as one of the fill-pressure
-  rounds did before its set-up was changed.
+  stretches the clock to 2 ns, so there it takes about 81,000 cycles and
+  162 us, with fewer core cycles spent waiting on each register access. The
+  watchdog was raised from 150 us to 400 us for it.
 * Idle standard-cell power passes by 0.8 points (14.21% against 15% in the
   full sign-off run), so a small change of the gating or of the workload's
   window can fail it.
