@@ -303,16 +303,21 @@ registers that its mask and scoreboard gave in ``D-2``. A warp whose first
 operation is taken in cycle ``t`` is therefore promoted in ``t+4`` at the
 earliest. The engine is idle when no step of a swap or late drain is listed or
 in flight and no fill waits, and clocked while its detector keeps its gate
-open. A decision acts at the end of its cycle: the old warp is pending from
-``D+1``, the new warp's slot is fresh in ``D+1``, and the engine takes its
-first step in ``D+1``.
+open. A closed gate opens two cycles after work for the engine appears: an
+active warp with a far load counted, an empty slot or an idle warp while a
+pending warp is the candidate, or a pinned entry whose load has landed. A
+decision acts at the end of its cycle: the old warp is pending from ``D+1``,
+the new warp's slot is fresh in ``D+1``, and the engine takes its first step
+in ``D+1``.
 
-For example, warps 0 to 3 sit in slots 0 to 3 and the engine is idle with its
-gate open. Warp 1's last result, to a cached register, comes back in cycle
-100, so warp 1 is idle from 104. An operation for pending warp 6 is taken in
-110, so warp 6 is ready from 111, the candidate from 112, and the decision in
-114 hands slot 1 to warp 6. An operation taken for warp 1 in 113 keeps it in
-slot 1. One taken in 114 waits in warp 1's buffer until warp 1 returns.
+For example, warps 0 to 3 sit in slots 0 to 3, warps 0, 2 and 3 have results
+in flight, and the engine is idle with its gate closed. Warp 1's last result,
+to a cached register, comes back in cycle 100, so warp 1 is idle from 104. An
+operation for pending warp 6 is taken in 110, so warp 6 is ready from 111 and
+the candidate from 112, which opens the engine's gate for 114, and the
+decision in 114 hands slot 1 to warp 6. An operation taken for warp 1 in 113
+keeps it in slot 1. One taken in 114 waits in warp 1's buffer until warp 1
+returns.
 
 Swap engine
 -----------
