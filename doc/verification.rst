@@ -463,6 +463,12 @@ is the bench as it stood before the control model, run on the same copy.
      - ``registers`` and ``random`` (both seeds) at ``csr_rdata``, first at a
        read of the background process
      - the same runs fail once, at the read at their end
+   * - RTL: ``csr_ack`` falls as soon as the request level is down, without
+       waiting for the core side's acknowledge to return
+     - ``registers`` and ``workload`` at the ``csr_ack`` comparison, at their
+       first access
+     - all runs tried pass (``registers``, ``workload``, ``reset_cfg``,
+       ``random`` 1)
    * - model: an active warp counts as idle as soon as its scoreboard row is
        clear, a cycle before the RTL's registered flag shows it
      - ``random`` (seed 1) at ``issue_ready``; ``swap``, ``masks`` and
