@@ -306,3 +306,17 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - The specification now adds the gates and gives the routed figure with
        every gate in place, 276.7 to 316.2 ps with 39.6 ps of skew.
      - clock-tree check on every routed run
+   * - R28
+     - Found by random-start runs after the freeze rather than by review. From
+       a random start the synchronized reset itself starts at a random level,
+       so the invariants, written as immediate assertions under an ``if`` on
+       that reset, checked registers at the first edge and fired in every
+       run.
+     - minor
+     - The invariants became concurrent assertions with ``disable iff`` on
+       the same reset (and on ``test_mode`` at the top). The change was read
+       line by line against the old assertions: every property keeps its
+       condition, clock and guard, and no statement outside the assertions
+       changed. Synthesis gives the same netlist, byte for byte.
+     - ``make sim-bench-random``, every bench run from three random starts in
+       the four-state simulator, and every sign-off bench run

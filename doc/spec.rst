@@ -753,5 +753,4 @@ design review describes.
        clock edge, before the reset had acted, and fired in every run. The
        verification notes listed this under Known weaknesses, and
        :doc:`verification` gives the runs before and after the change. The
-       change touches assertions only, so it was not taken through the design
-       review again.
+       change was reviewed as R28 of the design review.
