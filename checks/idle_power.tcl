@@ -12,6 +12,53 @@ proc fail {message} {
   exit 1
 }
 
+# Table of causes, one pair of columns for each window, in mW and percent of full load
+proc report_causes {results full_mw} {
+  set labels {
+    root {free clock to the root and branch gates}
+    inferred {free clock to the inferred gates}
+    register {ungated registers and their clock}
+    leakage {leakage, all standard cells}
+    other {other}
+    branches {  gated clock branches}
+    gated_registers {  gated registers}
+    logic {  logic and the rest}
+  }
+  set header [format "  %-40s" "cause"]
+  foreach result $results {
+    append header [format " %10s %7s" "[dict get $result window] mW" "share"]
+  }
+  puts ""
+  puts $header
+  foreach {cause label} $labels {
+    set line [format "  %-40s" $label]
+    foreach result $results {
+      set causes [dict get $result causes]
+      if {$cause eq "other"} {
+        set value [expr {[dict get $causes branches] + [dict get $causes gated_registers] + [dict get $causes logic]}]
+      } else {
+        set value [dict get $causes $cause]
+      }
+      append line [format " %10.4f %6.2f%%" $value [expr {100.0 * $value / $full_mw}]]
+    }
+    puts $line
+  }
+  foreach {label key} {{total of the standard cells} cell_mw {residual, total less the causes} residual_mw} {
+    set line [format "  %-40s" $label]
+    foreach result $results {
+      set value [dict get $result $key]
+      append line [format " %10.4f %6.2f%%" $value [expr {100.0 * $value / $full_mw}]]
+    }
+    puts $line
+  }
+  set result [lindex $results end]
+  set counts [dict get $result free_cells]
+  puts [format "  free clock of the %s window: %d buffers (%.4f mW), %d root and branch gates, %d inferred gates," \
+          [dict get $result window] [dict get $counts buffer] [dict get $result free_buffer_mw] [dict get $counts root] \
+          [dict get $counts inferred]]
+  puts [format "  %d ungated registers and %d other cells" [dict get $counts register] [dict get $counts logic]]
+}
+
 set tech_dir [env_or TECH_DIR build/tech]
 set window [env_or POWER_WINDOW load]
 set activity_file [env_or POWER_VCD build/power/$window.vcd]
@@ -110,14 +157,140 @@ if {$switching_mw <= 0.0} {
   fail "the $window window shows no switching"
 }
 
+# Clock network by role
+# Each clock is walked from its port through buffers and inverters, and on through every gate, so
+# that the free clock, the gated branches and the logic can be told apart. Every sink of the free
+# clock is one of three kinds: a root or branch gate (named in the RTL), an inferred gate, or a
+# register that no gate covers.
+set scene [sta::cmd_scene]
+set gate_name {^u_gate_\w+[./]u_icg$}
+array set role {}
+array set parent {}
+array set below {}
+set free_buffers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [get_nets -quiet [get_full_name $source]]
+    if {$net eq ""} {
+      fail "no net at the source [get_full_name $source] of clock [get_name $clock]"
+    }
+    set queue [list [list $net free ""]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue entry]
+      lassign $entry net side driver
+      foreach pin [get_pins -quiet -of_objects $net -filter direction==input] {
+        set inst [get_cells -of_objects $pin]
+        set name [get_full_name $inst]
+        set cell [get_lib_cells -quiet -of_objects $inst]
+        if {$cell eq "" || [info exists role($name)]} {
+          continue
+        }
+        set output [get_pins -quiet -of_objects $inst -filter direction==output]
+        if {[get_property $inst is_clock_gate]} {
+          set kind [expr {[regexp $gate_name $name] ? "root" : "inferred"}]
+          lappend queue [list [get_nets -of_objects $output] gated ""]
+        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+          set kind buffer
+          lappend queue [list [get_nets -of_objects $output] $side $name]
+        } elseif {[get_property $pin is_register_clock]} {
+          set kind register
+        } else {
+          set kind logic
+        }
+        set role($name) [list $side $kind]
+        if {$side ne "free"} {
+          continue
+        }
+        if {$kind eq "buffer"} {
+          lappend free_buffers $name
+          set parent($name) $driver
+          set below($name) {root 0.0 inferred 0.0 register 0.0}
+        } elseif {$driver ne ""} {
+          set sink [expr {$kind eq "logic" ? "root" : $kind}]
+          dict set below($driver) $sink \
+            [expr {[dict get $below($driver) $sink] + [[$pin liberty_port] capacitance $scene max]}]
+        }
+      }
+    }
+  }
+}
+
+# A free buffer that clocks more than one kind of sink is shared out by the clock pin capacitance
+# below it.
+foreach name [lreverse $free_buffers] {
+  if {$parent($name) eq ""} {
+    continue
+  }
+  foreach sink {root inferred register} {
+    dict set below($parent($name)) $sink \
+      [expr {[dict get $below($parent($name)) $sink] + [dict get $below($name) $sink]}]
+  }
+}
+
+# Power by cause
+# A cell's switching power is that of the net it drives, so a buffer carries its output net. A gate
+# on the free clock counts its internal power with its kind, and its gated output net as a branch.
+set causes {root inferred register leakage branches gated_registers logic}
+foreach cause $causes {
+  set cause_mw($cause) 0.0
+}
+set free_cells {buffer 0 root 0 inferred 0 register 0 logic 0}
+set free_buffer_mw 0.0
+foreach inst [get_cells *] {
+  if {[get_lib_cells -quiet -of_objects $inst] eq ""
+      || [get_property $inst is_macro] || [get_property $inst is_memory]} {
+    continue
+  }
+  lassign [sta::instance_power $inst $scene] internal switching leakage
+  set internal [expr {1e3 * $internal}]
+  set switching [expr {1e3 * $switching}]
+  set cause_mw(leakage) [expr {$cause_mw(leakage) + 1e3 * $leakage}]
+  set name [get_full_name $inst]
+  lassign [expr {[info exists role($name)] ? $role($name) : {data logic}}] side kind
+  set split [list logic [expr {$internal + $switching}]]
+  if {$side eq "free" && $kind eq "buffer"} {
+    set free_buffer_mw [expr {$free_buffer_mw + $internal + $switching}]
+    set shares $below($name)
+    set capacitance [expr {[dict get $shares root] + [dict get $shares inferred] + [dict get $shares register]}]
+    set split {}
+    foreach sink {root inferred register} {
+      set share [expr {$capacitance > 0.0 ? [dict get $shares $sink] / $capacitance : $sink eq "root"}]
+      lappend split $sink [expr {$share * ($internal + $switching)}]
+    }
+  } elseif {$side eq "free" && $kind in {root inferred}} {
+    set split [list $kind $internal branches $switching]
+  } elseif {$side eq "free"} {
+    set split [list [expr {$kind eq "register" ? "register" : "root"}] [expr {$internal + $switching}]]
+  } elseif {$side eq "gated" && $kind eq "register"} {
+    set split [list gated_registers [expr {$internal + $switching}]]
+  } elseif {$side eq "gated"} {
+    set split [list branches [expr {$internal + $switching}]]
+  }
+  foreach {cause value} $split {
+    set cause_mw($cause) [expr {$cause_mw($cause) + $value}]
+  }
+  if {$side eq "free"} {
+    dict incr free_cells $kind
+  }
+}
+set cause_sum 0.0
+foreach cause $causes {
+  set cause_sum [expr {$cause_sum + $cause_mw($cause)}]
+}
+# The report sums its Total row in single precision with the SRAMs' 2 mW in it, so a residual of
+# under 1 uW against the instances' own sum is rounding.
+set residual_mw [expr {$cell_mw - $cause_sum}]
+
+set this [list window $window cell_mw $cell_mw internal_mw $internal_mw switching_mw $switching_mw \
+            leakage_mw $leakage_mw annotated_pct $annotated_pct causes [array get cause_mw] \
+            free_cells $free_cells free_buffer_mw $free_buffer_mw residual_mw $residual_mw]
 set channel [open $result_file w]
-puts $channel [list window $window activity $activity_file netlist $netlist spef $spef_file \
-                 cell_mw $cell_mw internal_mw $internal_mw switching_mw $switching_mw leakage_mw $leakage_mw \
-                 macro_mw $macro_mw annotated_pct $annotated_pct]
+puts $channel [list activity $activity_file netlist $netlist spef $spef_file macro_mw $macro_mw {*}$this]
 close $channel
 
 # Idle against full load
 if {$reference_file eq ""} {
+  report_causes [list $this] $cell_mw
   exit 0
 }
 if {![file exists $reference_file]} {
@@ -136,11 +309,13 @@ if {$load_mw <= 0.0} {
 set ratio_pct [expr {100.0 * $cell_mw / $load_mw}]
 puts ""
 puts [format "  %-10s %10s %10s %10s %10s %10s" window total internal switching leakage annotated]
-foreach result [list $load [list window $window cell_mw $cell_mw internal_mw $internal_mw switching_mw $switching_mw \
-                              leakage_mw $leakage_mw annotated_pct $annotated_pct]] {
+foreach result [list $load $this] {
   puts [format "  %-10s %10.4f %10.4f %10.4f %10.4f %9.2f%%" [dict get $result window] [dict get $result cell_mw] \
           [dict get $result internal_mw] [dict get $result switching_mw] [dict get $result leakage_mw] \
           [dict get $result annotated_pct]]
+}
+if {[dict exists $load causes]} {
+  report_causes [list $load $this] $load_mw
 }
 set verdict [expr {$ratio_pct <= $max_idle_pct ? "PASS" : "FAIL"}]
 puts [format "idle power: %s, standard cells idle %.4f mW against full load %.4f mW (%.2f%%), limit %s%%" \
