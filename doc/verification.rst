@@ -361,5 +361,35 @@ Known weaknesses
   the model's active set differ from the RTL's, as one of the fill-pressure
   rounds did before its set-up was changed.
 * Idle standard-cell power passes by 0.8 points (14.21% against 15% in the
-  full sign-off run), so a small change of the gating or of the workload's
-  window can fail it.
+  full sign-off run), that is by 0.09 mW. ``make idle-power-check`` splits
+  it by cause. On the routed build of the frozen RTL it gives:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - cause
+       - idle (mW)
+       - share of full load
+     * - free clock to the seven root and branch gates
+       - 0.010
+       - 0.09%
+     * - free clock to the 323 inferred gates on it
+       - 0.905
+       - 7.93%
+     * - 360 ungated registers and their clock
+       - 0.656
+       - 5.75%
+     * - leakage
+       - 0.051
+       - 0.45%
+     * - gated branches and logic
+       - 0.000
+       - 0.00%
+
+  Idle power is therefore all free clock and leakage. The trunk ahead of the
+  root gates is too short to matter, and the cost lies in the leaf gates that
+  synthesis puts straight on the free clock (2.8 uW each) and in the ungated
+  registers (1.8 uW each). About 32 more such gates, or a full-load window 5%
+  lower, would fail the limit. A looser slew aim for the clock tree gained
+  0.36 points for 32 ps of setup, so the layout was left as it is. The run
+  record on idle power by cause in ``runs/`` has the details.

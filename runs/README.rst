@@ -84,3 +84,19 @@ router's violations, and area the standard-cell area.
      - 45 over the adjusted capacity, all with free tracks
      - 0 (sign-off drc)
      - 14,293 routed
+   * - ``2026-12-20-idle-power-causes.rst``, committed flow
+     - routed build, idle power split by cause
+     - +51.4 (extracted)
+     - 0
+     - +8.3 (FF, route)
+     - 45
+     - 0 (router)
+     - 14,293 routed
+   * - ``2026-12-20-idle-power-causes.rst``, looser slew aim for the tree
+     - routed views, own idle power and clock tree checks
+     - +19.0 (extracted)
+     - 0
+     - +4.4 (FF, route)
+     - 51
+     - 0 (router)
+     - 14,220 routed
