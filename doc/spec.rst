@@ -480,9 +480,16 @@ free-running clock reaches about 680 sinks.
 The routed block measured 3.63 mW in idle against 13.91 mW at full load (TT)
 when about 1,850 sinks ran free, of which the tree took 1.95 mW. A free flop
 costs about 2 uW with its share of the tree, and a free leaf gate about 1.8 uW.
-With 850 fewer free flops and 320 fewer free gates we estimate idle power at
-about 1.5 mW, or 11% of full load, against the limit of 15%. This is an
-estimate until the routed block is measured again.
+With 850 fewer free flops and 320 fewer free gates we estimated idle power at
+about 1.5 mW, or 11% of full load, against the limit of 15%.
+
+The routed block of the full sign-off then measured 1.62 mW in idle against
+11.41 mW at full load, or 14.21%. Split by cause (run record *Idle power by
+cause*), the 323 leaf gates on the free clock take 0.91 mW, about 2.8 uW each
+rather than 1.8, because a gate's clock pin loads the tree about 4.6 times as
+much as a flop's. The 360 free flops take 0.66 mW, leakage 0.05 mW, and the
+free tree ahead of the root gates 0.01 mW. Nothing else switches in idle. The
+margin is 0.09 mW, or about 32 more free leaf gates.
 
 Clocks and resets
 -----------------
