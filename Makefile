@@ -25,7 +25,7 @@ TECH_FILES := $(addprefix $(TECH_DIR)/,settings.tcl layer_rc.tcl dont_use.txt ct
   hold_cells.txt tie_cells.txt fill_cells.txt)
 LAYOUT_COMMON := flow/settings/common.tcl flow/stage_checks.tcl $(TECH_FILES) $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 
-.PHONY: all tech floorplan pdn place cts route final handoff floorplan-check clock-tree-check signoff \
+.PHONY: all tech floorplan pdn place cts route eco final handoff floorplan-check clock-tree-check signoff \
   picture early clean-layout FORCE
 all: final
 
@@ -80,9 +80,16 @@ $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.sha256
 	$(PNR) -exit flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
 route: $(PNR_DIR)/5_route.odb
 
+# ECO on the routed database: a copy of it when nothing misses
+ECO_SCRIPTS := flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/slvt_cap.tcl
+$(eval $(call stamp,$(PNR_DIR)/6_eco.sha256,$(ECO_SCRIPTS) $(LAYOUT_COMMON) $(PNR_DIR)/5_route.odb))
+$(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.def &: $(PNR_DIR)/6_eco.sha256
+	$(PNR) -exit flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/6_eco.log
+eco: $(PNR_DIR)/6_eco.odb
+
 # Final DEF for sign-off, and the hand-off views that come from the routed database
 VIEW_DIR := $(PNR_DIR)/views
-$(eval $(call stamp,$(PNR_DIR)/6_final.sha256,flow/final.tcl $(LAYOUT_COMMON) $(PNR_DIR)/5_route.odb))
+$(eval $(call stamp,$(PNR_DIR)/6_final.sha256,flow/final.tcl $(LAYOUT_COMMON) $(PNR_DIR)/6_eco.odb))
 $(PNR_DIR)/final.def $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN).spef \
     $(VIEW_DIR)/$(DESIGN).lef &: $(PNR_DIR)/6_final.sha256
 	$(PNR) -exit flow/final.tcl 2>&1 | tee $(PNR_DIR)/logs/6_final.log

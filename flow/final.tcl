@@ -3,7 +3,7 @@
 source flow/settings/common.tcl
 
 set ::clock_tree_built 1
-load_checkpoint 5_route
+load_checkpoint 6_eco
 set view_dir $result_dir/views
 file mkdir $view_dir $report_dir
 

@@ -5,7 +5,7 @@ source flow/settings/common.tcl
 set corner [env_or VIEW_CORNER slow]
 set view_dir $result_dir/views
 read_libraries [list $corner]
-read_db $result_dir/5_route.odb
+read_db $result_dir/6_eco.odb
 read_spef $view_dir/$design.spef
 
 # The parent gives its own drivers. A driving cell on the clock port would be counted into every arc
