@@ -116,13 +116,13 @@ SLVT cap
 
 At most 28% of the standard cells may be SLVT (``SLVT_CAP_PCT`` in
 ``settings.tcl``). Synthesis maps to LVT and RVT only, so SLVT cells enter
-only through timing repair. After the repairs of the clock-tree stage and of
-the global-route stage, ``flow/slvt_cap.tcl`` counts the share and, while it
-is over the cap, swaps SLVT cells for their LVT twins (same footprint and
-pins) in batches of 500, those with the most setup slack first, and times the
-design again between batches. ``checks/slvt_share.py`` (``make
-slvt-share-check``) counts the share in the final DEF, taps, fillers and
-decaps aside, and fails above the cap.
+only through timing repair. After the repairs of the clock-tree stage, of
+the global-route stage and of the ECO stage, ``flow/slvt_cap.tcl`` counts the
+share and, while it is over the cap, swaps SLVT cells for their LVT twins
+(same footprint and pins) in batches of 500, those with the most setup slack
+first, and times the design again between batches. ``checks/slvt_share.py``
+(``make slvt-share-check``) counts the share in the final DEF, taps, fillers
+and decaps aside, and fails above the cap.
 
 .. list-table:: SLVT share
    :header-rows: 1
@@ -400,6 +400,12 @@ ASAP7 shader block with those macros.
      - ``route.tcl``
      - 0.25 on M2 to M7
      - start here, and lower it on a layer whose global route overflows
+   * - ECO trigger and repair rounds
+     - ``eco.tcl``
+     - the route stage's margins and corners, at most three rounds
+     - take. Where nothing misses, the stage passes the routed database on
+       unchanged. A damaged copy of this block's routed database needed two
+       rounds (run record *ECO stage on the routed database*)
    * - per-layer occupancy
      - ``flow/tech_setup.tcl``
      - fitted to this block's routings

@@ -92,3 +92,19 @@ router's violations, and area the standard-cell area.
      - not rerun
      - not rerun
      - 14,293 routed
+   * - ``2026-12-20-eco-stage.rst``, routed database as built
+     - ECO stage, nothing to repair, final DEF byte-identical
+     - +56.5 (extracted)
+     - 0
+     - +8.3 (FF)
+     - not rerun
+     - 0 (router, from routing)
+     - 14,293 routed
+   * - ``2026-12-20-eco-stage.rst``, damaged copy
+     - ECO stage in two rounds, sign-off slack and electrical
+     - -354.0 before, +1.8 after (extracted), +11.6 (sign-off)
+     - -12,322.2 before, 0 after
+     - -4.7 before, +8.3 after (FF), +8.2 (sign-off, FF)
+     - not measured (incremental)
+     - 0 (router)
+     - 14,329 routed

@@ -70,9 +70,10 @@ idle against full-load power, a scan shift through every chain and a
 four-state reset simulation. It takes about 90 minutes at `THREADS=8` and
 much memory, so only one runs at a time. The block is flat, so its sign-off
 timing is its flat timing. Other targets: `make synth`, `make place`,
-`make final`, `make handoff` (GDS, LEF, netlist, SPEF, SDC and Liberty for
-each corner), `make picture` and `make model` (the two Murphi models,
-outside CI).
+`make eco` (the ECO stage, which repairs the routed database where extracted
+timing or a limit misses, and otherwise passes it on unchanged), `make final`,
+`make handoff` (GDS, LEF, netlist, SPEF, SDC and Liberty for each corner),
+`make picture` and `make model` (the two Murphi models, outside CI).
 
 Everything builds under `build/`, from the committed files and the installed
 tools.
