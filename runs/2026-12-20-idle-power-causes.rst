@@ -109,7 +109,7 @@ tree on. The trial is not committed.
    * - idle, full load, share
      - 1.6214, 11.4094 mW, 14.21%
      - 1.5439, 11.1456 mW, 13.85%
-   * - setup at SS, extracted by the flow
+   * - setup at SS, in the final stage's report
      - +51.4 ps
      - +19.0 ps
    * - hold at FF after routing

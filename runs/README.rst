@@ -94,7 +94,7 @@ router's violations, and area the standard-cell area.
      - 14,293 routed
    * - ``2026-12-20-idle-power-causes.rst``, committed flow
      - routed build, idle power split by cause
-     - +51.4 (extracted)
+     - +51.4 (final stage)
      - 0
      - +8.3 (FF, route)
      - 45
@@ -102,7 +102,7 @@ router's violations, and area the standard-cell area.
      - 14,293 routed
    * - ``2026-12-20-idle-power-causes.rst``, looser slew aim for the tree
      - routed views, own idle power and clock tree checks
-     - +19.0 (extracted)
+     - +19.0 (final stage)
      - 0
      - +4.4 (FF, route)
      - 51
