@@ -8,7 +8,7 @@
     // cut write can still be on its way back then. The master drops the write in the reset and holds
     // a read of WSET[4] instead, with csr_wdata at 0. The read must return WSET[4], and WSET[3] must
     // hold its old or its new value.
-    task slow_core_cfg_reset(int round, int delay);
+    task slow_core_cfg_reset(int round, int edges);
       logic [31:0] old_value;
       logic [31:0] new_value;
       logic [31:0] data;
@@ -18,25 +18,30 @@
       set_wset(3, old_value);
 
       @(cfg_tick);
-      csr_req = 1'b1;
-      csr_we = 1'b1;
-      csr_addr = ADDR_WSET + 8'd3;
-      csr_wdata = new_value;
-      cfg_cycles(delay);
+      csr_req_next = 1'b1;
+      csr_we_next = 1'b1;
+      csr_addr_next = ADDR_WSET + 8'd3;
+      csr_wdata_next = new_value;
+      @(cfg_tick);
+
+      // The write is on the port for `edges` rising edges, the first of which accepts it. The pulse
+      // starts 1 ns after the last of them, and the read goes on the port at the next falling edge,
+      // so the first rising edge in reset already sees it. After a single edge the core side
+      // performs the write only after that edge, so a request field that loads in reset shows.
+      // Whole nanoseconds keep the four-state simulator's pulse clear of the edges.
+      cfg_cycles(edges - 1);
+      #(cfg_period_ns / 2.0 + 1.0);
       if (csr_ack === 1'b1) begin
         note($sformatf("round %0d: the write was acknowledged before the reset", round));
-        csr_req = 1'b0;
+        csr_req_next = 1'b0;
         wait_ack(1'b0);
         model.wset[3] = new_value;
         return;
       end
-
-      // whole nanoseconds, so that the four-state simulator keeps the pulse clear of the edges
-      #1.0;
       cfg_rst_n = 1'b0;
-      csr_we = 1'b0;
-      csr_addr = ADDR_WSET + 8'd4;
-      csr_wdata = '0;
+      csr_we_next = 1'b0;
+      csr_addr_next = ADDR_WSET + 8'd4;
+      csr_wdata_next = '0;
       #2.0;
       cfg_rst_n = 1'b1;
 
@@ -45,7 +50,7 @@
       if (data !== model.wset[4])
         fail($sformatf("round %0d: the read held through a register-port reset returned %h, WSET[4] is %h", round,
                        data, model.wset[4]));
-      csr_req = 1'b0;
+      csr_req_next = 1'b0;
       wait_ack(1'b0);
 
       csr_read(ADDR_WSET + 8'd3, data);
@@ -61,14 +66,16 @@
       real nominal = core_period_ns;
       set_wset(4, 32'h0F0F_4444);
       set_wset(5, 32'h5555_F0F0);
+      hold_status_watch();
       core_period_ns = 6.9;
       cycles(2);
       for (int round = 0; round < 48; round++) begin
         cfg_cycles(round % 5);
-        slow_core_cfg_reset(round, 2 + round % 3);
+        slow_core_cfg_reset(round, 1 + round % 3);
       end
       core_period_ns = nominal;
       cycles(10);
+      status_watch = 1;
       check_idle_status();
     endtask
 
