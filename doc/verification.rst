@@ -76,10 +76,11 @@ The control part (``rfc_control.sv``) steps the control state of the slice
 once a cycle from the port inputs, as the next section describes, and the
 bench compares ``issue_ready`` and the operand fields with it in every core
 cycle, and ``csr_ack`` and ``csr_rdata`` in every ``cfg_clk`` cycle. Its
-twelve runs took 3.85 s together in Verilator in the sign-off run of this
-change (3.74 s before it). Sign-off allows no more than twelve, so later tests
-join the run whose rules they test and can also be run alone by their own
-``+test`` name.
+twelve runs, with the mutant checks below at the end of five of them, took
+6.4 s together in Verilator in the sign-off's bench run of the register-port
+fix below, on a shared machine (3.85 s with the control model alone). Sign-off
+allows no more than twelve, so later tests join the run whose rules they test
+and can also be run alone by their own ``+test`` name.
 
 .. list-table::
    :header-rows: 1
@@ -255,33 +256,58 @@ control logic. CI runs the default draw. We also ran a second draw
 (``--seed 2``) by hand, as a probe of how well the bench holds beyond the
 mutants that it was improved against. The figures come from
 ``signoff run signoff/breithorn_rfc.toml --only mutants -j 4``, with and
-without ``--seed 2``, on the frozen RTL with every review test in place,
-before and after the checks in ``tb/mutant_checks.svh``. Each draw picked the
-same mutants both times. The bars are 85% over all modules and 70% in control
-logic.
+without ``--seed 2``, on the frozen RTL with every review test in place. They
+were taken before and after the checks in ``tb/mutant_checks.svh``, and again
+on the current bench, which adds the control model's comparisons and the
+register-port fix described under the control model. The bars are 85% over
+all modules and 70% in control logic.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - all modules, before
-     - all modules, after
-     - control logic, before
-     - control logic, after
+     - bench
+     - all modules
+     - control logic
    * - default
+     - before the checks
      - 28 of 30 (93%)
-     - 30 of 30 (100%)
      - 17 of 20 (85%)
+   * - default
+     - with the checks
+     - 30 of 30 (100%)
      - 18 of 20 (90%)
+   * - default
+     - current
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
    * - ``--seed 2``
+     - before the checks
      - 24 of 30 (80%, under the bar)
+     - 19 of 20 (95%)
+   * - ``--seed 2``
+     - with the checks
      - 29 of 30 (97%)
      - 19 of 20 (95%)
+   * - ``--seed 2``
+     - current
+     - 28 of 30 (93%)
      - 19 of 20 (95%)
 
-The survivors of both draws before the new checks are listed below, in short,
-each with the check that now catches it or the reason why nothing at the
-ports can.
+The default draw picked the same mutants in all three runs. On the current
+bench its one survivor is ``rfc_swap.sv`` line 133, which is equivalent, and
+``rfc_sched.sv`` line 461 is caught by ``random`` (seed 2) at the control
+model's comparisons. The ``--seed 2`` draw picked the same mutants in its
+first two runs. In the third, and again when it was repeated, the sign-off
+kept ``rfc_sched.sv`` line 538 as a survivor, where the earlier runs had set
+it aside by rule and drawn another in its place (``rfc_sched.sv`` line 754,
+bit 26 of the first fill, which ``fill_checks`` catches). That mutant is
+equivalent too, so the draw's figure fell by one without a weaker bench. Its
+other two survivors are the two that no check can catch, listed below.
+
+The survivors of both draws before the new checks, and the new survivor of the
+current bench, are listed below in short, each with the check that now catches
+it or the reason why nothing at the ports can.
 
 .. list-table::
    :header-rows: 1
@@ -301,26 +327,55 @@ ports can.
        cache lost in a cycle in which the queue clears a register of warp 3
      - default
      - ``clears_every_register`` in ``uncached``
-   * - ``rfc_swap.sv`` line 133, the flag that some drain is pending stuck at
-       1 where the engine chooses its next step
+   * - ``rfc_swap.sv`` line 133, the flag that some drain is pending
+       (``found_drain``) stuck at 1 after the ``if`` that sets it, in the
+       choice that gives ``next_valid``
      - default
      - None, because the mutant is equivalent. The engine takes a drain ahead
        of a held fill only when the first pending drain is eligible, and that
-       already includes its pending bit. A SAT proof of ``choose_step`` with
-       the flag forced high (Yosys, outside the repository) found no input
-       that changes the step, and it found one at once for a copy that never
-       takes a drain ahead. That copy also fails six runs with wrong operands,
-       so the rule itself is covered. The sign-off's own proof did not finish
-       in its minute.
+       already includes its pending bit. With the flag forced high and no
+       drain pending, ``first_drain`` stays at step 0, whose drain is not
+       pending, so nothing changes. A SAT proof of ``choose_step`` with the
+       flag forced high (Yosys, outside the repository) found no input that
+       changes the step. The function has no state, so the proof covers every
+       cycle from any start. A copy of the RTL with exactly this change passes
+       all twelve runs of the current bench. The sign-off's own proof did not
+       finish in its minute, on the current bench either.
+   * - the same ``if`` with its whole condition at 1 (not a drawn mutant)
+     -
+     - This is a different change. The condition also chooses
+       ``first_drain``, which then ends at step 0 for every call, so the
+       engine never takes a drain ahead. The SAT proof finds an input that
+       changes the step at once (drain 3 pending behind held fills), and a
+       copy with this change fails six runs of the current bench: ``masks``,
+       ``loads`` and ``random`` (seed 1) at the control model's comparisons,
+       and ``swap``, ``random`` (seed 2) and ``ordering`` at the cache's
+       assertion that a fill never lands in an entry whose drain is unread
+       (with wrong operands or at the comparisons when assertions are off).
+       So the rule itself is covered.
    * - ``rfc_sched.sv`` line 461, ``grant_hit_dst`` stuck at 1 for a grant of
        slot 1
      - default
-     - None. An entry is only set pending when the destination's tag matches,
-       which the cached mask predicts exactly, so the one change is
-       ``write_risk`` high for a cycle when slot 1 issues a result to an
-       uncached register. That can hold a fill of another slot's swap back by
-       a cycle. Such a swap runs while other slots have work, and the
-       specification bounds no swap time then.
+     - ``random`` (seed 2) on the current bench, at the comparison of
+       ``opnd_valid`` with the control model. An entry is only set pending
+       when the destination's tag matches, which the cached mask predicts
+       exactly, so the one change is ``write_risk`` high for a cycle when slot
+       1 issues a result to an uncached register. That holds a fill of
+       another slot's swap back by a cycle, which the specification allows
+       only while a result for a cached register is in flight, so the
+       operands that follow come in other cycles and order than the model's.
+       No bench before the control model could catch it, because the
+       specification bounds no swap time while other slots have work.
+   * - ``rfc_sched.sv`` line 538, ``count_q[w] != 2'd2`` stuck at 1 in warp
+       0's ``ready_stale``
+     - ``--seed 2``, current bench only
+     - None, because the mutant is equivalent. Every load of the buffer's
+       flops writes ``count_q`` and ``ready_q`` together, and ``ready_q`` is
+       loaded low whenever ``count_q`` becomes 2, so ``ready_q`` is never
+       high with a full buffer. With a full buffer the mutant only adds loads
+       that write the same values. A two-step induction proof of the buffer's
+       flops against the mutant, from a start of zeros (Yosys, outside the
+       repository), found no difference.
    * - ``rfc_bank.sv`` line 24, bank 3's ``enable_q`` without its reset
      - ``--seed 2``
      - None. A bank access that the crossbar decides in the cycle in which a
@@ -373,10 +428,14 @@ netlist, and the full sign-off have not been run with them yet.
      - ``reset_cfg``
      - With ``core_clk`` at 6.9 ns, 0.69 of the register-port period, 48
        writes of ``WSET[3]`` are each cut by a ``cfg_rst_n`` pulse that falls
-       between two ``cfg_clk`` edges, two to four cycles after the request.
-       The master drops the write in the reset and holds a read of
-       ``WSET[4]``. The read must return ``WSET[4]``, and ``WSET[3]`` must
-       hold its old or its new value.
+       between two ``cfg_clk`` edges, after the write has been on the port
+       for one to three rising edges. The master drops the write in the
+       reset and holds a read of ``WSET[4]``, which is on the port at the
+       first edge in reset. The read must return ``WSET[4]``, and ``WSET[3]``
+       must hold its old or its new value. In every round the cut write was
+       performed, so the old value never comes. Its acknowledge was still on
+       its way back when the port left reset in 47 of the 48 rounds inside
+       ``reset_cfg`` and in all 48 when the check runs alone.
    * - ``+test=clears_every_register``
      - ``uncached``
      - Every register of every warp gets a result while cached, in the cycle
@@ -414,10 +473,20 @@ passed.
      - test that fails, and how
    * - a request accepted while the returned acknowledge is still high
      - ``reset_cfg``: in 9 of the 48 rounds the read returns 0, the word of
-       the cut write, in place of ``WSET[4]``
-   * - the request fields loaded at every ``cfg_clk`` edge
+       the cut write, in place of ``WSET[4]``. On the current bench the
+       comparison of ``csr_ack`` with the model fails first, in round 0 and
+       in every round after it until the bench stops.
+   * - the request address loaded at every ``cfg_clk`` edge (the drawn
+       mutant)
+     - current bench, ``reset_cfg``: in round 0 the held read returns
+       0xC300_0000, because the cut write went to ``WSET[4]``, and the
+       comparison of ``csr_rdata`` with the model fails at the same access
+   * - all three request fields loaded at every ``cfg_clk`` edge
      - ``reset_cfg``: ``WSET[3]`` reads 0, the data word of the held read, in
-       12 rounds, where the bench stops
+       12 rounds, where the bench stops. On the current bench the run fails
+       earlier, at the ``csr_rdata`` comparison in the slow-clock part of the
+       older register-port reset test (``WSET[9]`` takes the second
+       request's word 0x3300_0030).
    * - warp 3's cache clear of r11 dropped in a cycle with a queue clear of
        warp 3
      - ``uncached``: time-out, warp 3's read of r11 and r23 never issues
@@ -531,8 +600,9 @@ cycle. A background process reads ``STATUS`` whenever the model's ``STATUS``
 has changed since the last read. A read takes about five ``cfg_clk`` cycles, so
 while the slots keep changing it reads about every 50 core cycles. It stands aside while a test drives the register port by
 hand or times its own accesses (the reset tests, the review checks of the
-register-port reset and the detectors, ``slow_lanes`` and
-``demotion_order``), and during the workload's power windows.
+register-port reset and the detectors, ``slow_core_cfg_resets``,
+``slow_lanes`` and ``demotion_order``), and during the workload's power
+windows.
 
 The register port's inputs change only in the bench module's ``cfg_clk``
 block, one ``cfg_clk`` cycle after a task sets them. When a class task wrote
@@ -540,12 +610,27 @@ block, one ``cfg_clk`` cycle after a task sets them. When a class task wrote
 after the next ``cfg_clk`` edge, so the slice dropped its request level one
 cycle later than in the four-state simulator, and no model could match both.
 
+``slow_core_cfg_resets`` was written against the bench before this change and
+still wrote the port's inputs directly, so ``reset_cfg`` failed. In
+Verilator the slice took none of its writes while the model, which reads the
+inputs at the edge, performed them (``csr_rdata`` 0x3C00_0001 against the
+model's 0xC300_0100). At the next falling edge the inputs fell back to the
+task-set values, so the held read never came (``csr_ack does not go to 1``).
+Its accesses now go through the same block, with the background reads held
+off. The reset pulse starts 1 ns after a rising edge, so the read is on the
+port at the first edge in reset, as the check intends. The write is cut one to
+three edges after it is accepted, which is the timing under which the check
+caught the two survivors before. Cut two to four edges after the accept, the
+core side has performed the write before the port's address changes, and the
+sign-off's mutant check found the drawn mutant of line 83 surviving.
+
 Every run also prints two waits of the demotions that the model saw: from the
 first cycle in which the warp's far-load count is above zero in its slot, and
 from the first cycle in which its demotion is due, each until the decision or
 the wake that cancels it (``FIGURE demotion_after_stall`` and ``FIGURE
-demotion_wait``). The figures below come from the sign-off run of the
-assertion change (design, bench and coverage).
+demotion_wait``). The figures below come from the sign-off's bench run of the
+register-port fix (design, bench and coverage), with the mutant checks at the
+end of five runs.
 
 .. list-table::
    :header-rows: 1
@@ -567,15 +652,15 @@ assertion change (design, bench and coverage).
      - none
      - none
    * - ``masks``
-     - 88
+     - 138
      - 18
      - 17, one other decision meanwhile
    * - ``uncached``
-     - 17
-     - none
-     - none
+     - 274
+     - 0
+     - 0
    * - ``loads``
-     - 287
+     - 295
      - 183
      - 183, 14 other decisions meanwhile (``demotion_order``)
    * - ``reset_core``
@@ -599,7 +684,7 @@ assertion change (design, bench and coverage).
      - none
      - none
    * - ``ordering``
-     - 604
+     - 669
      - 120, a result held back by the lanes (``slow_lanes``)
      - 0
 
@@ -699,11 +784,12 @@ Known weaknesses
   model's cycle timing is not an independent statement of intent. The untimed
   model's value, hazard and far-load checks do not depend on it.
 * The background ``STATUS`` reads stand aside in the reset tests, the review
-  checks of the register-port reset and the detectors, ``slow_lanes``,
-  ``demotion_order`` and the workload's power windows, where ``STATUS`` is
-  compared only at the tests' own reads. Their reads also delay a run's later
-  register accesses by up to one access each, so the stimulus of a run is not
-  what it was before the control model.
+  checks of the register-port reset and the detectors,
+  ``slow_core_cfg_resets``, ``slow_lanes``, ``demotion_order`` and the
+  workload's power windows, where ``STATUS`` is compared only at the tests'
+  own reads. Their reads also delay a run's later register accesses by up to
+  one access each, so the stimulus of a run is not what it was before the
+  control model.
 * In Verilator started from random values (``+verilator+rand+reset+2``) the
   assertions still fire at the first edge, in ``miss`` with seeds 2 and 3,
   because Verilator evaluates ``disable iff`` before the edge's reset has
@@ -728,12 +814,12 @@ Known weaknesses
   after the stall, against 13 without contention. No limit covers this case.
   The bench now compares every operand's cycle with the control model, so a
   swap slower than the rules give fails, but no figure bounds its time.
-* The three review tests run inside ``ordering``, because sign-off allows
-  twelve runs. That run now takes about 104,000 cycles, 116 us in Verilator.
-  The four-state simulator keeps the bench's time to whole nanoseconds, which
-  stretches the clock to 2 ns, so there it takes about 81,000 cycles and
-  162 us, with fewer core cycles spent waiting on each register access. The
-  watchdog was raised from 150 us to 400 us for it.
+* The three review tests and ``held_demotions`` run inside ``ordering``,
+  because sign-off allows twelve runs. That run now takes about 112,600
+  cycles, 125 us in Verilator. The four-state simulator keeps the bench's time
+  to whole nanoseconds, which stretches the clock to 2 ns, so there it takes
+  about 88,400 cycles and 177 us, with fewer core cycles spent waiting on each
+  register access. The watchdog was raised from 150 us to 400 us for it.
 * Idle standard-cell power passes by 0.8 points (14.21% against 15% in the
   full sign-off run), so a small change of the gating or of the workload's
   window can fail it.

@@ -40,15 +40,14 @@ bench figures included. Later commits change no RTL or layout script.
 | layer RC against extraction | within 5% | within 4.5% on M2 to M7 | `checks/layer_rc_table.tcl` |
 | stage setup margins | 56, 44 and 33 ps | +2.2, -27.4 and -23.4 ps | `checks/stage_margins.py` |
 | reset from an unknown start | no control output unknown | none | `make reset-x-check` |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 18 of 20; 100% lines, 99.8% branches | sign-off |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 100% lines, 99.8% branches | sign-off's mutant and coverage checks on the current bench |
 
 Nothing fails, so there is no `signoff/pending` list. The main sign-off figures
 are recorded in `runs/signoff.csv`, against which every later run is
 compared. Open points, none of them a failing check: idle power passes by 0.8
 points, hold at FF has 7.8 ps in hand at the block level, M7's capacitance
-estimate sits 4.5% from extraction, and two mutants of the default draw
-survive, one of them equivalent and one that only delays a fill
-(`doc/verification.rst`).
+estimate sits 4.5% from extraction, and one mutant of the default draw
+survives, which is equivalent (`doc/verification.rst`).
 
 ## Running
 
