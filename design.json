@@ -29,7 +29,7 @@
     "files": ["model/rfc_control.sv", "model/rfc_model.sv", "tb/breithorn_rfc_tb.sv"],
     "inc": ["tb"],
     "data": [],
-    "seconds": 3,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=swap", "+test=miss", "+test=masks", "+test=uncached", "+test=loads",
                  "+test=reset_core", "+test=reset_cfg", "+test=random +seed=1", "+test=random +seed=2",
