@@ -19,6 +19,7 @@ TECH_DIR ?= build/tech
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 SDC ?= constraints/func.sdc
 PNR_DIR ?= build/pnr
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 export TECH_DIR NETLIST SDC THREADS PNR_DIR
 
 TECH_FILES := $(addprefix $(TECH_DIR)/,settings.tcl layer_rc.tcl dont_use.txt cts_cells.txt \
@@ -40,6 +41,11 @@ $(1): $(2) FORCE
 endef
 FORCE:
 
+# Commit that a step ran from, and whether the tree then held uncommitted changes
+ORIGIN_DIR := build/origin
+record_origin = @mkdir -p $(ORIGIN_DIR) && echo "$$(git rev-parse HEAD 2>/dev/null || echo unknown)" \
+  "$$(git status --porcelain 2>/dev/null | grep -q . && echo dirty || echo clean)" > $(ORIGIN_DIR)/$(1)
+
 # Synthesis inputs
 $(eval $(call stamp,$(SYNTH_DIR)/inputs.sha256,tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) design.json $(TECH_FILES)))
 
@@ -47,6 +53,7 @@ $(eval $(call stamp,$(SYNTH_DIR)/inputs.sha256,tools/synth.tcl $(RTL_FILES) $(wi
 $(eval $(call stamp,$(TECH_DIR)/tech_setup.sha256,flow/tech_setup.tcl))
 $(TECH_FILES) &: $(TECH_DIR)/tech_setup.sha256
 	tclsh flow/tech_setup.tcl $(TECH_DIR)
+	$(call record_origin,tech)
 tech: $(TECH_FILES)
 
 # Layout stages, each with a database and a DEF
@@ -84,24 +91,80 @@ route: $(PNR_DIR)/5_route.odb
 VIEW_DIR := $(PNR_DIR)/views
 $(eval $(call stamp,$(PNR_DIR)/6_final.sha256,flow/final.tcl $(LAYOUT_COMMON) $(PNR_DIR)/5_route.odb))
 $(PNR_DIR)/final.def $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN).spef \
-    $(VIEW_DIR)/$(DESIGN).lef &: $(PNR_DIR)/6_final.sha256
+    $(VIEW_DIR)/$(DESIGN).lef $(PNR_DIR)/6_final.odb &: $(PNR_DIR)/6_final.sha256
 	$(PNR) -exit flow/final.tcl 2>&1 | tee $(PNR_DIR)/logs/6_final.log
+	$(call record_origin,final)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds_merge.py $(TECH_DIR)/settings.tcl
 	klayout -b -r flow/gds_merge.py -rd def_file=$< -rd settings=$(TECH_DIR)/settings.tcl -rd gds=$@ \
 	  2>&1 | tee $(PNR_DIR)/logs/gds_merge.log
+	$(call record_origin,gds)
 final: $(PNR_DIR)/final.gds
 
-# Timing views, one session for each corner, so that no corner's delays leak into another's view
+# Hand-off views
+# Chip integration takes everything from build/handoff: the routed block's GDS, abstract, netlist and
+# parasitics, a Liberty view for each corner, the constraints of each mode, the technology lists and
+# the stage margins, with a manifest of the step and commit that made each file. The stage margins
+# need the sign-off's report.json, so make signoff builds the views ahead of its run and completes
+# the hand-off after it.
+HANDOFF_DIR := build/handoff
 VIEW_CORNERS := slow typical fast
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN).spef flow/timing_view.tcl $(LAYOUT_COMMON)
-	VIEW_CORNER=$* $(PNR) -exit flow/timing_view.tcl 2>&1 | tee $(PNR_DIR)/logs/view_$*.log
+VIEW_MODES := func shift
+HANDOFF_TECH := dont_use.txt cts_cells.txt hold_cells.txt tie_cells.txt fill_cells.txt layer_rc.tcl
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) \
+  $(VIEW_MODES:%=_%.sdc)) $(HANDOFF_TECH:%=$(HANDOFF_DIR)/tech/%)
+.SECONDARY: $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%.sdc)
 
-$(VIEW_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.gds
+# Timing views, one session for each corner, so that no corner's delays leak into another's view
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN).spef flow/timing_view.tcl $(LAYOUT_COMMON)
+	VIEW_CORNER=$* $(PNR) -exit flow/timing_view.tcl 2>&1 | tee $(PNR_DIR)/logs/view_$*.log
+	$(call record_origin,view_$*)
+
+# Constraints of each mode, one session each. The sources find the registers' mean clock arrival
+# with sign-off's helper, so the written file is refused if it still sources a file, names a path
+# or names one corner's library.
+NOT_STANDALONE := ^[[:space:]]*source[[:space:]]|(^|[[:space:]{"])/[[:alnum:]]|clock_arrival|(^|[^[:alnum:]_])(build|constraints)/|[[:space:]]-library[[:space:]]
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(PNR_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN).spef flow/mode_sdc.tcl constraints/%.sdc \
+    $(LAYOUT_COMMON)
+	VIEW_MODE=$* $(PNR) -exit flow/mode_sdc.tcl 2>&1 | tee $(PNR_DIR)/logs/sdc_$*.log
+	$(call record_origin,sdc_$*)
+
+$(HANDOFF_DIR)/%.sdc: $(VIEW_DIR)/%.sdc
+	@mkdir -p $(@D)
+	@! grep -nE '$(NOT_STANDALONE)' $< || { echo "handoff: $< sources a file, names a path or a corner's library"; exit 1; }
 	cp $< $@
 
-handoff: $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v .spef .sdc $(VIEW_CORNERS:%=_%.lib))
-	ls -l $^
+$(HANDOFF_DIR)/%: $(VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tech/%: $(TECH_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The stage margins are judged only against a sign-off of this layout.
+$(SIGNOFF_DIR)/report.json:
+	@echo "handoff: no sign-off report $@, which the stage margins need: run make signoff first"; exit 1
+
+$(HANDOFF_DIR)/stage_margins.txt: $(SIGNOFF_DIR)/report.json $(PNR_DIR)/final.def checks/stage_margins.py
+	@[ $< -nt $(PNR_DIR)/final.def ] || { echo "handoff: $< is older than $(PNR_DIR)/final.def: sign off this layout first"; exit 1; }
+	@mkdir -p $(@D)
+	$(STAGE_MARGINS) > $@.part || true
+	@grep -q '^signed-off WNS' $@.part || { cat $@.part; rm $@.part; exit 1; }
+	mv $@.part $@
+	$(call record_origin,stage_margins)
+
+$(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt flow/handoff_manifest.py FORCE
+	$(PYTHON) flow/handoff_manifest.py --design $(DESIGN) --handoff $(HANDOFF_DIR) --origins $(ORIGIN_DIR) \
+	  --final-stamp $(PNR_DIR)/6_final.sha256 --signoff $(SIGNOFF_DIR)/report.json --out $@
+
+handoff: $(HANDOFF_DIR)/manifest.rst
+	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt $<
+	@tail -1 $(HANDOFF_DIR)/stage_margins.txt
 
 # Checks and views of the placed block
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
@@ -125,13 +188,13 @@ clock-tree-check: $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF)
 	$(OPENROAD) -exit checks/clock_tree.tcl 2>&1 | tee $(PNR_DIR)/logs/clock_tree_check.log
 
 # Stage setup margins: placement, clock tree and repaired global routes against the signed-off WNS
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 STAGE_MARGINS_PS ?= place=56,cts=44,route=33
+STAGE_MARGINS = $(PYTHON) checks/stage_margins.py --place $(PNR_DIR)/reports/3_place.txt \
+  --cts $(PNR_DIR)/reports/4_cts.txt --route $(PNR_DIR)/reports/5_global_route_repaired.txt \
+  --signoff $(SIGNOFF_DIR)/report.json --margins $(STAGE_MARGINS_PS)
 .PHONY: stage-margins
 stage-margins:
-	$(PYTHON) checks/stage_margins.py --place $(PNR_DIR)/reports/3_place.txt --cts $(PNR_DIR)/reports/4_cts.txt \
-	  --route $(PNR_DIR)/reports/5_global_route_repaired.txt --signoff $(SIGNOFF_DIR)/report.json \
-	  --margins $(STAGE_MARGINS_PS)
+	$(STAGE_MARGINS)
 
 # The power sources in the sign-off configuration are the feed points that the grid script wrote.
 .PHONY: power-sources-check
@@ -139,17 +202,18 @@ power-sources-check: $(PNR_DIR)/bump_sites.txt
 	diff <(grep '^sources\.' $<) <(grep '^sources\.' signoff/$(DESIGN).toml) \
 	  && echo "power sources: PASS, as in $<" || { echo "power sources: FAIL, signoff/$(DESIGN).toml differs from $<"; exit 1; }
 
-# Sign-off, then the project's own checks of the routed block. The whole run takes about an hour
-# and much memory, so only one runs at a time. Every check runs whatever the others give, and the
-# target fails if any failed.
+# Sign-off, then the project's own checks of the routed block, then the hand-off. The whole run
+# takes about an hour and much memory, so only one runs at a time. The hand-off views are built
+# before the run, and the stage margins and manifest, which read its report, after the checks.
+# Every step runs whatever the others give, and the target fails if any failed.
 OWN_CHECKS := power-sources-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
   gated-flops-check idle-power-check scan-shift-check reset-x-check
 SIGNOFF_ARGS ?=
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)
 	@mkdir -p $(PNR_DIR)/logs
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) handoff; do \
 	  $(MAKE) --no-print-directory $$check > $(PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
 	  printf '%-22s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
 	done; \

@@ -8,6 +8,8 @@ set view_dir $result_dir/views
 file mkdir $view_dir $report_dir
 
 write_def $result_dir/final.def
+# The timing views and mode constraints read this copy, so they follow whichever checkpoint is loaded above.
+write_db $result_dir/6_final.odb
 write_verilog -remove_cells [list $tap_master FILLER*] $view_dir/$design.v
 write_abstract_lef $view_dir/$design.lef
 

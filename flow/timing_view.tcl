@@ -5,8 +5,11 @@ source flow/settings/common.tcl
 set corner [env_or VIEW_CORNER slow]
 set view_dir $result_dir/views
 read_libraries [list $corner]
-read_db $result_dir/5_route.odb
+read_db $result_dir/6_final.odb
 read_spef $view_dir/$design.spef
+
+# The view is of the functional mode, so test_mode and scan_en are held low as sign-off holds them.
+unset free_test_pins
 
 # The parent gives its own drivers. A driving cell on the clock port would be counted into every arc
 # of the view, so the SDC's driving cells are left out in this session.

@@ -67,11 +67,13 @@ command and the project's own checks: the power sources against the grid,
 insertion and skew with the macros' clock pins, the per-layer RC table
 against extraction, the SLVT share, the stage margins, the gated-flop share,
 idle against full-load power, a scan shift through every chain and a
-four-state reset simulation. It takes about 90 minutes at `THREADS=8` and
-much memory, so only one runs at a time. The block is flat, so its sign-off
-timing is its flat timing. Other targets: `make synth`, `make place`,
-`make final`, `make handoff` (GDS, LEF, netlist, SPEF, SDC and Liberty for
-each corner), `make picture` and `make model` (the two Murphi models,
+four-state reset simulation, and last completes the hand-off folder. It
+takes about 90 minutes at `THREADS=8` and much memory, so only one runs at
+a time. The block is flat, so its sign-off timing is its flat timing. Other
+targets: `make synth`, `make place`, `make final`, `make handoff` (into `build/handoff`: GDS, LEF, netlist, SPEF,
+Liberty for each corner, SDC for each mode, the technology lists, the stage
+margins and a manifest of their commits; the margins need a sign-off report
+of the same layout), `make picture` and `make model` (the two Murphi models,
 outside CI).
 
 Everything builds under `build/`, from the committed files and the installed
