@@ -23,6 +23,37 @@ the sibling slices. The slice's own tree is held to 350 ps of insertion and
 80 ps of skew, measured to every register and macro clock pin, so that four
 slices balance at the sub-core's clock tree.
 
+The routed slice measured the insertion delays below on ``core_clk``, from
+the clock pin to its 12,403 sinks (registers and the 16 SRAM clock pins,
+clock gates left out), with extracted wires and the BUFx2 that the block's
+constraints put on the pin. Each sink counts the mean of its early and late
+arrival. The BUFx2 accounts for about 23 ps at SS, 15 at TT and 11 at FF, and
+the sub-core's own driver takes its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - SRAM clock pins (ps)
+   * - SS
+     - 283.9
+     - 297.9
+     - 320.2
+     - 306.7 to 320.2
+   * - TT
+     - 207.0
+     - 217.6
+     - 234.1
+     - 222.5 to 234.1
+   * - FF
+     - 164.0
+     - 173.2
+     - 185.9
+     - 174.3 to 185.9
+
 ``cfg_clk`` is asynchronous to ``core_clk``. Only the register port uses it, and
 its handshake carries every crossing inside the slice. Both resets are
 asynchronous and active low, each synchronized inside the slice. Either domain
@@ -41,6 +72,35 @@ as before. Leaving it low keeps the slice from issuing at all.
 In scan shift, ``test_mode`` and ``scan_en`` are high, both clocks run at
 100 MHz, and the 24 chains go from ``scan_in[i]`` to ``scan_out[i]``. Every chain
 stays inside one clock domain and inverts at each stage.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` with a manifest of
+their commits. The GDS holds the 16 SRAMs as empty cells named
+``fakeram7_128x64``, and the chip's GDS merge must put the memory's layout in
+their place. The ASAP7 platform has only the memory's abstract and timing
+view, so that layout comes with the memory and must match the abstract.
+
+Each corner's Liberty view is of the functional mode and was written without
+driving cells, so the sub-core's own drivers count once. Its setup and hold
+arcs already carry the slice's 5% OCV, but its clock-to-output arcs are
+nominal as OpenSTA reads them. The sub-core must therefore apply the
+same derates as the slice's constraints (0.95 early and 1.05 late on cell and
+net delays), which leave the check arcs alone. Read that way, a parent gave the
+slice's flat input slacks within 0.5 ps at every corner.
+
+Each port budget counts from the clock arrival at one register near the mean,
+which the SDC of each mode names as its reference pin. The timer takes that
+arrival on the path's own side, late for setup and early for hold. A parent
+that clocks the lanes' and the issue unit's registers with the reference
+register's early and late arrival reads the outputs tighter than the slice's
+sign-off by the spread between the two (55 ps at SS, 38 at TT and 30 at FF).
+
+The reset inputs have setup arcs against their clocks in the views, with the
+slice's clock latency inside them, so a parent's bound on them without clock
+latency reads looser than the slice's own. The slice's sign-off holds that
+bound.
 
 Power
 -----

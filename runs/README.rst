@@ -84,3 +84,11 @@ router's violations, and area the standard-cell area.
      - 45 over the adjusted capacity, all with free tracks
      - 0 (sign-off drc)
      - 14,293 routed
+   * - ``2026-12-20-handoff-views.rst``
+     - hand-off views from the routed database, read back in a parent
+     - +66.6 (sign-off slack check only)
+     - 0
+     - +7.8 (sign-off, FF)
+     - not rerun
+     - not run
+     - not measured
