@@ -23,6 +23,14 @@ sign-off, and ``make handoff`` completed with the stage margins at
 +2.2, -27.4 and -23.4 ps against 56, 44 and 33 ps. The full sign-off was not
 run for this record, so the manifest of this folder quotes a partial verdict.
 
+The final stage and everything after it were then built again from the
+committed scripts (commit 0114806). Every view came out byte-identical but the
+GDS, whose records carry their time of writing. The stage margins refused the
+older sign-off report, since the final DEF had been written again, and passed
+after a new ``--only slack`` run with the same figures. The manifest then gave
+that commit and a clean tree for every view, and "not recorded" for the
+technology lists, which came from the copied build.
+
 Views
 -----
 
