@@ -122,43 +122,15 @@ from the mean arrival at the slice's registers, the sub-core's registers on
 the other side of a port should see ``core_clk`` at that same time. Every
 picosecond by which they lead or lag it comes out of one side's budget.
 
-.. list-table:: core_clk insertion delay from the clock pin, macros included
-   :header-rows: 1
-
-   * - corner
-     - least
-     - mean
-     - most
-     - macro clock pins
-     - skew
-     - run
-   * - slow (SS)
-     - 283.9 ps
-     - see the hand-off record
-     - 320.2 ps
-     - 306.7 to 320.2 ps
-     - 36.3 ps
-     - full sign-off
-   * - typical (TT), fast (FF)
-     - see the hand-off record
-     - see the hand-off record
-     - see the hand-off record
-     - see the hand-off record
-     - see the hand-off record
-     - hand-off
-
-Typical and fast: see the hand-off record. ``make clock-tree-check`` measures
-the slow corner on the extracted block. Sign-off's own latency figure for the
-same run, over the registers alone, is 297 ps with 29.6 ps of skew.
-
 The routed slice measured the insertion delays below on ``core_clk``, from
 the clock pin to its 12,403 sinks (registers and the 16 SRAM clock pins,
 clock gates left out), with extracted wires and the BUFx2 that the block's
-constraints put on the pin. Each sink counts the mean of its early and late
-arrival. The BUFx2 accounts for about 23 ps at SS, 15 at TT and 11 at FF, and
-the sub-core's own driver takes its place.
+constraints put on the pin (run record *Hand-off views and their read-back*).
+Each sink counts the mean of its early and late arrival. The BUFx2 accounts
+for about 23 ps at SS, 15 at TT and 11 at FF, and the sub-core's own driver
+takes its place.
 
-.. list-table::
+.. list-table:: core_clk insertion delay from the clock pin, macros included
    :header-rows: 1
 
    * - corner
@@ -166,21 +138,29 @@ the sub-core's own driver takes its place.
      - mean (ps)
      - max (ps)
      - SRAM clock pins (ps)
+     - skew (ps)
    * - SS
      - 283.9
      - 297.9
      - 320.2
      - 306.7 to 320.2
+     - 36.3
    * - TT
      - 207.0
      - 217.6
      - 234.1
      - 222.5 to 234.1
+     - 27.1
    * - FF
      - 164.0
      - 173.2
      - 185.9
      - 174.3 to 185.9
+     - 21.9
+
+``make clock-tree-check`` measures the slow corner on every routed run and
+gives the same SS figures. Sign-off's own latency figure, over the registers
+alone, is 297 ps with 29.6 ps of skew.
 
 ``cfg_clk`` is asynchronous to ``core_clk``. Only the register port uses it, and
 its handshake carries every crossing inside the slice. Both resets are
