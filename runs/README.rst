@@ -3,7 +3,9 @@ Runs
 
 One line for each run that decided something, newest last. ``signoff.csv``
 holds the main figures of the last full sign-off, written by
-``make signoff SIGNOFF_ARGS=--record``. Sign-off's record check compares later
+``make signoff SIGNOFF_ARGS=--record``, with the bench figures renewed by
+``signoff run signoff/breithorn_rfc.toml --only bench --record`` once the
+bench gained its demotion-wait figures. Sign-off's record check compares later
 runs with it, so it is written again only after a change that moves them. Setup and hold
 are at SS with 5% OCV and the specification's uncertainty. Clocks are ideal
 before the clock tree. Overflow is global-route tracks over capacity, DRC the

@@ -1,9 +1,11 @@
 name,figure,value
+breithorn_rfc,bench_demotion_after_stall,5
+breithorn_rfc,bench_demotion_wait,5
 breithorn_rfc,bench_hit_ipc,1
-breithorn_rfc,bench_idle_end_ns,4009.6
-breithorn_rfc,bench_idle_start_ns,3509.65
-breithorn_rfc,bench_load_end_ns,3419.66
-breithorn_rfc,bench_load_start_ns,1154.33
+breithorn_rfc,bench_idle_end_ns,4019.6
+breithorn_rfc,bench_idle_start_ns,3519.65
+breithorn_rfc,bench_load_end_ns,3429.66
+breithorn_rfc,bench_load_start_ns,1164.33
 breithorn_rfc,bench_miss_cycles,5
 breithorn_rfc,bench_swap_cycles,9
 breithorn_rfc,bench_uncached_ipc,0.4487
