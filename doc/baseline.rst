@@ -303,6 +303,9 @@ runs ``checks/stage_margins.py`` on the stage reports and the sign-off report.
 
 The full sign-off run is recorded as *Full sign-off from a clean checkout*,
 the first clean sign-off in *First routing and the first full sign-off run*.
+The release run (run record *Release 1.0*) signed off the same layout, byte for
+byte, and gave the same stage margins, layer RC table and SLVT share, so the
+figures of the full sign-off above are also those of release 1.0.
 In both runs the clock-tree and global-route stages read 11 to 27 ps worse
 than sign-off, and placement read 2 to 11 ps better. The repaired global route
 comes closest to its margin, within 9.6 ps of it in the full sign-off run and
@@ -425,7 +428,10 @@ baseline of this page:
 
 * the lists and the layer RC file that the technology set-up generated for
   this build,
-* the per-layer RC table of the routed block against extraction,
+* within those, the per-layer R and C that the flow uses before routing
+  (``layer_rc.tcl``). The table against extraction is the layer RC check's
+  output on the routed block, which ``make signoff`` logs and the run records
+  quote,
 * the stage-margin report against the signed-off WNS.
 
 Nothing that is generated from the kit is committed. The lists, the Liberty

@@ -3,8 +3,10 @@ Integration notes
 
 Breithorn-RFC is placed four times in each sub-core, next to the lanes, and the
 notes below are what the sub-core needs to know to place, connect, time and
-power it. Figures come from the full sign-off run of commit 7a7aee8 (run record
-*Full sign-off from a clean checkout*) unless they name another run. Figures
+power it. Figures come from the release run of commit af820bc (run record
+*Release 1.0*) unless they name another run. That run signed off the same
+layout, byte for byte, as the full sign-off of commit 7a7aee8 (run record
+*Full sign-off from a clean checkout*), and gave the same figures. Figures
 that go through the SRAMs rest on their placeholder views (see SRAM views
 below) and are estimates.
 
