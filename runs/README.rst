@@ -134,3 +134,11 @@ router's violations, and area the standard-cell area.
      - not rerun
      - not run
      - not measured
+   * - ``2026-12-20-release.rst``
+     - full ``make signoff`` with the release bars from a clean checkout, SIGNOFF PASS, hand-off folder
+     - +66.6 (sign-off)
+     - 0
+     - +7.8 (sign-off, FF)
+     - not read
+     - 0 (sign-off drc)
+     - 14,293 routed
