@@ -263,3 +263,6 @@ ci-layout: place
 	$(MAKE) floorplan-check
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/3_place.v
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early
+
+# The demotion-bound ECO, release 1.1
+include eco/eco1.mk
