@@ -853,3 +853,234 @@ Known weaknesses
   lower, would fail the limit. A looser slew aim for the clock tree gained
   0.36 points for 32 ps of setup, so the layout was left as it is. The run
   record on idle power by cause in ``runs/`` has the details.
+
+Release 1.1: demotion bound
+---------------------------
+
+Release 1.1 serves due demotions round-robin, from the slot after the swap
+engine's last decision, in place of the lowest slot first. The RTL, model and
+bench of release 1.0 stay as they are. The change to all three is the ECO's
+patch, which make applies to a copy, and the ECO has its own sign-off
+configuration. Everything in this section is release 1.1 and runs on that
+copy.
+
+The control model holds every run to the bound of the round-robin order.
+A wait is a run of cycles in which a slot's demotion is due. It ends with the
+decision for that slot, with a cancel (the far-load count back at zero) or
+with a core reset, and it counts the decisions taken meanwhile (passes) and
+the cycles in which a fill was held off the cache write port (P). In every
+cycle of a wait the model checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - bound
+   * - other decisions taken while the demotion is due
+     - at most 3 (``ACTIVE_WARPS`` - 1)
+   * - cycles the demotion has been due
+     - at most 51 + P
+   * - the demotion decided
+     - the first due slot after the engine's pointer
+
+In every cycle it also checks that the pointer, the engine's slot register,
+equals the slot of the last decision of any kind, including one with no step.
+When the engine is idle again after a decision, it checks that it was busy for
+at most 15 cycles plus the cycles in which one of its fills waited for the
+write port. Because the wait bounds hold
+in every cycle, a wait that a cancel or a reset ends is held to them too. A
+broken rule fails the run through the bench's failure report. The 51 cycles
+follow from B = 15, the longest busy time of the engine per decision: four
+drains and four fills with a cached result in flight take 14 cycles, and the
+first step can wait one more for a read-modify-write granted in the cycle
+before the decision. A wait that starts while the engine is busy in another
+slot sees at most two passes, (B - 1) + 2B = 44. One that starts in the tail
+of a swap into its own slot sees at most 6 more cycles and three passes,
+6 + 3B = 51.
+
+The line after ``FIGURE demotion_wait`` now gives the passes and P of the
+longest wait, and how it ended. A new figure, ``FIGURE engine_busy_cycles``,
+is the engine's longest busy time after one decision, with its port waits on
+the next line.
+
+The directed tests of the new order run at the end of ``loads``. They can also
+be run alone as ``+test=demotion_bound`` (all but ``demotion_order``, which
+keeps its own name). They read the order, passes and waits from a log of the
+model's decisions, and the bench holds the RTL to the model at the ports in
+every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - case
+     - expected
+   * - ``demotion_order``
+     - warps 0 to 3 stall together in slots 0 to 3, and every pending warp
+       that takes a slot stalls there in turn
+     - each demotion goes to the first due slot after the pointer. Warp 3
+       leaves after at most three passes, while pending warps with work have
+       not yet started (``STATUS`` reads), and the note gives how long it was
+       due (17 cycles in Verilator, against 183 in release 1.0)
+   * - all four due, pointer 0 to 3
+     - warp 4 takes slot p from the idle warp there, so the pointer is p.
+       While the engine swaps it in, all four warps stall, and all four slots
+       are due when the engine is next idle
+     - slots p+1, p+2, p+3 and p are served in that order, with 0, 1, 2 and 3
+       passes, and 6 cycles between the first two decisions (four drains)
+   * - wake in the decision cycle (pointer 1)
+     - as above, with the wake of the warp in slot 3 first seen in the cycle
+       in which its demotion would be decided
+     - slot 3 is not due in that cycle, slot 0 is decided in it, and the warp
+       keeps slot 3. Demotions 2, 0 and 1 with 0, 1 and 2 passes
+   * - wake a cycle late (pointer 1)
+     - the same wake one cycle later
+     - slot 3 is demoted in its cycle. Demotions 2, 3, 0 and 1
+   * - demotion against a promotion and a give-up
+     - slot 3 empty, warp 1 idle, and warp 8's first operation taken so that
+       a promotion is possible in the same cycle as the first that sees
+       warp 2's stall
+     - the demotion of slot 2 (warp 8 takes it), then warp 9 into empty slot
+       3, then warp 1 gives slot 1 to warp 10. The first decision is in the
+       planned cycle with all three possible
+   * - demotion against a give-up
+     - as above with every slot taken
+     - the demotion of slot 2, then the give-up of slot 1
+   * - stall in another slot's decision cycle (pointer 1)
+     - warp 0 (or 3) is due from the cycle in which its held result to a cached
+       register clears (W+4), and warp 3 (or 0) stalls at the port in W+2
+     - both are due in W+4, and slot 3 is decided in it in both cases,
+       because slot 3 comes before slot 0 after the pointer. The other slot
+       follows with one pass
+   * - core reset while demotions wait
+     - all four due after pointer 1, and a core reset while three of them wait
+     - no wait is left open after the reset. After warps 0 to 3 are promoted
+       again, the demotion of warp 1 has no pass and no wait
+
+Each check was seen to fail on a bad input in the four-state simulator (run
+record *Demotion bound in the bench for release 1.1*). On the release 1.0 RTL
+the patched bench fails ``loads``, ``masks`` and ``random`` (seed 2) at the
+port comparisons. With the model's decision also set back to lowest slot
+first, the order, pass and wait checks fire in ``loads``, and
+``demotion_order`` finds warp 3 leaving only after every pending warp has
+started. A wait bound of 17, an engine bound of 9 and a pointer loaded only
+for decisions with steps each fail a run.
+
+The longest waits in the sign-off's bench run of the ECO (Verilator) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - longest wait once due (cycles)
+     - passes
+     - P
+     - longest busy time (port waits)
+   * - ``workload``
+     - none
+     -
+     -
+     - 15 (4)
+   * - ``swap``
+     - 5
+     - 0
+     - 0
+     - 10 (0)
+   * - ``miss``
+     - none
+     -
+     -
+     - 4 (0)
+   * - ``masks``
+     - 21
+     - 1
+     - 1
+     - 18 (5)
+   * - ``uncached``
+     - 0
+     - 0
+     - 0
+     - 9 (2)
+   * - ``loads``
+     - 34 (``demotion_order``)
+     - 2
+     - 6
+     - 17 (4)
+   * - ``reset_core``
+     - 5
+     - 0
+     - 0
+     - 16 (3)
+   * - ``reset_cfg``
+     - 4
+     - 0
+     - 0
+     - 16 (3)
+   * - ``random`` (seed 1)
+     - 17, cancelled by the wake
+     - 1
+     - 0
+     - 16 (2)
+   * - ``random`` (seed 2)
+     - 14
+     - 0
+     - 2
+     - 16 (2)
+   * - ``registers``
+     - none
+     -
+     -
+     - 1 (0)
+   * - ``ordering``
+     - 0
+     - 0
+     - 0
+     - 18 (8)
+
+Mutants and coverage were run on the patched copy with ``signoff run
+signoff/breithorn_rfc_eco1.toml -j 4 --only lock,design,bench,coverage,mutants``.
+Line coverage is 100% (956 of 956) and branch coverage 99.75% (406 of 407,
+the test-mode arm of the reset synchronizer's bypass, as in release 1.0). All
+modules give 30 of 30 (100%, one more mutant proved equivalent by the sign-off)
+and control logic 19 of 20 (95%). The survivor is again ``rfc_swap.sv`` line
+133, the equivalent mutant listed above. No mutant of either draw fell in the
+ECO's new lines of ``rfc_sched``, so we changed them by hand in copies of the
+patched RTL and ran the twelve runs in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the copy
+     - runs that fail
+   * - the search starts from slot 0, not from the pointer
+     - ``loads`` (``csr_rdata`` in ``demotion_order``), ``masks``, ``random``
+       (both seeds); ``+test=demotion_bound`` alone
+   * - the pointer's own slot is never chosen
+     - ``loads``, ``masks``, ``reset_core``, ``reset_cfg``, ``random`` (both
+       seeds); ``+test=demotion_bound`` alone
+   * - the pointer's low bit read as 0
+     - ``loads`` and ``masks``; ``+test=demotion_bound`` alone
+   * - the pointer taken from the landing entry's low bits
+     - ``loads``, ``masks``, ``random`` (seed 2); ``+test=demotion_bound``
+       alone
+
+Known weaknesses of these checks:
+
+* The directed tests read the order, passes and waits from the model's log.
+  On the release 1.0 RTL their own checks passed, and only the comparisons
+  of ``issue_ready``, the operands and ``STATUS`` with the model failed.
+  ``demotion_order`` is the one test with a check of its own at the ports
+  (``STATUS`` reads).
+* The ECO's goal on ``demotion_wait`` is a flat 51 cycles, while the check
+  allows 51 + P. The two agree only while no fill waits for the write port
+  during the longest wait. In ``loads`` the longest wait (34 cycles) had
+  P = 6, so a run with heavier writeback pressure can pass the bench and miss
+  the goal.
+* No test builds the worst case. The longest busy time less its port waits
+  was 14 cycles (``random``, seed 1), against the derived 15, and the
+  longest wait was 34 cycles, against 51.
+* The bound counts only port waits. A step that waits for its bank beyond the
+  one read-modify-write cycle in the derivation would show as a broken
+  engine bound, which no run has shown.
+* The netlist simulations of the sign-off have not been run on the ECO's
+  bench.
