@@ -40,7 +40,8 @@ open(sys.argv[1], "w").write("\n".join(lines) + "\n")
 PY
 
 # Bench and file list
-"$python" - design.json "$out" "$netlist" <<'PY' || fail "no workload run in design.json"
+bench_design=${BENCH_DESIGN:-design.json}
+"$python" - "$bench_design" "$out" "$netlist" <<'PY' || fail "no workload run in $bench_design"
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 out, netlist = sys.argv[2], sys.argv[3]

@@ -4,6 +4,8 @@ POWER_DIR ?= build/power
 POWER_NETLIST ?= $(PNR_DIR)/views/breithorn_rfc.v
 POWER_SPEF ?= $(basename $(POWER_NETLIST)).spef
 POWER_SDC ?= $(basename $(POWER_NETLIST)).sdc
+# Design description whose bench and model drive the workload
+POWER_BENCH ?= design.json
 MAX_IDLE_PCT ?= 15
 MIN_ANNOTATED_PCT ?= 95
 export MAX_IDLE_PCT MIN_ANNOTATED_PCT
@@ -13,7 +15,8 @@ export MAX_IDLE_PCT MIN_ANNOTATED_PCT
 # The workload run on the netlist, then one dump for each window
 idle-power-sim: $(POWER_NETLIST) $(DESIGN_JSON)
 	@mkdir -p $(POWER_DIR)
-	PYTHON=$(PYTHON) THREADS=$(THREADS) tools/idle_power_sim.sh $(POWER_NETLIST) $(POWER_DIR) 2>&1 | tee $(POWER_DIR)/sim.log
+	PYTHON=$(PYTHON) THREADS=$(THREADS) BENCH_DESIGN=$(POWER_BENCH) tools/idle_power_sim.sh $(POWER_NETLIST) $(POWER_DIR) 2>&1 \
+	  | tee $(POWER_DIR)/sim.log
 
 POWER_ANALYSIS = POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) TECH_DIR=$(TECH_DIR) \
   THREADS=$(THREADS)
