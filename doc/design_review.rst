@@ -320,3 +320,86 @@ covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        changed. Synthesis gives the same netlist, byte for byte.
      - ``make sim-bench-random``, every bench run from three random starts in
        the four-state simulator, and every sign-off bench run
+
+Release 1.1
+-----------
+
+The round-robin demotion of release 1.1 was reviewed the same way before the
+patch. The reviewer had the requirements, the specification's scheduling and
+swap engine sections and the proposed change, worked the cases below through
+it, and found no fault in the rule itself. A wake in the decision cycle, an
+idle warp's give-up or a promotion against a due demotion, a core reset while
+demotions wait, a stall in another slot's decision cycle and all four slots due
+at once from each engine slot each behave as the rule says. The faults were in
+the bound and in how it is stated and checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29
+     - With a result for a cached register in flight, the proposal's engine
+       time of 14 cycles lets drains pass a fill that waits for an earlier one.
+       The specification did not say so, and in the listed order the swap
+       takes 15 cycles.
+     - medium
+     - No change to the RTL, which has always let the first listed drain go
+       while a fill is held back. The swap engine section now says so.
+     - the model's engine time check (``engine_busy_cycles``, at most 15 plus
+       port waits) in every bench run
+   * - R30
+     - The bound 4B-1 adds a full decision in flight to three passes, which
+       cannot meet: three passes need the engine's slot to be the waiting
+       slot, and then the decision in flight is that slot's own, with at most
+       its last drains left.
+     - minor
+     - The bound is 6 + 3B = 51 cycles with B = 15, and (B-1) + 2B = 44 when
+       the decision in flight is in another slot.
+     - the model's wait check in every bench run
+   * - R31
+     - A read-modify-write of the queue that read a bank in the decision cycle
+       holds the first step, which the engine times left out.
+     - medium
+     - B includes one such cycle (15). After the decision the engine reserves
+       its banks, so no later step can meet one.
+     - the model's engine time and wait checks
+   * - R32
+     - The bound is 51 plus one cycle for each cycle a fill waits for the write
+       port, while sign-off holds the longest wait to a flat 51. Writebacks
+       from the lanes can hold fills longer.
+     - medium
+     - The bench checks each wait against 51 plus its own write-port cycles and
+       reports them with the longest wait. The sign-off goal stays at 51, the
+       bound without such cycles, and the verification notes list that a
+       bench run with heavy writeback pressure could meet the bench's check
+       and miss the goal.
+     - bench check in every run, goal ``bench_max_demotion_wait``
+   * - R33
+     - If a decision with no steps did not load the engine's slot, the first
+       demotion after a reset would search from an unknown slot, and a slot
+       could pass the waiting one twice.
+     - medium
+     - No change: every decision starts the engine and loads its slot register,
+       steps or not. The specification says so.
+     - the model's pointer check in every run, seen failing with the load
+       left out
+   * - R34
+     - A wait that is cancelled by a wake and starts again, or that a core
+       reset ends, would count passes and cycles across the break.
+     - medium
+     - A wait is the run of cycles in which the demotion is due, ended by its
+       decision, its cancel or a core reset.
+     - directed test of a core reset while three demotions wait (bench run
+       ``loads``)
+   * - R35
+     - Three places in the scheduler section still gave the slot-number order
+       and said that nothing bounds the wait.
+     - minor
+     - The specification describes the round-robin rule and derives the bound
+       with an example, and notes the release 1.0 order.
+     - review of the text

@@ -336,6 +336,11 @@ Requests that meet
    * - pending warp ready while an active warp is idle and no slot is empty
      - the idle warp in the lowest-numbered slot gives up its slot to the
        oldest ready pending warp
+   * - several active warps due for demotion while the swap engine is busy
+     - served round-robin from the slot after the engine's last decision, one
+       each time the engine is free, ahead of any promotion; each waits at most
+       51 cycles, plus one for each cycle a fill waits for the cache write
+       port. Release 1.0 served the lowest-numbered slot first, without a bound
    * - operation offered to an idle warp in the cycles around the decision
        that gives its slot to a pending warp
      - taken before the decision cycle, the warp keeps its slot; taken in

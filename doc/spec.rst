@@ -215,8 +215,8 @@ finds it at 7 is ignored and sets ``ERROR`` bit 2.
 
 An active warp whose count is above zero issues nothing more. Its demotion is
 due once it has no results in flight other than loads, no operation in R and no
-fill still to come, and it is decided when the swap engine is idle and clocked
-and no lower-numbered slot is due. A demotion still waiting is cancelled when
+fill still to come, and it is decided when the swap engine is idle and clocked,
+in the round-robin order given below. A demotion still waiting is cancelled when
 the count returns to zero, and the warp issues again.
 
 An active warp is idle when its buffer is empty, it has no result in flight
@@ -229,9 +229,9 @@ demotion and no entry is pinned.
 The scheduler takes at most one slot decision a cycle, from flops, while the
 swap engine is idle and clocked. In order of priority:
 
-1. The active warp in the lowest-numbered slot that is due for demotion is
-   demoted, and the oldest ready pending warp, if there is one, takes its
-   slot.
+1. The due demotion in the first slot after the engine's last decision, in
+   the order of slot numbers and wrapping from 3 to 0, is decided, and the
+   oldest ready pending warp, if there is one, takes its slot.
 2. The oldest ready pending warp is promoted into the lowest-numbered empty
    slot.
 3. With no slot empty, the idle warp in the lowest-numbered slot gives up its
@@ -252,15 +252,68 @@ or runs out of work. An active warp that the issue stage keeps supplying and
 that never stalls keeps its slot, because the slice does not share slots by
 time.
 
-Demotions are served by slot number, not by age. In every cycle in which the
-engine is idle and clocked, the due demotion in the lowest-numbered slot is
-decided, however long a higher slot's demotion has been due, and a due
-demotion also goes ahead of every promotion. A late drain is decided only in a
-cycle with no slot decision. A demotion due in slot 3 therefore waits for as
-long as slots 0 to 2 present a due demotion each time the engine becomes free,
-for example while pending warps with work keep taking those slots and stalling
-there, and nothing bounds that wait. :doc:`verification` gives the longest wait
-in each run.
+Demotions are served round-robin. The engine keeps the slot of its last
+decision of any kind (a demotion, a promotion, a give-up or a late drain) in
+its slot register, which every decision loads, also one that moves no
+register. The demotion decided is the first due one after that slot, so with
+the last decision in slot 1 the order is 2, 3, 0, 1. Promotions into empty
+slots and give-ups stay in slot-number order. The slot register has no reset.
+After a core reset every slot is empty, so the first decision is a promotion,
+which loads it before any demotion can be due. In release 1.0 the due demotion
+in the lowest-numbered slot was always decided, so a demotion due in slot 3
+could wait for as long as slots 0 to 2 presented due demotions, and the bench
+saw a wait of 183 cycles.
+
+A wait runs over the cycles in which a demotion is due. It ends with its
+decision, when the wake cancels it, or with a core reset. While any demotion is
+due, only demotions are decided, because a due demotion goes ahead of every
+promotion and give-up, and a late drain is decided only in a cycle with no slot
+decision. Each decision moves the engine's slot to the slot that it served,
+which lies between the previous slot and the waiting one, so a due demotion is
+passed by at most three others, and by three only when the engine's slot is
+its own slot at the first decision of the wait.
+
+The engine is busy for ``B`` cycles from a decision in cycle ``D`` until it
+can take the next one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - steps
+     - ``B``
+   * - four drains and four fills
+     - ``D+1`` to ``D+8``, last drain written at the end of ``D+9``
+     - 10
+   * - the same with a result for a cached register in flight
+     - fills three cycles apart, drains in between, last fill written at the
+       end of ``D+13``
+     - 14
+   * - either, with a read-modify-write that read the first step's bank in
+       ``D``
+     - every step one cycle later
+     - 15
+   * - a late drain
+     - one step in ``D+1``, written at the end of ``D+2``
+     - 3
+
+If the engine is busy in another slot when a wait starts, at most two
+demotions pass, and the wait is at most ``(B-1) + 2B = 44`` cycles. If it is
+busy in the waiting slot itself, that decision put the waiting warp there, so
+its fills are in and at most its last drains remain, 6 cycles at most, and
+three demotions pass: ``6 + 3B = 51`` cycles. A due demotion therefore waits
+at most 51 cycles. A fill that finds the cache write port taken waits in its
+bank's read-data register, and each such cycle adds one cycle to the bound,
+since S only stops issuing results once the fill waits. The bench checks every
+wait against 51 plus those cycles, and every decision against the three
+passes, and sign-off holds the longest wait to 51.
+
+For example, warps 0 to 3 sit in slots 0 to 3, the engine's last decision was
+in slot 3, and all four warps become due in cycle 100 with nothing in flight
+and four dirty and four live registers in each swap. Slot 0 is decided in
+100, slot 1 in 110, slot 2 in 120 and slot 3 in 130, so warp 3 waits 30
+cycles after three passes. :doc:`verification` gives the longest wait of each
+bench run.
 
 Decision timing
 ~~~~~~~~~~~~~~~
@@ -353,7 +406,8 @@ that cycle, and the SRAM writes it one edge later. ``fi`` fills entry ``i``: the
 bank address is registered at the end of that cycle, the SRAM reads one edge
 later, and its output goes straight into the cache write port at the end of
 the cycle after, two cycles after the step. A step with nothing to do is
-skipped, so the steps close up. A fill then always lands in an entry whose
+skipped, so the steps close up. A fill held back by the rule on results in
+flight below lets the next drain of the list go first. A fill then always lands in an entry whose
 drain was read no later than the same cycle. A step waits while its bank is in
 the middle of another access. A fill that finds the write port taken waits in
 its bank's read-data register, and the engine goes on with its steps. While a
@@ -761,3 +815,11 @@ design review describes.
        verification notes listed this under Known weaknesses, and
        :doc:`verification` gives the runs before and after the change. The
        change was reviewed as R28 of the design review.
+   * - Release 1.1, as an ECO on the routed release 1.0 database: due
+       demotions are served round-robin from the slot after the engine's last
+       decision (``rfc_sched`` only, no new register or port). The change is
+       a patch in ``eco/`` that make applies to a copy, so ``rtl/`` still
+       builds release 1.0.
+     - A due demotion had no bound on its wait (183 cycles in the bench), so a
+       stalled warp could hold a slot that a ready pending warp needed. The
+       change was reviewed as R29 to R35 of the design review.
