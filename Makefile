@@ -209,20 +209,35 @@ power-sources-check: $(PNR_DIR)/bump_sites.txt
 	diff <(grep '^sources\.' $<) <(grep '^sources\.' signoff/$(DESIGN).toml) \
 	  && echo "power sources: PASS, as in $<" || { echo "power sources: FAIL, signoff/$(DESIGN).toml differs from $<"; exit 1; }
 
-# Sign-off, then the project's own checks of the routed block, then the hand-off. The whole run
-# takes about an hour and much memory, so only one runs at a time. The hand-off views are built
-# before the run, and the stage margins and manifest, which read its report, after the checks.
-# Every step runs whatever the others give, and the target fails if any failed.
+# Sign-off of release 1.0 and of the ECO of release 1.1, each followed by the project's own checks
+# of its layout and by its hand-off. The two sign-off runs go side by side, with half the threads
+# each, since they take most of the time; the checks and hand-offs then follow one after the other.
+# The hand-off views are built before the runs, and the stage margins and manifests, which read
+# their reports, after the checks. Every step runs whatever the others give, and the target fails
+# if any failed.
 OWN_CHECKS := power-sources-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
   gated-flops-check idle-power-check scan-shift-check reset-x-check
 SIGNOFF_ARGS ?=
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)
-	@mkdir -p $(PNR_DIR)/logs
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS) \
+    $(ECO1_SRC)/applied $(ECO1_PNR_DIR)/final.def $(ECO1_PNR_DIR)/final.gds $(ECO1_VIEW_DIR)/$(DESIGN).spef \
+    $(ECO1_VIEW_DIR)/$(DESIGN).v $(ECO1_HANDOFF_VIEWS)
+	@mkdir -p $(PNR_DIR)/logs $(ECO1_PNR_DIR)/logs
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) \
+	  > $(PNR_DIR)/logs/signoff.log 2>&1 & release=$$!; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) --out $(ECO1_SIGNOFF_DIR) $(SIGNOFF_ARGS) \
+	  > $(ECO1_PNR_DIR)/logs/signoff.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	for log in $(PNR_DIR)/logs/signoff.log $(ECO1_PNR_DIR)/logs/signoff.log; do echo "== $$log"; tail -3 $$log; done; \
 	for check in $(OWN_CHECKS) handoff; do \
 	  $(MAKE) --no-print-directory $$check > $(PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
-	  printf '%-22s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
+	  printf '%-26s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
+	done; \
+	for check in $(ECO1_CHECKS) eco1-handoff; do \
+	  $(MAKE) --no-print-directory $$check > $(ECO1_PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
+	  printf '%-26s %s  (%s)\n' $$check $$result $(ECO1_PNR_DIR)/logs/$$check.log; \
 	done; \
 	exit $$status
 
@@ -248,15 +263,17 @@ clean-layout:
 	rm -rf $(PNR_DIR)
 
 # Continuous integration
-# The bench, its coverage and mutants and the design description, and the bench in the four-state simulator; then the flow through placement with its own
+# The bench, its coverage and mutants and the design description, the release 1.1 bench on the
+# patched copy, and the bench in the four-state simulator; then the flow through placement with its own
 # stage checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
 # the sign-off's early checks of the constraints and taps on the placed DEF.
 CI_DIR := build/ci
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
 
-ci-function:
+ci-function: $(ECO1_SRC)/applied
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco1_function
 	$(MAKE) sim-bench
 
 ci-layout: place

@@ -3,6 +3,7 @@
 source flow/settings/common.tcl
 source flow/settings/route.tcl
 source flow/settings/eco1.tcl
+source flow/slvt_cap.tcl
 
 set start [clock seconds]
 set ::clock_tree_built 1
@@ -38,6 +39,38 @@ if {$eco1_update_hook eq "" || ![file exists $eco1_update_hook]} {
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
 source $eco1_update_hook
+
+# Repair of the patch on placement estimates
+# New cells come as synthesis sized them, for a netlist without wires, and the update may hang
+# them on long nets, so they are sized and buffered before any routing. Only setup and limits
+# are repaired here; hold waits for extracted wires in the ECO stage.
+# The release's cells are held as they are, so that the repair sizes and buffers the patch alone.
+estimate_parasitics -placement
+report_corners $report_dir/eco1_update.txt
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_design
+repair_timing -setup -setup_margin $eco1_setup_margin -skip_pin_swap
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+estimate_parasitics -placement
+report_corners $report_dir/eco1_patch_repaired.txt
+
+# What still misses lies mostly on the release's cells that feed or follow the patch. These are
+# sized in place on the failing paths only.
+if {$eco1_repair_hook eq "" || ![file exists $eco1_repair_hook]} {
+  error "no repair step for the release's cells: set ECO_REPAIR_HOOK"
+}
+source $eco1_repair_hook
+hold_slvt_share $SLVT_CAP_PCT
+estimate_parasitics -placement
+report_corners $report_dir/eco1_repaired.txt
 
 # Changed cells
 proc footprint {master} {

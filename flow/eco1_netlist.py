@@ -1,0 +1,135 @@
+"""Structural Verilog netlists as written by synthesis and by the layout flow: read, trace and write."""
+
+import re
+import sys
+from collections import defaultdict
+
+IDENT = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(?:\s*\[\d+\])?"
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\{[^}]*\}|" + IDENT + r"|\d+'[bh][0-9a-fA-FxXzZ]+)?\s*\)")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+FLOP = re.compile(r"^(DFF|SDF)")
+GATE = re.compile(r"^ICGx")
+
+
+def net_name(text):
+    """One spelling for a net: escaped names without their trailing space."""
+    text = text.strip()
+    if text.startswith("\\"):
+        match = re.match(r"(\\\S+)\s*(\[\d+\])?$", text)
+        if match and match.group(2):
+            return match.group(1) + " " + match.group(2)
+        return text.split()[0]
+    return re.sub(r"\s+", "", text)
+
+
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        body = text[text.index("module"):text.rindex("endmodule")]
+        statements = body.split(";")
+        self.header = statements[0] + ";"
+        self.declarations = []
+        self.instances = {}
+        self.order = []
+        for statement in statements[1:]:
+            stripped = statement.strip()
+            if not stripped:
+                continue
+            keyword = stripped.split()[0]
+            if keyword in ("input", "output", "inout"):
+                self.declarations.append(stripped)
+                continue
+            if keyword == "wire":
+                continue
+            if keyword == "assign":
+                sys.exit(f"assign statements are not handled: {stripped[:80]}")
+            match = INSTANCE.match(stripped)
+            if not match:
+                sys.exit(f"cannot read statement: {stripped[:120]}")
+            master, name, pins = match.groups()
+            name = name.split()[0]
+            connections = {}
+            for pin, net in PIN.findall(pins):
+                if net.startswith("{"):
+                    # a bus pin, most significant bit first
+                    bits = [net_name(bit) for bit in re.findall(IDENT + r"|\d+'[bh][0-9a-fA-FxXzZ]+", net[1:-1])]
+                    for position, bit in enumerate(bits):
+                        connections[f"{pin}[{len(bits) - 1 - position}]"] = bit
+                elif net:
+                    connections[pin] = net_name(net)
+            self.instances[name] = [master, connections]
+            self.order.append(name)
+        self.outputs = set()
+        for declaration in self.declarations:
+            kind = declaration.split()[0]
+            width = re.search(r"\[(\d+):(\d+)\]", declaration)
+            names = re.sub(r"^(input|output|inout)\s*(\[\d+:\d+\])?", "", declaration).replace(" ", "").split(",")
+            for port in names:
+                bits = [port] if not width else [f"{port}[{bit}]" for bit in range(int(width.group(2)), int(width.group(1)) + 1)]
+                if kind == "output":
+                    self.outputs.update(bits)
+        self.index()
+
+    def index(self):
+        self.driver = {}
+        for name, (master, connections) in self.instances.items():
+            for pin, net in connections.items():
+                if pin in ("Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN") or pin.startswith("rd_out["):
+                    self.driver[net] = (name, pin)
+
+    def trace(self, net):
+        """Source of a net through buffers and inverter pairs: (net, inverted)."""
+        inverted = False
+        seen = 0
+        while net in self.driver and seen < 1000:
+            name, pin = self.driver[net]
+            master, connections = self.instances[name]
+            if BUFFER.match(master):
+                net = connections["A"]
+            elif INVERTER.match(master):
+                net = connections["A"]
+                inverted = not inverted
+            else:
+                break
+            seen += 1
+        return net, inverted
+
+
+def write_netlist(netlist, path, origin):
+    """Write a netlist back, with bus pins as concatenations, most significant bit first."""
+    ports = set()
+    for declaration in netlist.declarations:
+        for port in re.sub(r"^(input|output|inout)\s*(\[\d+:\d+\])?", "", declaration).replace(" ", "").split(","):
+            ports.add(port)
+    nets = set()
+    for master, connections in netlist.instances.values():
+        nets.update(connections.values())
+    wires = sorted({net.split()[0] if net.startswith("\\") else re.sub(r"\[\d+\]$", "", net) for net in nets
+                    if not re.match(r"\d+'", net)} - ports)
+
+    def spell(net):
+        return net + " " if net.startswith("\\") and " [" not in net else net
+
+    lines = [f"// Generated by {origin}", netlist.header]
+    lines += [f"  {declaration};" for declaration in netlist.declarations]
+    lines += [f"  wire {spell(wire)};" for wire in wires]
+    for name in netlist.order:
+        master, connections = netlist.instances[name]
+        buses = defaultdict(dict)
+        plain = {}
+        for pin, net in connections.items():
+            bus = re.match(r"(\w+)\[(\d+)\]$", pin)
+            if bus:
+                buses[bus.group(1)][int(bus.group(2))] = net
+            else:
+                plain[pin] = net
+        texts = [f".{pin}({spell(net)})" for pin, net in sorted(plain.items())]
+        for bus, bits in sorted(buses.items()):
+            texts.append(f".{bus}({{ {', '.join(spell(bits[bit]) for bit in sorted(bits, reverse=True))} }})")
+        lines.append(f"  {master} {spell(name)} ({', '.join(texts)});")
+    lines.append("endmodule")
+    open(path, "w").write("\n".join(lines) + "\n")
