@@ -70,5 +70,4 @@ sim-bench-random:
 
 # Netlist update step of a functional ECO
 NETLIST_UPDATE_HOOK ?= tools/netlist_update.tcl
-ECO_REPAIR_HOOK ?= tools/eco_repair.tcl
-export NETLIST_UPDATE_HOOK ECO_REPAIR_HOOK
+export NETLIST_UPDATE_HOOK
