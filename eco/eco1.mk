@@ -92,7 +92,7 @@ $(ECO1_PNR_DIR)/release_1_0.odb: $(PNR_DIR)/6_final.odb
 # Patch, ECO placement and routing of the touched nets, written where the ECO stage takes its
 # routed database
 ECO1_PATCH_INPUTS := flow/eco1_patch.tcl flow/settings/eco1.tcl flow/settings/route.tcl flow/slvt_cap.tcl \
-  $(NETLIST_UPDATE_HOOK) $(ECO_REPAIR_HOOK) $(LAYOUT_COMMON) $(ECO1_PATCHED_NETLIST) $(ECO1_PNR_DIR)/release_1_0.odb
+  $(NETLIST_UPDATE_HOOK) $(LAYOUT_COMMON) $(ECO1_PATCHED_NETLIST) $(ECO1_PNR_DIR)/release_1_0.odb
 $(eval $(call stamp,$(ECO1_PNR_DIR)/5_route.sha256,$(ECO1_PATCH_INPUTS)))
 $(ECO1_PNR_DIR)/5_route.odb $(ECO1_PNR_DIR)/5_route.def &: $(ECO1_PNR_DIR)/5_route.sha256
 	PNR_DIR=$(ECO1_PNR_DIR) ECO_NETLIST=$(ECO1_PATCHED_NETLIST) $(PNR) -exit flow/eco1_patch.tcl 2>&1 \

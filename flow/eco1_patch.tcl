@@ -59,15 +59,6 @@ repair_timing -setup -setup_margin $eco1_setup_margin -skip_pin_swap
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-estimate_parasitics -placement
-report_corners $report_dir/eco1_patch_repaired.txt
-
-# What still misses lies mostly on the release's cells that feed or follow the patch. These are
-# sized in place on the failing paths only.
-if {$eco1_repair_hook eq "" || ![file exists $eco1_repair_hook]} {
-  error "no repair step for the release's cells: set ECO_REPAIR_HOOK"
-}
-source $eco1_repair_hook
 hold_slvt_share $SLVT_CAP_PCT
 estimate_parasitics -placement
 report_corners $report_dir/eco1_repaired.txt

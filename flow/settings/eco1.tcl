@@ -10,7 +10,6 @@ set eco1_result 5_route
 # The netlist of the patched RTL, and the step that brings its logic into the database
 set eco1_netlist [env_or ECO_NETLIST build/eco1/patched_netlist.v]
 set eco1_update_hook [env_or NETLIST_UPDATE_HOOK ""]
-set eco1_repair_hook [env_or ECO_REPAIR_HOOK ""]
 
 # Cells that a patch may add, legalized with every other cell locked, at most this far (um) from
 # where the update put them
