@@ -60,8 +60,8 @@ ECO1_SIMULATE = $(PYTHON) flow/eco1_changed_registers.py $(1) $(ECO1_SYNTH_DIR)/
 $(eval $(call stamp,$(ECO1_DIR)/patched_netlist.sha256,flow/eco1_changed_registers.py flow/eco1_patch_netlist.py \
   flow/eco1_netlist.py $(ECO1_SYNTH_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).v))
 $(ECO1_PATCHED_NETLIST) $(ECO1_CHANGED) &: $(ECO1_DIR)/patched_netlist.sha256
-	$(call ECO1_SIMULATE,$(VIEW_DIR)/$(DESIGN).v,1,$(ECO1_CHANGED).part)
-	for round in 1 2 3 4 5 6; do \
+	$(call ECO1_SIMULATE,$(VIEW_DIR)/$(DESIGN).v,1,$(ECO1_CHANGED).part) | tail -1
+	@for round in 1 2 3 4 5 6; do \
 	  $(PYTHON) flow/eco1_patch_netlist.py $(ECO1_SYNTH_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).v --changed $(ECO1_CHANGED).part \
 	    --decision-register '$(ECO1_DECISION_REGISTER)' --out $(ECO1_PATCHED_NETLIST).part --report $(ECO1_DIR)/patched_netlist.txt || exit 1; \
 	  differing=0; \
@@ -215,3 +215,10 @@ signoff-eco1: $(ECO1_SRC)/applied $(ECO1_PNR_DIR)/final.def $(ECO1_PNR_DIR)/fina
 	  printf '%-26s %s  (%s)\n' $$check $$result $(ECO1_PNR_DIR)/logs/$$check.log; \
 	done; \
 	exit $$status
+
+# The [frozen] exceptions of the ECO's sign-off configuration, from the release's and the ECO's
+# DEF. Sign-off's frozen check fails when the committed list and the layout disagree, and this
+# writes the list anew for a deliberate change of the ECO.
+.PHONY: eco1-frozen-list
+eco1-frozen-list: $(PNR_DIR)/final.def $(ECO1_PNR_DIR)/final.def
+	$(PYTHON) flow/eco1_frozen_list.py $^ --config signoff/$(DESIGN)_eco1.toml

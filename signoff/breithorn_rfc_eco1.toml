@@ -15,12 +15,224 @@ gds = "build/eco1/pnr/final.gds"
 figure = "bench_max_demotion_wait"
 max = 51
 
-# Against the signed-off release 1.0 layout
+# Against the signed-off release 1.0 layout. Every other cell of the release keeps its place and
+# orientation, and the clock tree is the release's. The ECO removes the cells whose logic the patch
+# replaced, and legalizing the patch's cells and the ECO stage's buffers moved some neighbours.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled from the ECO's record"
+reason = "removed: logic of the changed registers that the patched cones replace; moved: neighbours that legalizing the patch's new and resized cells shifted by a few sites"
+# begin of the cells that the ECO removed or moved, written by flow/eco1_frozen_list.py
+# 155 removed, 51 moved
+except = [
+  "_050645_",  # removed
+  "_050649_",  # removed
+  "_050656_",  # removed
+  "_050663_",  # removed
+  "_050665_",  # removed
+  "_050677_",  # removed
+  "_050680_",  # removed
+  "_050681_",  # removed
+  "_050690_",  # removed
+  "_050700_",  # removed
+  "_050708_",  # removed
+  "_050709_",  # removed
+  "_050712_",  # removed
+  "_050713_",  # removed
+  "_050714_",  # removed
+  "_050718_",  # removed
+  "_050719_",  # removed
+  "_050793_",  # removed
+  "_050839_",  # removed
+  "_050844_",  # removed
+  "_050871_",  # removed
+  "_050872_",  # removed
+  "_050876_",  # removed
+  "_050880_",  # removed
+  "_050881_",  # removed
+  "_050882_",  # removed
+  "_050883_",  # removed
+  "_050884_",  # removed
+  "_050885_",  # removed
+  "_050886_",  # removed
+  "_050889_",  # removed
+  "_050900_",  # removed
+  "_051008_",  # removed
+  "_051010_",  # removed
+  "_051011_",  # removed
+  "_051062_",  # removed
+  "_051063_",  # removed
+  "_051064_",  # removed
+  "_051065_",  # removed
+  "_051073_",  # removed
+  "_051074_",  # removed
+  "_051084_",  # removed
+  "_051085_",  # removed
+  "_051116_",  # removed
+  "_051117_",  # removed
+  "_051118_",  # removed
+  "_051136_",  # removed
+  "_051161_",  # removed
+  "_051167_",  # removed
+  "_051168_",  # removed
+  "_051175_",  # removed
+  "_051176_",  # removed
+  "_051177_",  # removed
+  "_051203_",  # removed
+  "_051204_",  # removed
+  "_051205_",  # removed
+  "_051208_",  # removed
+  "_051209_",  # removed
+  "_051210_",  # removed
+  "_051211_",  # removed
+  "_051212_",  # removed
+  "_051213_",  # removed
+  "_051214_",  # removed
+  "_051218_",  # removed
+  "_051219_",  # removed
+  "_051220_",  # removed
+  "_051221_",  # removed
+  "_051223_",  # removed
+  "_051224_",  # removed
+  "_051252_",  # removed
+  "_051268_",  # removed
+  "_051281_",  # removed
+  "_051283_",  # removed
+  "_051285_",  # removed
+  "_051291_",  # removed
+  "_051299_",  # removed
+  "_051301_",  # removed
+  "_051302_",  # removed
+  "_051308_",  # removed
+  "_051322_",  # removed
+  "_051323_",  # removed
+  "_051324_",  # removed
+  "_051325_",  # removed
+  "_051333_",  # removed
+  "_051334_",  # removed
+  "_051341_",  # removed
+  "_051346_",  # removed
+  "_051347_",  # removed
+  "_051348_",  # removed
+  "_051350_",  # removed
+  "_051372_",  # removed
+  "_051374_",  # removed
+  "_051375_",  # removed
+  "_051376_",  # removed
+  "_051377_",  # removed
+  "_051378_",  # removed
+  "_051381_",  # removed
+  "_051382_",  # removed
+  "_051383_",  # removed
+  "_051384_",  # removed
+  "_051387_",  # removed
+  "_055658_",  # removed
+  "_055666_",  # removed
+  "_055675_",  # removed
+  "_055676_",  # removed
+  "_055677_",  # removed
+  "_055695_",  # removed
+  "_055704_",  # removed
+  "_055705_",  # removed
+  "_055706_",  # removed
+  "_055715_",  # removed
+  "_055725_",  # removed
+  "_055732_",  # removed
+  "_055742_",  # removed
+  "_055743_",  # removed
+  "_055744_",  # removed
+  "_055753_",  # removed
+  "_055762_",  # removed
+  "_055764_",  # removed
+  "_055770_",  # removed
+  "_055779_",  # removed
+  "_055780_",  # removed
+  "_055781_",  # removed
+  "_055782_",  # removed
+  "_055789_",  # removed
+  "_055790_",  # removed
+  "_055791_",  # removed
+  "_055792_",  # removed
+  "_055793_",  # removed
+  "_055797_",  # removed
+  "_055801_",  # removed
+  "_055802_",  # removed
+  "_055803_",  # removed
+  "_055805_",  # removed
+  "_055808_",  # removed
+  "_055809_",  # removed
+  "_055813_",  # removed
+  "_055818_",  # removed
+  "_055829_",  # removed
+  "_055830_",  # removed
+  "_055831_",  # removed
+  "_055838_",  # removed
+  "_055847_",  # removed
+  "_057166_",  # removed
+  "_057167_",  # removed
+  "_057168_",  # removed
+  "_057621_",  # removed
+  "_057652_",  # removed
+  "_057736_",  # removed
+  "_057741_",  # removed
+  "_057742_",  # removed
+  "_057746_",  # removed
+  "rebuffer10015",  # removed
+  "rebuffer10091",  # removed
+  "rebuffer4143",  # removed
+  "_049295_",  # moved
+  "_049301_",  # moved
+  "_049312_",  # moved
+  "_049334_",  # moved
+  "_049355_",  # moved
+  "_049383_",  # moved
+  "_049568_",  # moved
+  "_049572_",  # moved
+  "_049609_",  # moved
+  "_050505_",  # moved
+  "_050508_",  # moved
+  "_050618_",  # moved
+  "_050641_",  # moved
+  "_050648_",  # moved
+  "_050658_",  # moved
+  "_050794_",  # moved
+  "_050855_",  # moved
+  "_050861_",  # moved
+  "_050866_",  # moved
+  "_050875_",  # moved
+  "_050943_",  # moved
+  "_050963_",  # moved
+  "_051005_",  # moved
+  "_051019_",  # moved
+  "_051137_",  # moved
+  "_051142_",  # moved
+  "_051148_",  # moved
+  "_051216_",  # moved
+  "_051227_",  # moved
+  "_051243_",  # moved
+  "_051245_",  # moved
+  "_051251_",  # moved
+  "_051286_",  # moved
+  "_051287_",  # moved
+  "_051321_",  # moved
+  "_051342_",  # moved
+  "_051343_",  # moved
+  "_051349_",  # moved
+  "_051363_",  # moved
+  "_054616_",  # moved
+  "_054618_",  # moved
+  "_054620_",  # moved
+  "_055641_",  # moved
+  "_055689_",  # moved
+  "rebuffer185",  # moved
+  "rebuffer9919",  # moved
+  "u_sched.far_count_q[22]$_SDFFE_PP0P_",  # moved
+  "u_sched.far_count_q[6]$_SDFFE_PP0P_",  # moved
+  "u_sched.nonload_pending_q[12]$_SDFF_PP0_",  # moved
+  "u_sched.nonload_pending_q[1]$_SDFF_PP0_",  # moved
+  "u_sched.slot_warp_q[3]$_DFFE_PP_",  # moved
+]
+# end of the cells that the ECO removed or moved
 
 [[mode]]
 name = "func"
