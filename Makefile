@@ -26,7 +26,7 @@ TECH_FILES := $(addprefix $(TECH_DIR)/,settings.tcl layer_rc.tcl dont_use.txt ct
   hold_cells.txt tie_cells.txt fill_cells.txt)
 LAYOUT_COMMON := flow/settings/common.tcl flow/stage_checks.tcl $(TECH_FILES) $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 
-.PHONY: all tech floorplan pdn place cts route eco final handoff floorplan-check clock-tree-check signoff \
+.PHONY: all tech floorplan pdn place cts route eco final handoff handoff-1.0 floorplan-check clock-tree-check signoff \
   picture early clean-layout FORCE
 all: final
 
@@ -169,9 +169,12 @@ $(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt f
 	$(PYTHON) flow/handoff_manifest.py --design $(DESIGN) --handoff $(HANDOFF_DIR) --origins $(ORIGIN_DIR) \
 	  --final-stamp $(PNR_DIR)/6_final.sha256 --signoff $(SIGNOFF_DIR)/report.json --out $@
 
-handoff: $(HANDOFF_DIR)/manifest.rst
+handoff-1.0: $(HANDOFF_DIR)/manifest.rst
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt $<
 	@tail -1 $(HANDOFF_DIR)/stage_margins.txt
+
+# Release 1.1, the views that chip integration takes, are in build/eco1/handoff.
+handoff: handoff-1.0 eco1-handoff
 
 # Checks and views of the placed block
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
@@ -231,7 +234,7 @@ signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
 	for log in $(PNR_DIR)/logs/signoff.log $(ECO1_PNR_DIR)/logs/signoff.log; do echo "== $$log"; tail -3 $$log; done; \
-	for check in $(OWN_CHECKS) handoff; do \
+	for check in $(OWN_CHECKS) handoff-1.0; do \
 	  $(MAKE) --no-print-directory $$check > $(PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
 	  printf '%-26s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
 	done; \
