@@ -176,6 +176,9 @@ handoff-1.0: $(HANDOFF_DIR)/manifest.rst
 # Release 1.1, the views that chip integration takes, are in build/eco1/handoff.
 handoff: handoff-1.0 eco1-handoff
 
+# The demotion-bound ECO of release 1.1, ahead of the sign-off and CI rules that name its files
+include eco/eco1.mk
+
 # Checks and views of the placed block
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
 	$(OPENROAD) -exit checks/floorplan_check.tcl 2>&1 | tee $(PNR_DIR)/logs/floorplan_check.log
@@ -283,6 +286,3 @@ ci-layout: place
 	$(MAKE) floorplan-check
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/3_place.v
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early
-
-# The demotion-bound ECO, release 1.1
-include eco/eco1.mk
