@@ -216,15 +216,16 @@ power-sources-check: $(PNR_DIR)/bump_sites.txt
 	  && echo "power sources: PASS, as in $<" || { echo "power sources: FAIL, signoff/$(DESIGN).toml differs from $<"; exit 1; }
 
 # Sign-off of release 1.0 and of the ECO of release 1.1, each followed by the project's own checks
-# of its layout and by its hand-off. The two sign-off runs go side by side, with half the threads
-# each, since they take most of the time; the checks and hand-offs then follow one after the other.
+# of its layout and by its hand-off. The two sign-off runs go side by side, each with
+# SIGNOFF_THREADS, since they take most of the time; the checks and hand-offs then follow one after
+# the other.
 # The hand-off views are built before the runs, and the stage margins and manifests, which read
 # their reports, after the checks. Every step runs whatever the others give, and the target fails
 # if any failed.
 OWN_CHECKS := power-sources-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
   gated-flops-check idle-power-check scan-shift-check reset-x-check
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+SIGNOFF_THREADS ?= $(THREADS)
 signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS) \
     $(ECO1_SRC)/applied $(ECO1_PNR_DIR)/final.def $(ECO1_PNR_DIR)/final.gds $(ECO1_VIEW_DIR)/$(DESIGN).spef \
     $(ECO1_VIEW_DIR)/$(DESIGN).v $(ECO1_HANDOFF_VIEWS)
