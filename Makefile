@@ -216,28 +216,33 @@ power-sources-check: $(PNR_DIR)/bump_sites.txt
 	  && echo "power sources: PASS, as in $<" || { echo "power sources: FAIL, signoff/$(DESIGN).toml differs from $<"; exit 1; }
 
 # Sign-off of release 1.0 and of the ECO of release 1.1, each followed by the project's own checks
-# of its layout and by its hand-off. The two sign-off runs go side by side, each with
-# SIGNOFF_THREADS, since they take most of the time; the checks and hand-offs then follow one after
-# the other.
+# of its layout and by its hand-off. A sign-off run takes about 25 GB at its peak, so the two runs
+# go one after the other; with make -j2 the ECO's layout is built while release 1.0 signs off.
 # The hand-off views are built before the runs, and the stage margins and manifests, which read
 # their reports, after the checks. Every step runs whatever the others give, and the target fails
 # if any failed.
 OWN_CHECKS := power-sources-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
   gated-flops-check idle-power-check scan-shift-check reset-x-check
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= $(THREADS)
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS) \
-    $(ECO1_SRC)/applied $(ECO1_PNR_DIR)/final.def $(ECO1_PNR_DIR)/final.gds $(ECO1_VIEW_DIR)/$(DESIGN).spef \
-    $(ECO1_VIEW_DIR)/$(DESIGN).v $(ECO1_HANDOFF_VIEWS)
-	@mkdir -p $(PNR_DIR)/logs $(ECO1_PNR_DIR)/logs
+.PHONY: signoff-1.0-run signoff-eco1-run
+signoff-1.0-run: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)
+	@mkdir -p $(PNR_DIR)/logs
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) \
+	  > $(PNR_DIR)/logs/signoff.log 2>&1; echo $$? > $(PNR_DIR)/logs/signoff.status
+	tail -1 $(PNR_DIR)/logs/signoff.log
+
+signoff-eco1-run: $(ECO1_SRC)/applied $(ECO1_PNR_DIR)/final.def $(ECO1_PNR_DIR)/final.gds $(ECO1_VIEW_DIR)/$(DESIGN).spef \
+    $(ECO1_VIEW_DIR)/$(DESIGN).v $(ECO1_HANDOFF_VIEWS) | signoff-1.0-run
+	@mkdir -p $(ECO1_PNR_DIR)/logs
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_DIR) $(SIGNOFF_ARGS) \
+	  > $(ECO1_PNR_DIR)/logs/signoff.log 2>&1; echo $$? > $(ECO1_PNR_DIR)/logs/signoff.status
+	tail -1 $(ECO1_PNR_DIR)/logs/signoff.log
+
+signoff: signoff-1.0-run signoff-eco1-run
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) \
-	  > $(PNR_DIR)/logs/signoff.log 2>&1 & release=$$!; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) --out $(ECO1_SIGNOFF_DIR) $(SIGNOFF_ARGS) \
-	  > $(ECO1_PNR_DIR)/logs/signoff.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	for log in $(PNR_DIR)/logs/signoff.log $(ECO1_PNR_DIR)/logs/signoff.log; do echo "== $$log"; tail -3 $$log; done; \
+	for log in $(PNR_DIR)/logs/signoff $(ECO1_PNR_DIR)/logs/signoff; do \
+	  echo "== $$log.log"; tail -3 $$log.log; [ "$$(cat $$log.status)" = 0 ] || status=1; \
+	done; \
 	for check in $(OWN_CHECKS) handoff-1.0; do \
 	  $(MAKE) --no-print-directory $$check > $(PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
 	  printf '%-26s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
