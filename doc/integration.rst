@@ -10,6 +10,38 @@ layout, byte for byte, as the full sign-off of commit 7a7aee8 (run record
 that go through the SRAMs rest on their placeholder views (see SRAM views
 below) and are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 is the same block with one functional ECO, the round-robin demotion of the
+specification's scheduler section (run record *ECO of release 1.1 on the routed release 1.0
+database*). Its ports, pins, pin order, outline and clock tree are release 1.0's, and the ECO
+moved 51 cells and removed 155 of 55,246, so every note on placement, pins, power, scan and
+routing below holds for both releases. Its hand-off views are in ``build/eco1/handoff``, and
+chip integration takes those. The figures that differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup at SS, functional mode
+     - +66.6 ps
+     - +7.1 ps
+   * - hold at SS, TT, FF
+     - +23.0, +14.0, +7.8 ps
+     - the same
+   * - ``core_clk`` insertion delay at SS
+     - 283.9 to 320.2 ps
+     - 284.0 to 320.4 ps
+   * - power in the full-load window at TT
+     - 45.29 mW
+     - 45.34 mW
+   * - static IR drop
+     - 1.67%
+     - 1.67%
+
 Views
 -----
 
@@ -205,8 +237,11 @@ writes again from the slice's netlist must follow the same two rules.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` with a manifest of
-their commits. The GDS holds the 16 SRAMs as empty cells named
+``make handoff`` writes the views of release 1.0 into ``build/handoff`` and
+those of release 1.1 into ``build/eco1/handoff``, each with a manifest of
+their commits. Release 1.1's manifest names the ECO, and its stage margins
+file says that the ECO went through no placement, tree or global-route stage
+of its own. The GDS holds the 16 SRAMs as empty cells named
 ``fakeram7_128x64``, and the chip's GDS merge must put the memory's layout in
 their place. The ASAP7 platform has only the memory's abstract and timing
 view, so that layout comes with the memory and must match the abstract.

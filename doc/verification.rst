@@ -1038,7 +1038,10 @@ The longest waits in the sign-off's bench run of the ECO (Verilator) are:
      - 18 (8)
 
 Mutants and coverage were run on the patched copy with ``signoff run
-signoff/breithorn_rfc_eco1.toml -j 4 --only lock,design,bench,coverage,mutants``.
+signoff/breithorn_rfc_eco1.toml -j 4 --only lock,design,bench,coverage,mutants``,
+on the first form of the RTL patch (an adder on the engine slot ahead of the
+search), and again in the ECO's full sign-off on the final form (four
+fixed-order choices behind a multiplexer), with the same figures.
 Line coverage is 100% (956 of 956) and branch coverage 99.75% (406 of 407,
 the test-mode arm of the reset synchronizer's bypass, as in release 1.0). All
 modules give 30 of 30 (100%, one more mutant proved equivalent by the sign-off)

@@ -142,3 +142,27 @@ router's violations, and area the standard-cell area.
      - not read
      - 0 (sign-off drc)
      - 14,293 routed
+   * - ``2026-12-20-eco1-bench.rst``
+     - release 1.1 bench on the patched copy, four-state simulator and sign-off bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - ``2026-12-20-eco1-layout.rst``, earlier attempts
+     - ECO stage on patched databases
+     - -109.0 and -69.2 (extracted, ECO stage)
+     - not kept
+     - +8.3 (FF)
+     - not measured (incremental)
+     - 0 (router)
+     - not kept
+   * - ``2026-12-20-eco1-layout.rst``
+     - release 1.1 ECO to GDS, sign-off with ``--record``, SIGNOFF PASS, own checks, hand-off
+     - -1.8 (extracted, ECO stage), +7.1 (sign-off)
+     - -2.8 (ECO stage), 0 (sign-off)
+     - +7.8 (sign-off, FF)
+     - not measured (incremental)
+     - 0 (sign-off drc)
+     - 14,385 routed

@@ -14,68 +14,80 @@ scheduler, register port and root clock gates, two columns of eight macros
 grouped by lane pair, the channel with the bank registers and crossbar, and
 the cache strip on the east edge.
 
-**Release 1.0: SIGNOFF PASS with the release bars.** The block signs off in
-full, every own check passes, and `make signoff` builds the hand-off views for
-chip integration. The figures below come from
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of commit
-af820bc (record `runs/2026-12-20-release.rst`), bench figures included. Later
-commits change only documents and run records. The RTL is frozen (see the
-specification's last section), and the layout is byte for byte the one of the
-earlier full sign-off of commit 7a7aee8.
+**Release 1.1: SIGNOFF PASS with the release bars, for release 1.0 and for its ECO.** Release
+1.1 is release 1.0 with one functional ECO: due demotions are served round-robin from the slot
+after the swap engine's last decision, so a due demotion waits at most 51 cycles (the
+specification's scheduler section derives the bound), where release 1.0 left it unbounded. The
+ECO is a patch in `eco/` applied to a copy of the frozen RTL, model and bench, and a script that
+brings the new logic into the routed release 1.0 database (record
+`runs/2026-12-20-eco1-layout.rst`). The release 1.0 RTL, scripts and database are unchanged, and
+`make signoff` signs off both. The figures below come from
+`make -j2 signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of commit {REL}
+(record `runs/2026-12-20-release-1.1.rst`), bench figures included. Later commits change only
+documents and run records. The tag `v1.1` marks the commit that carries this README.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | `signoff run` |
-| core_clk at SS, setup | 1,111 ps, 5% OCV, 33 ps uncertainty | +66.6 ps WNS, extracted | sign-off slack |
-| hold, every corner | not negative | +7.8 ps at FF | sign-off slack |
-| outline | at most 27,400 um2 | 123.12 x 222.48 um, 27,392 um2 | sign-off goals, floorplan check |
-| hit throughput (`bench_hit_ipc`) | at least 1.0 | 1.0 | bench run `workload` |
-| swap of 4 dirty + 4 live (`bench_max_swap_cycles`) | at most 12 | 9 | bench, all runs |
-| miss (`bench_max_miss_cycles`) | at most 5 | 5 | bench, all runs |
-| uncached-destination rate | 4/(7+L) | 0.4487 at L = 2 | bench run `uncached` |
-| cells | about 50,000, ceiling 100,000 | 46,076 after synthesis, 55,246 placed | sign-off size |
-| utilization | 48% | 47.9% of the core at the floorplan, 55% routed | floorplan check, sign-off |
-| scan chains | at most 600 flops, one clock each | 24 chains of 78 to 539, every chain shifts | floorplan and scan shift checks |
-| insertion delay, skew | 350 ps, 80 ps, macros included | 283.9 to 320.2 ps, 36.3 ps | `make clock-tree-check` |
-| SLVT share | at most 28% | 2.9% | `checks/slvt_share.py` |
-| gated flops | at least 90% | 97.1% | `checks/gated_flops.py` |
-| idle power | at most 15% of full load | 14.21% (1.62 of 11.41 mW at TT) | `make idle-power-check` |
-| static IR drop | 2.5% per rail | 1.67% | sign-off ir |
-| layer RC against extraction | within 5% | within 4.5% on M2 to M7 | `checks/layer_rc_table.tcl` |
-| stage setup margins | 56, 44 and 33 ps | +2.2, -27.4 and -23.4 ps | `checks/stage_margins.py` |
-| reset from an unknown start | no control output unknown | none | `make reset-x-check` |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 100% lines, 99.75% branches | sign-off |
+| target | limit | release 1.0 | release 1.1 | source |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | SIGNOFF PASS with `--release`, 29 checks, frozen against 1.0 | `signoff run` |
+| core_clk at SS, setup | 1,111 ps, 5% OCV, 33 ps uncertainty | +66.6 ps WNS, extracted | +7.1 ps | sign-off slack |
+| hold, every corner | not negative | +7.8 ps at FF | +7.8 ps at FF | sign-off slack |
+| outline | at most 27,400 um2 | 123.12 x 222.48 um, 27,392 um2 | the same | sign-off goals, frozen |
+| longest wait of a due demotion (`bench_max_demotion_wait`) | 1.1: at most 51 cycles | 183 | 34 | bench, all runs |
+| hit throughput (`bench_hit_ipc`) | at least 1.0 | 1.0 | 1.0 | bench run `workload` |
+| swap of 4 dirty + 4 live (`bench_max_swap_cycles`) | at most 12 | 9 | 9 | bench, all runs |
+| miss (`bench_max_miss_cycles`) | at most 5 | 5 | 5 | bench, all runs |
+| uncached-destination rate | 4/(7+L) | 0.4487 at L = 2 | 0.4487 | bench run `uncached` |
+| cells | about 50,000, ceiling 100,000 | 46,076 after synthesis, 55,246 placed | 46,054 synthesized for the patch, 56,653 placed | sign-off size |
+| utilization | 48% | 47.9% of the core at the floorplan, 55% routed | 55.5% routed | floorplan check, sign-off |
+| scan chains | at most 600 flops, one clock each | 24 chains of 78 to 539, every chain shifts | the same chains, every chain shifts | floorplan and scan shift checks |
+| insertion delay, skew | 350 ps, 80 ps, macros included | 283.9 to 320.2 ps, 36.3 ps | 284.0 to 320.4 ps, 36.4 ps | clock-tree check |
+| SLVT share | at most 28% | 2.9% | 4.3% | `checks/slvt_share.py` |
+| gated flops | at least 90% | 97.1% | 97.1% | `checks/gated_flops.py` |
+| idle power | at most 15% of full load | 14.21% (1.62 of 11.41 mW at TT) | 14.34% (1.64 of 11.46 mW) | idle-power check |
+| static IR drop | 2.5% per rail | 1.67% | 1.67% | sign-off ir |
+| layer RC against extraction | within 5% | within 4.5% on M2 to M7 | release 1.0's, see below | `checks/layer_rc_table.tcl` |
+| stage setup margins | 56, 44 and 33 ps | +2.2, -27.4 and -23.4 ps | release 1.0's, see below | `checks/stage_margins.py` |
+| reset from an unknown start | no control output unknown | none | none | reset check |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 100% lines, 99.75% branches | the same, on the patched copy | sign-off |
 
-Nothing fails, so there is no `signoff/pending` list. The main sign-off figures
-are recorded in `runs/signoff.csv`, against which every later run is compared.
-The ECO stage found nothing to repair in the release run, and its repair path
-was shown on a damaged copy of the routed database (`runs/2026-12-20-eco-stage.rst`).
-The worst paths and what limits them are in `runs/2026-12-20-worst-paths.rst`.
+Nothing fails, so there is no `signoff/pending` list. The main sign-off figures of both
+configurations are recorded in `runs/signoff.csv`, against which every later run is compared.
+The ECO's own target, the bound on the wait, is a goal of its configuration
+(`signoff/breithorn_rfc_eco1.toml`), which also holds the layout to release 1.0's ports, pins,
+pin order, outline, placement and clock tree, with each removed or moved cell listed. The stage
+margins and the layer RC fit judge the stages of a layout built from the floorplan, so they stay
+release 1.0's: the ECO goes through none of those stages and places under 3% of the cells.
 
-Listed and open, none of them a failing check (`doc/verification.rst`, the
-release record and the integration notes):
+Listed and open, none of them a failing check (`doc/verification.rst`, the run records and the
+integration notes):
 
-* Hold at FF has 7.8 ps in hand at the block level. A parent that times the
+* Setup at SS has 7.1 ps in hand in release 1.1, against 66.6 in release 1.0. The round-robin
+  choice lengthens the path from the due flags through the decided slot's first step to the bank
+  wakes, and the ECO stage repairs only to a margin of 0 ps (`runs/2026-12-20-eco1-layout.rst`).
+* Hold at FF has 7.8 ps in hand at the block level in both releases. A parent that times the
   slice flat was seen to lose 4 to 6 ps, which would leave 1.8 to 3.8 ps.
-* Idle power passes by 0.8 points (0.09 mW). It is all free clock and
+* Idle power passes by 0.66 points in release 1.1 (0.79 in 1.0). It is all free clock and
   leakage, mostly the 323 leaf gates that synthesis puts on the free clock.
 * M7's capacitance estimate sits 4.5% from extraction, against 5%.
-* A waiting demotion has no bound: 183 cycles in the `demotion_order` test.
-  The RTL is frozen and keeps the order that the specification now states.
-* One mutant of the default draw survives, and it is equivalent. The second
-  draw (`--seed 2`) catches 28 of 30 and 19 of 20, with one more equivalent
-  survivor and two that the ports cannot show.
-* The control model's cycle timing follows rules settled from the RTL, so it
-  is not an independent statement of intent.
-* The SRAMs are the kit's placeholders: typical timing only, assumed power,
-  and empty cells in the GDS. drc is judged on the 60 windows that sign-off
-  draws.
+* The wait bound of 51 cycles holds while no fill waits for the cache write port; each such cycle
+  adds one. The bench checks every wait against 51 plus those cycles, and the sign-off goal holds
+  the longest wait to 51, so a run with heavy writeback pressure could pass the bench and miss the
+  goal. No test builds the worst case (34 cycles measured).
+* The changed registers of the ECO are found by random simulation, not by proof; the sign-off's
+  equivalence checks prove the result. The team's equivalence checker gave no answer on the
+  patched netlist within 25 minutes.
+* One mutant of the default draw survives, and it is equivalent. The second draw (`--seed 2`)
+  catches 28 of 30 and 19 of 20 in release 1.0, with one more equivalent survivor and two that the
+  ports cannot show; it was not run on the patched copy.
+* The control model's cycle timing follows rules settled from the RTL, so it is not an
+  independent statement of intent.
+* The SRAMs are the kit's placeholders: typical timing only, assumed power, and empty cells in the
+  GDS. drc is judged on the 60 windows that sign-off draws.
 
-The integration notes (`doc/integration.rst`) tell the sub-core how to place,
-connect, time and power the slice from the hand-off views, and the flow
-baseline for the other shader blocks is `doc/baseline.rst`. The tag `v1.0`
-marks the commit that carries this README, and its figures come from the
-release run of af820bc.
+The integration notes (`doc/integration.rst`) tell the sub-core how to place, connect, time and
+power the slice from the hand-off views, and the flow baseline for the other shader blocks is
+`doc/baseline.rst`. Release 1.0 (tag `v1.0`) came from the release run of af820bc
+(`runs/2026-12-20-release.rst`).
 
 ## Running
 
@@ -84,27 +96,36 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the testbench with its coverage and mutants through the sign-off
-command, the bench in the four-state simulator, then the flow through
-placement with its stage checks, the floorplan and scan check, the
-equivalence of the placed netlist with the RTL, and the sign-off's early
-checks on the placed DEF. It takes about 8 minutes.
+command, the release 1.1 bench on the patched copy, the bench in the
+four-state simulator, then the flow through placement with its stage checks,
+the floorplan and scan check, the equivalence of the placed netlist with the
+RTL, and the sign-off's early checks on the placed DEF. It takes about 10
+minutes.
 
 `make signoff` builds everything from the committed files (synthesis, the
-layout stages, the GDS and the hand-off views) and then runs the sign-off
-command and the project's own checks: the power sources against the grid,
-insertion and skew with the macros' clock pins, the per-layer RC table
-against extraction, the SLVT share, the stage margins, the gated-flop share,
-idle against full-load power, a scan shift through every chain and a
-four-state reset simulation, and last completes the hand-off folder. It
-takes about 75 minutes at `THREADS=8` and much memory, so only one runs at
-a time. The block is flat, so its sign-off timing is its flat timing. Other
+layout stages, the ECO on the routed database, the GDS and the hand-off
+views of both releases) and then signs off release 1.0 and release 1.1 one
+after the other, each followed by the project's own checks: the power sources
+against the grid, insertion and skew with the macros' clock pins, the
+per-layer RC table against extraction and the stage margins (release 1.0
+only), the SLVT share, the gated-flop share, idle against full-load power, a
+scan shift through every chain and a four-state reset simulation, and last
+completes each hand-off folder. A sign-off run takes about 25 GB at its peak,
+so the two do not run side by side. With `make -j2 signoff THREADS=8` the
+ECO's layout is built while release 1.0 signs off, and the whole run took
+{DURATION} from a clean checkout. Expect about two hours on a machine like
+this one and up to three where sign-off's exceptions and clocks checks run
+slowly. The block is flat, so its sign-off timing is its flat timing. Other
 targets: `make synth`, `make place`, `make eco` (the ECO stage, which repairs
 the routed database where extracted timing or a limit misses, and otherwise
-passes it on unchanged), `make final`, `make handoff` (into `build/handoff`:
-GDS, LEF, netlist, SPEF, Liberty for each corner, SDC for each mode, the
-technology lists, the stage margins and a manifest of their commits; the
-margins need a sign-off report of the same layout), `make picture` and
-`make model` (the two Murphi models, outside CI).
+passes it on unchanged), `make final`, `make eco1-layout` (release 1.1's
+layout, in `build/eco1`), `make signoff-eco1` (the ECO's sign-off, checks and
+hand-off alone), `make handoff` (into `build/handoff` for release 1.0 and
+`build/eco1/handoff` for release 1.1, which chip integration takes: GDS, LEF,
+netlist, SPEF, Liberty for each corner, SDC for each mode, the technology
+lists, the stage margins and a manifest of their commits; each needs a
+sign-off report of the same layout), `make picture` and `make model` (the two
+Murphi models, outside CI).
 
 Everything builds under `build/`, from the committed files and the installed
 tools.
@@ -126,8 +147,9 @@ platform is read from `$FLOW_HOME/platforms/asap7` as installed.
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/` | the testbench, its reference model, the SRAM model, the scan, reset and power benches, and the Murphi models |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | the technology set-up and one script per layout stage |
+| `flow/` | the technology set-up, one script per layout stage, and the ECO's layout scripts |
+| `eco/` | the release 1.1 ECO: its patch of the RTL, model and bench, its design description and make rules |
 | `checks/` | the project's own checks |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the sign-off configurations of both releases and the specification's limits |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off record |
 | `tools/` | the tool layer |
