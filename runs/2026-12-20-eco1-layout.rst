@@ -160,8 +160,10 @@ lists and the engine's first step to the bank wakes of the idle detectors (``u_i
 45 cells where it had 35, because the update kept the release's cells wherever it could prove a
 net equal and built the rest of the decision around them. The flow's ECO stage repairs to a setup
 margin of 0 ps, which the route settings fix for every stage, and its estimate ended at -1.8 ps.
-A second pass of the repair, or a resynthesis of the decision path as one piece, would buy margin
-back; neither was run.
+A second pass of the ECO stage on a copy of its result gained only 2.6 ps (to +0.8 ps on the
+flow's extraction), since it too stops at a margin of 0 ps, so it is not part of the flow. Margin
+would come from a repair with a positive setup target or from resynthesizing the decision path
+as one piece; neither was run.
 
 Frozen figures
 --------------
