@@ -166,3 +166,11 @@ router's violations, and area the standard-cell area.
      - not measured (incremental)
      - 0 (sign-off drc)
      - 14,385 routed
+   * - ``2026-12-20-release-1.1.rst``
+     - full ``make -j2 signoff`` of both releases with the release bars from a clean checkout, SIGNOFF PASS for both, both hand-off folders
+     - +66.6 (1.0), +7.1 (1.1, sign-off)
+     - 0
+     - +7.8 (sign-off, FF, both)
+     - not read
+     - 0 (sign-off drc, both)
+     - 14,293 (1.0) and 14,385 (1.1) routed

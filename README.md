@@ -9,7 +9,8 @@ sets in and out as warps stall on far loads. It is built flat in ASAP7 for
 
 <img src="doc/layout.png" alt="routed layout" width="210">
 
-The picture shows the routed block (`make picture`): the west strip with the
+The picture shows the routed release 1.0 block (`make picture`), which release 1.1 keeps but for
+under 3% of its cells: the west strip with the
 scheduler, register port and root clock gates, two columns of eight macros
 grouped by lane pair, the channel with the bank registers and crossbar, and
 the cache strip on the east edge.
@@ -22,7 +23,7 @@ ECO is a patch in `eco/` applied to a copy of the frozen RTL, model and bench, a
 brings the new logic into the routed release 1.0 database (record
 `runs/2026-12-20-eco1-layout.rst`). The release 1.0 RTL, scripts and database are unchanged, and
 `make signoff` signs off both. The figures below come from
-`make -j2 signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of commit {REL}
+`make -j2 signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of commit 39f20e6
 (record `runs/2026-12-20-release-1.1.rst`), bench figures included. Later commits change only
 documents and run records. The tag `v1.1` marks the commit that carries this README.
 
@@ -112,10 +113,10 @@ only), the SLVT share, the gated-flop share, idle against full-load power, a
 scan shift through every chain and a four-state reset simulation, and last
 completes each hand-off folder. A sign-off run takes about 25 GB at its peak,
 so the two do not run side by side. With `make -j2 signoff THREADS=8` the
-ECO's layout is built while release 1.0 signs off, and the whole run took
-{DURATION} from a clean checkout. Expect about two hours on a machine like
-this one and up to three where sign-off's exceptions and clocks checks run
-slowly. The block is flat, so its sign-off timing is its flat timing. Other
+ECO's layout is built while release 1.0 signs off, and the release run took
+two hours from a clean checkout (48 and 38 minutes of it in the two
+sign-offs). Allow two to four hours: on a slower run sign-off's exceptions
+and clocks checks alone took 88 minutes for one release. The block is flat, so its sign-off timing is its flat timing. Other
 targets: `make synth`, `make place`, `make eco` (the ECO stage, which repairs
 the routed database where extracted timing or a limit misses, and otherwise
 passes it on unchanged), `make final`, `make eco1-layout` (release 1.1's
