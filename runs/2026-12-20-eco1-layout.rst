@@ -73,14 +73,9 @@ new synthesis gives their registers, and one keeps its own, which still covers e
 Patch and routing
 -----------------
 
-The netlist update reported:
-
-.. code-block:: text
-
-   Of 55742 inputs of registers, blocks and output ports 19 get another signal. 270 gates of the
-   new netlist come, 0 signals are mended by a few gates, 372 inputs of gates move. The solver
-   proved 999 nets equal and gave up on 0.
-   Of 60274 cells 155 go and 412 come; 253 pins of cells that stay change nets.
+The netlist update gave 19 inputs of registers, macros and ports a new signal, brought in 270 gates
+of the patched netlist, moved 372 inputs of the release's gates, proved 999 nets equal and left
+none undecided. It removed 155 cells and added 412, and its log lines are in the tools notes.
 
 .. list-table::
    :header-rows: 1
