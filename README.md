@@ -29,7 +29,7 @@ documents and run records. The tag `v1.1` marks the commit that carries this REA
 
 | target | limit | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | SIGNOFF PASS with `--release`, 29 checks, frozen against 1.0 | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | SIGNOFF PASS with `--release`, 30 checks, frozen against 1.0 | `signoff run` |
 | core_clk at SS, setup | 1,111 ps, 5% OCV, 33 ps uncertainty | +66.6 ps WNS, extracted | +7.1 ps | sign-off slack |
 | hold, every corner | not negative | +7.8 ps at FF | +7.8 ps at FF | sign-off slack |
 | outline | at most 27,400 um2 | 123.12 x 222.48 um, 27,392 um2 | the same | sign-off goals, frozen |
