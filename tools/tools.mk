@@ -67,7 +67,3 @@ sim-bench-random:
 	  echo "random start, seed $$seed"; \
 	  START=random:$$seed PYTHON=$(PYTHON) tools/sim_bench.sh build/sim_random_$$seed || status=1; \
 	done; exit $$status
-
-# Netlist update step of a functional ECO
-NETLIST_UPDATE_HOOK ?= tools/netlist_update.tcl
-export NETLIST_UPDATE_HOOK
