@@ -26,7 +26,7 @@ TECH_FILES := $(addprefix $(TECH_DIR)/,settings.tcl layer_rc.tcl dont_use.txt ct
   hold_cells.txt tie_cells.txt fill_cells.txt)
 LAYOUT_COMMON := flow/settings/common.tcl flow/stage_checks.tcl $(TECH_FILES) $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc))
 
-.PHONY: all tech floorplan pdn place cts route eco final handoff handoff-1.0 floorplan-check clock-tree-check signoff \
+.PHONY: all tech floorplan pdn place cts route eco final handoff floorplan-check clock-tree-check signoff \
   picture early clean-layout FORCE
 all: final
 
@@ -169,15 +169,9 @@ $(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt f
 	$(PYTHON) flow/handoff_manifest.py --design $(DESIGN) --handoff $(HANDOFF_DIR) --origins $(ORIGIN_DIR) \
 	  --final-stamp $(PNR_DIR)/6_final.sha256 --signoff $(SIGNOFF_DIR)/report.json --out $@
 
-handoff-1.0: $(HANDOFF_DIR)/manifest.rst
+handoff: $(HANDOFF_DIR)/manifest.rst
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt $<
 	@tail -1 $(HANDOFF_DIR)/stage_margins.txt
-
-# Release 1.1, the views that chip integration takes, are in build/eco1/handoff.
-handoff: handoff-1.0 eco1-handoff
-
-# The demotion-bound ECO of release 1.1, ahead of the sign-off and CI rules that name its files
-include eco/eco1.mk
 
 # Checks and views of the placed block
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
@@ -215,41 +209,25 @@ power-sources-check: $(PNR_DIR)/bump_sites.txt
 	diff <(grep '^sources\.' $<) <(grep '^sources\.' signoff/$(DESIGN).toml) \
 	  && echo "power sources: PASS, as in $<" || { echo "power sources: FAIL, signoff/$(DESIGN).toml differs from $<"; exit 1; }
 
-# Sign-off of release 1.0 and of the ECO of release 1.1, each followed by the project's own checks
-# of its layout and by its hand-off. A sign-off run takes about 25 GB at its peak, so the two runs
-# go one after the other; with make -j2 the ECO's layout is built while release 1.0 signs off.
-# The hand-off views are built before the runs, and the stage margins and manifests, which read
-# their reports, after the checks. Every step runs whatever the others give, and the target fails
-# if any failed.
+# Sign-off, then the project's own checks of the layout and the hand-off. The hand-off views are
+# built before the run, and the stage margins and manifest, which read its report, after the
+# checks. Every step runs whatever the others give, and the target fails if any failed.
 OWN_CHECKS := power-sources-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
   gated-flops-check idle-power-check scan-shift-check reset-x-check
 SIGNOFF_ARGS ?=
-.PHONY: signoff-1.0-run signoff-eco1-run
-signoff-1.0-run: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)
+.PHONY: signoff-run
+signoff-run: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)
 	@mkdir -p $(PNR_DIR)/logs
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) \
 	  > $(PNR_DIR)/logs/signoff.log 2>&1; echo $$? > $(PNR_DIR)/logs/signoff.status
 	tail -1 $(PNR_DIR)/logs/signoff.log
 
-signoff-eco1-run: $(ECO1_SRC)/applied $(ECO1_PNR_DIR)/final.def $(ECO1_PNR_DIR)/final.gds $(ECO1_VIEW_DIR)/$(DESIGN).spef \
-    $(ECO1_VIEW_DIR)/$(DESIGN).v $(ECO1_HANDOFF_VIEWS) | signoff-1.0-run
-	@mkdir -p $(ECO1_PNR_DIR)/logs
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_DIR) $(SIGNOFF_ARGS) \
-	  > $(ECO1_PNR_DIR)/logs/signoff.log 2>&1; echo $$? > $(ECO1_PNR_DIR)/logs/signoff.status
-	tail -1 $(ECO1_PNR_DIR)/logs/signoff.log
-
-signoff: signoff-1.0-run signoff-eco1-run
+signoff: signoff-run
 	status=0; \
-	for log in $(PNR_DIR)/logs/signoff $(ECO1_PNR_DIR)/logs/signoff; do \
-	  echo "== $$log.log"; tail -3 $$log.log; [ "$$(cat $$log.status)" = 0 ] || status=1; \
-	done; \
-	for check in $(OWN_CHECKS) handoff-1.0; do \
+	tail -3 $(PNR_DIR)/logs/signoff.log; [ "$$(cat $(PNR_DIR)/logs/signoff.status)" = 0 ] || status=1; \
+	for check in $(OWN_CHECKS) handoff; do \
 	  $(MAKE) --no-print-directory $$check > $(PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
 	  printf '%-26s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
-	done; \
-	for check in $(ECO1_CHECKS) eco1-handoff; do \
-	  $(MAKE) --no-print-directory $$check > $(ECO1_PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
-	  printf '%-26s %s  (%s)\n' $$check $$result $(ECO1_PNR_DIR)/logs/$$check.log; \
 	done; \
 	exit $$status
 
@@ -275,17 +253,16 @@ clean-layout:
 	rm -rf $(PNR_DIR)
 
 # Continuous integration
-# The bench, its coverage and mutants and the design description, the release 1.1 bench on the
-# patched copy, and the bench in the four-state simulator; then the flow through placement with its own
+# The bench, its coverage and mutants and the design description, and the bench in the
+# four-state simulator; then the flow through placement with its own
 # stage checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
 # the sign-off's early checks of the constraints and taps on the placed DEF.
 CI_DIR := build/ci
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
 
-ci-function: $(ECO1_SRC)/applied
+ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco1_function
 	$(MAKE) sim-bench
 
 ci-layout: place

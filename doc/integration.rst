@@ -17,8 +17,8 @@ Release 1.1 is the same block with one functional ECO, the round-robin demotion 
 specification's scheduler section (run record *ECO of release 1.1 on the routed release 1.0
 database*). Its ports, pins, pin order, outline and clock tree are release 1.0's, and the ECO
 moved 51 cells and removed 155 of 55,246, so every note on placement, pins, power, scan and
-routing below holds for both releases. Its hand-off views are in ``build/eco1/handoff``, and
-chip integration takes those. The figures that differ:
+routing below holds for both releases. Its hand-off views are built by ``make handoff`` in a
+checkout of the ``v1.1`` tag (in ``build/eco1/handoff`` there). The figures that differ:
 
 .. list-table::
    :header-rows: 1
@@ -237,11 +237,11 @@ writes again from the slice's netlist must follow the same two rules.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.0 into ``build/handoff`` and
-those of release 1.1 into ``build/eco1/handoff``, each with a manifest of
-their commits. Release 1.1's manifest names the ECO, and its stage margins
-file says that the ECO went through no placement, tree or global-route stage
-of its own. The GDS holds the 16 SRAMs as empty cells named
+``make handoff`` writes the views of the layout that main builds into
+``build/handoff``, with a manifest of their commits. The views of releases 1.0
+and 1.1 are built the same way from a checkout of their tags. Release 1.1's
+manifest names the ECO, and its stage margins file says that the ECO went
+through no placement, tree or global-route stage of its own. The GDS holds the 16 SRAMs as empty cells named
 ``fakeram7_128x64``, and the chip's GDS merge must put the memory's layout in
 their place. The ASAP7 platform has only the memory's abstract and timing
 view, so that layout comes with the memory and must match the abstract.

@@ -70,6 +70,13 @@ package rfc_control;
   localparam bit STEP_IS_FILL[8] = '{0, 1, 1, 0, 1, 1, 0, 0};
   localparam int STEP_ENTRY[8] = '{0, 0, 1, 1, 2, 3, 2, 3};
 
+  // Bounds on a due demotion: the decisions that pass it, and its wait in cycles beyond those in
+  // which a fill was held off the cache write port. The engine stays busy after a decision for at
+  // most ENGINE_BUSY cycles beyond such port waits.
+  localparam int DEMOTION_PASSES = SLOTS - 1;
+  localparam int DEMOTION_WAIT = 51;
+  localparam int ENGINE_BUSY = 15;
+
   // A demotion that waited, for the longest-wait figures
   typedef struct {
     int wait_cycles;
@@ -77,8 +84,40 @@ package rfc_control;
     int slot;
     longint from;
     bit cancelled;
+    bit reset;
     int served;
+    int port_waits;
   } demotion_wait_t;
+
+  // The engine's longest busy time after one decision
+  typedef struct {
+    int cycles;
+    longint from;
+    int slot;
+    int port_waits;
+  } engine_busy_t;
+
+  // Slot decisions, as the directed tests read them back
+  localparam int DECISION_DEMOTION = 0;
+  localparam int DECISION_PROMOTION = 1;
+  localparam int DECISION_GIVE_UP = 2;
+  localparam int DECISION_LATE_DRAIN = 3;
+
+  typedef struct {
+    longint cycle;
+    int kind;
+    int slot;
+    int pointer;
+    logic [SLOTS-1:0] due;
+    bit promotion_possible;
+    bit give_up_possible;
+    int old_warp;
+    bit new_valid;
+    int new_warp;
+    int waited;
+    int passes;
+    int port_waits;
+  } decision_t;
 
   class control_model;
 
@@ -257,8 +296,23 @@ package rfc_control;
     longint due_since[SLOTS];
     int served_since_stall[SLOTS];
     int served_since_due[SLOTS];
+    int port_waits_since_stall[SLOTS];
+    int port_waits_since_due[SLOTS];
+    bit passes_reported[SLOTS];
+    bit wait_reported[SLOTS];
     demotion_wait_t longest_stalled;
     demotion_wait_t longest_due;
+
+    // engine busy time per decision, the slot of the last decision, and the decisions themselves
+    longint busy_from;
+    int busy_slot;
+    int busy_port_waits;
+    engine_busy_t longest_busy;
+    int decision_slot;
+    decision_t decisions[$];
+
+    // broken rules, for the bench to report
+    string problems[$];
 
     function new();
       core_sync1 = 0;
@@ -289,8 +343,12 @@ package rfc_control;
       performed_cycle = -1;
       queue_pushes = 0;
       cycle = 0;
-      longest_stalled = '{wait_cycles: -1, warp: -1, slot: -1, from: -1, cancelled: 0, served: 0};
+      longest_stalled = '{wait_cycles: -1, warp: -1, slot: -1, from: -1, cancelled: 0, reset: 0, served: 0,
+                          port_waits: 0};
       longest_due = longest_stalled;
+      longest_busy = '{cycles: -1, from: -1, slot: -1, port_waits: 0};
+      busy_from = -1;
+      decision_slot = -1;
       for (int w = 0; w < WARPS; w++) begin
         wset[w] = '0;
         sb_row[w] = '0;
@@ -547,6 +605,7 @@ package rfc_control;
       int fill_entry;
       int fill_reg_now;
       bit fills_done;
+      bit port_wait;
       bit unresolved_next;
       bit fill_ok;
       logic [3:0] rmw_read;
@@ -730,17 +789,21 @@ package rfc_control;
           idle[s] = 0;
         end
       end
+      // round-robin from the slot after the engine's last decision
       demote_any = 0;
       demote_slot = 0;
+      for (int k = SLOTS; k >= 1; k--) begin
+        int s = (swap_slot + k) % SLOTS;
+        if (demotable[s]) begin
+          demote_any = 1;
+          demote_slot = s;
+        end
+      end
       empty_any = 0;
       empty_slot = 0;
       idle_any = 0;
       idle_slot = 0;
       for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (demotable[s]) begin
-          demote_any = 1;
-          demote_slot = s;
-        end
         if (!slot_valid[s]) begin
           empty_any = 1;
           empty_slot = s;
@@ -1001,8 +1064,19 @@ package rfc_control;
                              || bank_busy[b];
       detector_active[SWAP_DETECTOR] = load_event || work_waiting || swap_start || late_start || !engine_idle;
 
-      if (rst)
-        account_demotions(demotable, swap_start && demote_any ? demote_slot : -1, swap_start || late_start);
+      // waits, the engine's busy time and the decision log
+      port_wait = arrive_blocked || (fill_wait && !wait_lands);
+      if (rst) begin
+        if (swap_start || late_start)
+          log_decision(!swap_start ? DECISION_LATE_DRAIN
+                                   : demote_any ? DECISION_DEMOTION : empty_any ? DECISION_PROMOTION : DECISION_GIVE_UP,
+                       start_slot, demotable, empty_any && candidate_ok, idle_any && candidate_ok,
+                       start_old_valid ? start_old_warp : -1, start_new_valid, start_new_warp);
+        account_demotions(demotable, swap_start && demote_any ? demote_slot : -1, swap_start || late_start, port_wait);
+        account_engine(swap_start || late_start, start_slot, engine_idle, port_wait);
+      end else begin
+        end_waits_at_reset();
+      end
 
       // values that the edge reads after their own registers have changed
       ack_next = perform || (core_ack && req_level);
@@ -1429,45 +1503,140 @@ package rfc_control;
       return data[3:0];
     endfunction
 
-    // A demotion waits until it is decided or the warp's wake cancels it. Each decision of the engine
-    // in the meantime counts as served before it.
-    function void account_demotions(bit demotable[SLOTS], int demoted_slot, bit decision);
+    // A demotion waits until it is decided, the warp's wake cancels it, or a core reset. Each decision
+    // of the engine in the meantime passes it, and each cycle in which a fill is held off the write
+    // port extends its bound by one. The bounds are checked in every cycle in which it is due, so a
+    // wait that a cancel or a reset ends is held to them too.
+    function void account_demotions(bit demotable[SLOTS], int demoted_slot, bit decision, bit port_wait);
+      if (demoted_slot >= 0 && demoted_slot != next_due(demotable))
+        problems.push_back($sformatf("demotion of slot %0d decided, the slot after %0d that is due first is %0d",
+                                     demoted_slot, swap_slot, next_due(demotable)));
       for (int s = 0; s < SLOTS; s++) begin
         bit stalled = slot_valid[s] && far_count[slot_warp[s]] != 0;
         bit ends = demoted_slot == s || !stalled;
         if (stalled && stalled_since[s] < 0) begin
           stalled_since[s] = cycle;
           served_since_stall[s] = 0;
+          port_waits_since_stall[s] = 0;
         end
         if (demotable[s] && due_since[s] < 0) begin
           due_since[s] = cycle;
           served_since_due[s] = 0;
+          port_waits_since_due[s] = 0;
+          passes_reported[s] = 0;
+          wait_reported[s] = 0;
         end
         if (stalled_since[s] >= 0) begin
           if (ends) begin
-            keep_longer(longest_stalled, cycle - stalled_since[s], s, stalled_since[s], demoted_slot != s,
-                        served_since_stall[s]);
+            keep_longer(longest_stalled, cycle - stalled_since[s], s, stalled_since[s], demoted_slot != s, 0,
+                        served_since_stall[s], port_waits_since_stall[s]);
             stalled_since[s] = -1;
-          end else if (decision) begin
-            served_since_stall[s]++;
+          end else begin
+            served_since_stall[s] += int'(decision);
+            port_waits_since_stall[s] += int'(port_wait);
           end
         end
         if (due_since[s] >= 0) begin
+          if (demotable[s])
+            check_wait(s);
           if (ends || !demotable[s]) begin
-            keep_longer(longest_due, cycle - due_since[s], s, due_since[s], demoted_slot != s, served_since_due[s]);
+            keep_longer(longest_due, cycle - due_since[s], s, due_since[s], demoted_slot != s, 0, served_since_due[s],
+                        port_waits_since_due[s]);
             due_since[s] = -1;
-          end else if (decision) begin
-            served_since_due[s]++;
+          end else begin
+            served_since_due[s] += int'(decision);
+            port_waits_since_due[s] += int'(port_wait);
           end
         end
       end
     endfunction
 
+    // the first due slot after the engine's last decision, or -1
+    function int next_due(bit demotable[SLOTS]);
+      for (int k = 1; k <= SLOTS; k++)
+        if (demotable[(swap_slot + k) % SLOTS])
+          return (swap_slot + k) % SLOTS;
+      return -1;
+    endfunction
+
+    function void check_wait(int s);
+      longint waited = cycle - due_since[s];
+      if (served_since_due[s] > DEMOTION_PASSES && !passes_reported[s]) begin
+        problems.push_back($sformatf("demotion of warp %0d in slot %0d, due since cycle %0d, passed by %0d decisions",
+                                     slot_warp[s], s, due_since[s], served_since_due[s]));
+        passes_reported[s] = 1;
+      end
+      if (waited > DEMOTION_WAIT + port_waits_since_due[s] && !wait_reported[s]) begin
+        problems.push_back($sformatf("demotion of warp %0d in slot %0d due for %0d cycles, the bound is %0d + %0d",
+                                     slot_warp[s], s, waited, DEMOTION_WAIT, port_waits_since_due[s]));
+        wait_reported[s] = 1;
+      end
+    endfunction
+
+    // A core reset ends every wait without a decision, and the engine's work with it.
+    function void end_waits_at_reset();
+      for (int s = 0; s < SLOTS; s++) begin
+        if (stalled_since[s] >= 0)
+          keep_longer(longest_stalled, cycle - stalled_since[s], s, stalled_since[s], 0, 1, served_since_stall[s],
+                      port_waits_since_stall[s]);
+        if (due_since[s] >= 0)
+          keep_longer(longest_due, cycle - due_since[s], s, due_since[s], 0, 1, served_since_due[s],
+                      port_waits_since_due[s]);
+        stalled_since[s] = -1;
+        due_since[s] = -1;
+      end
+      busy_from = -1;
+    endfunction
+
+    // The engine's pointer is the slot of its last decision of any kind. Its busy time runs from a
+    // decision to the first cycle in which it is idle again.
+    function void account_engine(bit decision, int slot, bit idle_now, bit port_wait);
+      longint busy;
+      if (decision_slot >= 0 && swap_slot != decision_slot)
+        problems.push_back($sformatf("engine pointer at slot %0d, the last decision was in slot %0d", swap_slot,
+                                     decision_slot));
+      if (busy_from >= 0) begin
+        if (idle_now) begin
+          busy = cycle - busy_from;
+          if (busy > ENGINE_BUSY + busy_port_waits)
+            problems.push_back($sformatf("engine busy for %0d cycles after the decision in cycle %0d, the bound is %0d + %0d",
+                                         busy, busy_from, ENGINE_BUSY, busy_port_waits));
+          if (busy > longest_busy.cycles)
+            longest_busy = '{cycles: int'(busy), from: busy_from, slot: busy_slot, port_waits: busy_port_waits};
+          busy_from = -1;
+        end else begin
+          busy_port_waits += int'(port_wait);
+        end
+      end
+      if (decision) begin
+        busy_from = cycle;
+        busy_slot = slot;
+        busy_port_waits = 0;
+        decision_slot = slot;
+      end
+    endfunction
+
+    function void log_decision(int kind, int slot, bit demotable[SLOTS], bit promotion_possible, bit give_up_possible,
+                               int old_warp, bit new_valid, int new_warp);
+      logic [SLOTS-1:0] due;
+      bit waiting = kind == DECISION_DEMOTION && due_since[slot] >= 0;
+      for (int s = 0; s < SLOTS; s++)
+        due[s] = demotable[s];
+      decisions.push_back('{cycle: cycle, kind: kind, slot: slot, pointer: swap_slot, due: due,
+                            promotion_possible: promotion_possible, give_up_possible: give_up_possible,
+                            old_warp: old_warp, new_valid: new_valid, new_warp: new_warp,
+                            waited: waiting ? int'(cycle - due_since[slot]) : 0,
+                            passes: waiting ? served_since_due[slot] : 0,
+                            port_waits: waiting ? port_waits_since_due[slot] : 0});
+      if (decisions.size() > 64)
+        void'(decisions.pop_front());
+    endfunction
+
     function void keep_longer(ref demotion_wait_t longest, input longint wait_cycles, int slot, longint from, bit cancelled,
-                              int served);
+                              bit reset, int served, int port_waits);
       if (wait_cycles > longest.wait_cycles)
         longest = '{wait_cycles: int'(wait_cycles), warp: slot_warp[slot], slot: slot, from: from, cancelled: cancelled,
-                    served: served};
+                    reset: reset, served: served, port_waits: port_waits};
     endfunction
 
   endclass

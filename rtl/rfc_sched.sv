@@ -264,6 +264,8 @@ module rfc_sched #(
   logic [ACTIVE_WARPS-1:0]               demotable;
   logic                                  demote_any;
   logic [SLOT_BITS-1:0]                  demote_slot;
+  logic [SLOT_BITS-1:0]                  engine_slot;
+  logic [ACTIVE_WARPS-1:0][SLOT_BITS-1:0] first_due;
   logic                                  empty_any;
   logic [SLOT_BITS-1:0]                  empty_slot;
   logic [ACTIVE_WARPS-1:0]               idle;
@@ -795,17 +797,11 @@ module rfc_sched #(
         idle[s] = 1'b0;
       end
     end
-    demote_any = 1'b0;
-    demote_slot = '0;
     empty_any = 1'b0;
     empty_slot = '0;
     idle_any = 1'b0;
     idle_slot = '0;
     for (int s = ACTIVE_WARPS - 1; s >= 0; s--) begin
-      if (demotable[s]) begin
-        demote_any = 1'b1;
-        demote_slot = SLOT_BITS'(s);
-      end
       if (!slot_valid_q[s]) begin
         empty_any = 1'b1;
         empty_slot = SLOT_BITS'(s);
@@ -816,6 +812,26 @@ module rfc_sched #(
       end
     end
   end
+
+  // Due demotions are served round-robin from the slot after the engine's last decision, whose
+  // slot the landing entry's upper bits hold at all times. While one is due no other kind of
+  // decision is taken, so it is passed by at most ACTIVE_WARPS-1 others. The first due slot after
+  // each possible engine slot is found from the due flags alone, and the engine slot, a flop,
+  // only selects among them, so the rotation adds one multiplexer to the decision path.
+  assign engine_slot = fill_land_entry[ENTRY_BITS-1:2];
+  assign demote_any = |demotable;
+
+  always_comb begin
+    for (int last = 0; last < ACTIVE_WARPS; last++) begin
+      first_due[last] = SLOT_BITS'(last);
+      for (int k = ACTIVE_WARPS - 1; k >= 1; k--) begin
+        if (demotable[(last + k) % ACTIVE_WARPS])
+          first_due[last] = SLOT_BITS'((last + k) % ACTIVE_WARPS);
+      end
+    end
+  end
+
+  assign demote_slot = first_due[engine_slot];
 
   // An idle warp gives up its slot only to a ready pending warp, which always holds an operation.
   assign candidate_ok = candidate_valid_q && list_valid_q && (list_warp_q == candidate_q) && ready_now[candidate_q];

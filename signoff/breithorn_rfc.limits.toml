@@ -96,3 +96,8 @@ max = 5
 [[goal]]
 figure = "die_area_um2"
 max = 27400
+
+# Longest wait of a due demotion over all bench runs, at the bound of 51 cycles (function since release 1.1)
+[[goal]]
+figure = "bench_max_demotion_wait"
+max = 51

@@ -205,21 +205,34 @@ module breithorn_rfc_tb;
     $finish;
   endfunction
 
-  // The longest waits of a demotion, from the stall and from the cycle in which it is due
+  // The longest waits of a demotion, from the stall and from the cycle in which it is due, and the
+  // engine's longest busy time after one decision
   function automatic void report_demotion_waits();
+    rfc_control::engine_busy_t busy = model.control.longest_busy;
     report_demotion_wait("demotion_after_stall", "after its stall", model.control.longest_stalled);
     report_demotion_wait("demotion_wait", "once due", model.control.longest_due);
+    if (busy.cycles < 0)
+      return;
+    $display("FIGURE engine_busy_cycles %0d", busy.cycles);
+    $display("longest engine busy time: %0d cycles after the decision in cycle %0d in slot %0d, %0d with a fill held off the write port",
+             busy.cycles, busy.from, busy.slot, busy.port_waits);
   endfunction
 
   function automatic void report_demotion_wait(string name, string what, rfc_control::demotion_wait_t longest);
+    string ending;
     if (longest.wait_cycles < 0) begin
       $display("no demotion waited %0s in this run", what);
       return;
     end
+    ending = "demoted";
+    if (longest.reset)
+      ending = "ended by a core reset";
+    else if (longest.cancelled)
+      ending = "cancelled by its wake";
     $display("FIGURE %0s %0d", name, longest.wait_cycles);
-    $display("longest wait %0s: warp %0d in slot %0d from cycle %0d, %0s after %0d cycles, %0d other decisions meanwhile",
-             what, longest.warp, longest.slot, longest.from, longest.cancelled ? "cancelled by its wake" : "demoted",
-             longest.wait_cycles, longest.served);
+    $display("longest wait %0s: warp %0d in slot %0d from cycle %0d, %0s after %0d cycles, %0d other decisions meanwhile, %0d with a fill held off the write port",
+             what, longest.warp, longest.slot, longest.from, ending, longest.wait_cycles, longest.served,
+             longest.port_waits);
   endfunction
 
   // Scan stays off in every run
@@ -275,6 +288,9 @@ module breithorn_rfc_tb;
                               {issue_type, issue_src_a, issue_src_b, issue_dst, issue_rd_a, issue_rd_b, issue_wr},
                               ld_stall_valid, int'(ld_stall_warp), ld_wake_valid, int'(ld_wake_warp), ld_drained,
                               wb_valid, int'(wb_warp), int'(wb_reg), wb_mask, $realtime);
+    if (model != null)
+      while (model.control.problems.size() != 0)
+        fail(model.control.problems.pop_front());
     commit(core_rst_n && high_edges >= 2);
     if (core_rst_n && high_edges >= 1 && model != null)
       model.drained(ld_drained, cycle);
@@ -1096,6 +1112,7 @@ module breithorn_rfc_tb;
     `include "breithorn_rfc_tests.svh"
     `include "review_checks.svh"
     `include "mutant_checks.svh"
+    `include "demotion_checks.svh"
   endclass
 
   bench_runs runs;
@@ -1178,6 +1195,7 @@ module breithorn_rfc_tb;
       "slow_lanes": runs.test_slow_lanes();
       "fill_pressure": runs.test_fill_pressure();
       "demotion_order": runs.test_demotion_order();
+      "demotion_bound": runs.demotion_bound();
       "review_checks": runs.review_checks();
       "slow_core_cfg_resets", "clears_every_register", "fill_checks", "order_after_empty_slots", "held_demotions": ;
       default: fail($sformatf("unknown test %s", test_name));

@@ -1097,13 +1097,16 @@
       pending_stalls();
       loads_demote_everywhere();
       demotion_order();
+      demotion_bound();
     endtask
 
-    // Demotions are served lowest slot first. Warps 0 to 3 stall together in slots 0 to 3, and each
-    // pending warp that takes slot 0, 1 or 2 stalls there in turn, so the demotion of warp 3 waits
-    // until no pending warp with work is left. STATUS shows when warp 3 leaves, and the model how
-    // long its demotion was due.
+    // Due demotions are served round-robin from the slot after the engine's last decision. Warps 0
+    // to 3 stall together in slots 0 to 3, and each pending warp that takes a slot stalls there in
+    // turn. Under a lowest-slot-first order the demotion of warp 3 would wait until no pending warp
+    // with work is left; here it is passed by at most three decisions, so STATUS shows warp 3 gone
+    // while pending warps with work have not started. The model tells how long it was due.
     task demotion_order();
+      rfc_control::decision_t found[$];
       rfc_op first[WARPS];
       rfc_op op;
       logic [31:0] status;
@@ -1129,6 +1132,7 @@
         end
         push(yield_op(w, 30, 900));
       end
+      model.control.decisions.delete();
 
       fork
         while (decided < 0 && reads <= 100) begin
@@ -1154,8 +1158,17 @@
       join
       status_watch = 1;
       note($sformatf("warp 3 was demoted %0d cycles after it was due, in cycle %0d", decided - due, decided));
-      if (waiting != 0)
-        fail($sformatf("warp 3 left slot 3 while %0d pending warps with work had not started", waiting));
+      if (waiting == 0)
+        fail("warp 3 left slot 3 only after every pending warp with work had started");
+      demotions_logged(found);
+      while (found.size() != 0 && found[0].old_warp != 3)
+        void'(found.pop_front());
+      if (found.size() == 0)
+        fail("no demotion of warp 3 in the model's log");
+      else if (found[0].passes > SLOTS - 1 || found[0].waited > 51 + found[0].port_waits)
+        fail($sformatf("warp 3 demoted after %0d passes and %0d cycles, %0d with a fill held off the write port",
+                       found[0].passes, found[0].waited, found[0].port_waits));
+      check_demotion_rule("demotion_order");
       wait_quiet(6000);
     endtask
 

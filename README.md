@@ -15,17 +15,16 @@ scheduler, register port and root clock gates, two columns of eight macros
 grouped by lane pair, the channel with the bank registers and crossbar, and
 the cache strip on the east edge.
 
-**Release 1.1: SIGNOFF PASS with the release bars, for release 1.0 and for its ECO.** Release
-1.1 is release 1.0 with one functional ECO: due demotions are served round-robin from the slot
-after the swap engine's last decision, so a due demotion waits at most 51 cycles (the
-specification's scheduler section derives the bound), where release 1.0 left it unbounded. The
-ECO is a patch in `eco/` applied to a copy of the frozen RTL, model and bench, and a script that
-brings the new logic into the routed release 1.0 database (record
-`runs/2026-12-20-eco1-layout.rst`). The release 1.0 RTL, scripts and database are unchanged, and
-`make signoff` signs off both. The figures below come from
-`make -j2 signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of commit 39f20e6
-(record `runs/2026-12-20-release-1.1.rst`), bench figures included. Later commits change only
-documents and run records. The tag `v1.1` marks the commit that carries this README.
+**Main builds release 1.1's function from its RTL, on the way to release 2.0.** Release 1.1 was
+release 1.0 with one functional ECO on the routed database: due demotions are served round-robin
+from the slot after the swap engine's last decision, so a due demotion waits at most 51 cycles
+(the specification's scheduler section derives the bound). That change is now part of the RTL
+(`rtl/rfc_sched.sv`), the bench and model check it, and the layout is built from the RTL through
+every stage. The ECO's patch and scripts are retired from main. Release 2.0 is in progress and
+none of its figures are signed off yet. The table gives the two signed-off releases, each from its
+release run: release 1.0 from commit af820bc (`runs/2026-12-20-release.rst`, tag `v1.0`) and
+release 1.1 from commit 39f20e6 (`runs/2026-12-20-release-1.1.rst`, tag `v1.1`). Either is rebuilt
+by checking out its tag and running `make signoff THREADS=8 SIGNOFF_ARGS=--release` there.
 
 | target | limit | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
@@ -51,16 +50,12 @@ documents and run records. The tag `v1.1` marks the commit that carries this REA
 | reset from an unknown start | no control output unknown | none | none | reset check |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 100% lines, 99.75% branches | the same, on the patched copy | sign-off |
 
-Nothing fails, so there is no `signoff/pending` list. The main sign-off figures of both
-configurations are recorded in `runs/signoff.csv`, against which every later run is compared.
-The ECO's own target, the bound on the wait, is a goal of its configuration
-(`signoff/breithorn_rfc_eco1.toml`), which also holds the layout to release 1.0's ports, pins,
-pin order, outline, placement and clock tree, with each removed or moved cell listed. The stage
-margins and the layer RC fit judge the stages of a layout built from the floorplan, so they stay
-release 1.0's: the ECO goes through none of those stages and places under 3% of the cells.
+In release 1.1 the ECO's configuration (in the `v1.1` commit) held the layout to release 1.0's
+ports, pins, pin order, outline, placement and clock tree, and its stage margins and layer RC fit
+were release 1.0's, since the ECO went through none of those stages.
 
-Listed and open, none of them a failing check (`doc/verification.rst`, the run records and the
-integration notes):
+Listed and open at release 1.1, none of them a failing check (`doc/verification.rst`, the run
+records and the integration notes):
 
 * Setup at SS has 7.1 ps in hand in release 1.1, against 66.6 in release 1.0. The round-robin
   choice lengthens the path from the due flags through the decided slot's first step to the bank
@@ -97,36 +92,28 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the testbench with its coverage and mutants through the sign-off
-command, the release 1.1 bench on the patched copy, the bench in the
-four-state simulator, then the flow through placement with its stage checks,
+command, the bench in the four-state simulator, then the flow through placement with its stage checks,
 the floorplan and scan check, the equivalence of the placed netlist with the
 RTL, and the sign-off's early checks on the placed DEF. It takes about 10
 minutes.
 
 `make signoff` builds everything from the committed files (synthesis, the
-layout stages, the ECO on the routed database, the GDS and the hand-off
-views of both releases) and then signs off release 1.0 and release 1.1 one
-after the other, each followed by the project's own checks: the power sources
-against the grid, insertion and skew with the macros' clock pins, the
-per-layer RC table against extraction and the stage margins (release 1.0
-only), the SLVT share, the gated-flop share, idle against full-load power, a
-scan shift through every chain and a four-state reset simulation, and last
-completes each hand-off folder. A sign-off run takes about 25 GB at its peak,
-so the two do not run side by side. With `make -j2 signoff THREADS=8` the
-ECO's layout is built while release 1.0 signs off, and the release run took
-two hours from a clean checkout (48 and 38 minutes of it in the two
-sign-offs). Allow two to four hours: on a slower run sign-off's exceptions
-and clocks checks alone took 88 minutes for one release. The block is flat, so its sign-off timing is its flat timing. Other
-targets: `make synth`, `make place`, `make eco` (the ECO stage, which repairs
-the routed database where extracted timing or a limit misses, and otherwise
-passes it on unchanged), `make final`, `make eco1-layout` (release 1.1's
-layout, in `build/eco1`), `make signoff-eco1` (the ECO's sign-off, checks and
-hand-off alone), `make handoff` (into `build/handoff` for release 1.0 and
-`build/eco1/handoff` for release 1.1, which chip integration takes: GDS, LEF,
-netlist, SPEF, Liberty for each corner, SDC for each mode, the technology
-lists, the stage margins and a manifest of their commits; each needs a
-sign-off report of the same layout), `make picture` and `make model` (the two
-Murphi models, outside CI).
+layout stages, the ECO stage on the routed database, the GDS and the hand-off
+views) and then signs the block off, followed by the project's own checks:
+the power sources against the grid, insertion and skew with the macros'
+clock pins, the per-layer RC table against extraction, the stage margins, the
+SLVT share, the gated-flop share, idle against full-load power, a scan shift
+through every chain and a four-state reset simulation, and last completes the
+hand-off folder. A sign-off run takes about 25 GB at its peak and, for release
+1.0, 75 minutes from a clean checkout with `THREADS=8`. The block is flat, so
+its sign-off timing is its flat timing. Other targets: `make synth`,
+`make place`, `make eco` (the ECO stage, which repairs the routed database
+where extracted timing or a limit misses, and otherwise passes it on
+unchanged), `make final`, `make handoff` (into `build/handoff`, which chip
+integration takes: GDS, LEF, netlist, SPEF, Liberty for each corner, SDC for
+each mode, the technology lists, the stage margins and a manifest of their
+commits; it needs a sign-off report of the same layout), `make picture` and
+`make model` (the two Murphi models, outside CI).
 
 Everything builds under `build/`, from the committed files and the installed
 tools.
@@ -148,9 +135,8 @@ platform is read from `$FLOW_HOME/platforms/asap7` as installed.
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/` | the testbench, its reference model, the SRAM model, the scan, reset and power benches, and the Murphi models |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | the technology set-up, one script per layout stage, and the ECO's layout scripts |
-| `eco/` | the release 1.1 ECO: its patch of the RTL, model and bench, its design description and make rules |
+| `flow/` | the technology set-up and one script per layout stage |
 | `checks/` | the project's own checks |
-| `signoff/` | the sign-off configurations of both releases and the specification's limits |
+| `signoff/` | the sign-off configuration and the specification's limits |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off record |
 | `tools/` | the tool layer |
