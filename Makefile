@@ -203,6 +203,20 @@ STAGE_MARGINS = $(PYTHON) checks/stage_margins.py --place $(PNR_DIR)/reports/3_p
 stage-margins:
 	$(STAGE_MARGINS)
 
+# Pins and outline against release 1.0's pin table, so that the slice stays a drop-in beside its siblings
+PIN_TABLE ?= doc/pins_release_1_0.csv
+PIN_TABLE_LAYOUT ?= $(PNR_DIR)/final.def
+PIN_TABLE_SOURCE ?= the release 1.0 hand-off LEF (breithorn_rfc.lef, built by make handoff) of the commit tagged v1.0, af820bc
+.PHONY: pin-table pin-table-check
+pin-table-check: $(PIN_TABLE_LAYOUT) $(PIN_TABLE)
+	@mkdir -p $(PNR_DIR)/logs
+	$(PYTHON) checks/pin_table_check.py $(PIN_TABLE_LAYOUT) --table $(PIN_TABLE) 2>&1 | tee $(PNR_DIR)/logs/pin_table_check.log
+
+# Regenerated only from a released abstract, given as PIN_TABLE_LEF
+pin-table:
+	@[ -n "$(PIN_TABLE_LEF)" ] || { echo "pin-table: give the released hand-off LEF as PIN_TABLE_LEF"; exit 1; }
+	$(PYTHON) flow/pin_table.py $(PIN_TABLE_LEF) --out $(PIN_TABLE) --source "$(PIN_TABLE_SOURCE)"
+
 # The power sources in the sign-off configuration are the feed points that the grid script wrote.
 .PHONY: power-sources-check
 power-sources-check: $(PNR_DIR)/bump_sites.txt
@@ -212,7 +226,7 @@ power-sources-check: $(PNR_DIR)/bump_sites.txt
 # Sign-off, then the project's own checks of the layout and the hand-off. The hand-off views are
 # built before the run, and the stage margins and manifest, which read its report, after the
 # checks. Every step runs whatever the others give, and the target fails if any failed.
-OWN_CHECKS := power-sources-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
+OWN_CHECKS := power-sources-check pin-table-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
   gated-flops-check idle-power-check scan-shift-check reset-x-check
 SIGNOFF_ARGS ?=
 .PHONY: signoff-run
@@ -267,5 +281,6 @@ ci-function:
 
 ci-layout: place
 	$(MAKE) floorplan-check
+	$(MAKE) pin-table-check PIN_TABLE_LAYOUT=$(PNR_DIR)/3_place.def
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/3_place.v
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early
