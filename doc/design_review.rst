@@ -403,3 +403,82 @@ the bound and in how it is stated and checked.
      - The specification describes the round-robin rule and derives the bound
        with an example, and notes the release 1.0 order.
      - review of the text
+
+Release 2.0
+-----------
+
+The three branch gates of release 2.0 (specification, *Clock gating and idle*)
+were reviewed before the layout by a reviewer who had the requirements, the
+specification's clocking, idle and interface sections, the proposal and its
+RTL change. The reviewer worked six cases through the RTL cycle by cycle: the
+first operation after a long idle arriving in the cycle after the last gate
+closed, a far-load writeback while the writeback gate is closed, register-port
+accesses and a change of ``IDLE_CFG`` during idle, a load stall or wake during
+idle, scan shift and capture through the new gates, and a core reset while the
+gates are closed followed by an access in the first cycle after it. Each
+behaves as in release 1.1. The reviewer also proved, from an unconstrained
+state, that every moved register loads only while its gate is open, and traced
+the three enables back to flops with no input port in their cones. The faults
+were in the budget, the insertion argument and the evidence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R36
+     - The budget scaled the free clock buffers with the sinks they drive. The
+       free tree still spans the die for the sinks that stay on it, so the
+       wire share of the moved gates (about 0.11 mW) stays. Idle is then
+       about 1.10 mW, 9.6% of 11.46 mW and 10.5% of a 10.5 mW full load, so
+       the derivation did not show the 10% target.
+     - medium
+     - The specification gives the budget as a range (1.00 to 1.11 mW, 8.7 to
+       9.7% at the release 1.1 full load) and leaves the target to the
+       measurement.
+     - idle-power check on the routed release 2.0 block, with its split by
+       cause
+   * - R37
+     - The budget counted 93 leaf gates left on the free clock. Release 1.1
+       had 323 and 227 move, which leaves 96: the three on ``cfg_clk`` for the
+       register port's request fields were left out.
+     - minor
+     - The table counts 96 and names them.
+     - gated-flop check on the release 2.0 netlist
+   * - R38
+     - The column of measured figures was labelled release 1.1, but the split
+       by cause was run on release 1.0 (1.62 of 11.41 mW). No split exists for
+       release 1.1.
+     - minor
+     - The column is labelled as release 1.0's split, and the text gives
+       release 1.1's total beside it.
+     - review of the text
+   * - R39
+     - The insertion argument said the gate delay is taken out of buffers above
+       the gates, but the gates stand in the column at the clock entry with
+       nothing ahead of them. The scheduler registers that launch the worst
+       setup paths into the free-running idle detectors now sit behind two
+       gate levels.
+     - minor
+     - The argument rests on the cache branch of the same depth and names the
+       figures to measure: insertion and skew, and the slack of paths from the
+       scheduler's branch into the detectors.
+     - clock-tree check and the setup paths at SS of the routed block
+   * - R40
+     - The one new assertion listed stand-ins for the enables that imply the
+       gate in every state, so it could not fire, and the writeback and
+       register block gates had none. With one term removed from an enable,
+       three of 14 such mutants passed every bench run (``pick_valid_q``,
+       ``wset_write_q``, and ``fill_land``, which is equivalent in reachable
+       states).
+     - minor
+     - One assertion per moved register group with its own enable, for all
+       three gates (``gate_*`` in the RTL), a proof of those assertions from
+       an unconstrained state as a project check, and equivalence of the
+       release 2.0 netlist with release 1.1's RTL.
+     - ``make gate-enable-proof``, seen failing on each of the three surviving
+       mutants; ``make equivalence-1.1``; the assertions in every bench run

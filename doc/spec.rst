@@ -481,6 +481,46 @@ or from a miss. The entries' valid, dirty, pending and pinned bits,
 end of an operand, an invalidate at a decision, a pin and a drain's clear
 therefore need no edge of the branch gate.
 
+Three more branch gates sit at the clock entry beside the root gates, each over
+leaf gates that synthesis infers. Their enables are built from flops of
+``core_clk`` alone, so no input port reaches an enable near the clock root, and
+each is open in every cycle in which a register behind it can load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - enable, from flops
+   * - ``u_gate_sched``
+     - in the scheduler: the read request fields, the scoreboard rows and
+       load bits, the slot rows, cached masks and warps, the far-load
+       counts, the age order and the fill list
+     - a slot with a valid head, a scoreboard clear from the cache or the
+       queue, a slot in its fresh cycle, a fill landing, a captured load
+       event or the registered core reset, a possible engine decision
+       (``swap_may_start``), a promotion candidate or a fill list pick
+   * - ``u_gate_wset``
+     - the ``WSET`` masks, their registered warp index and the read word
+     - the synchronized request level or the registered ``WSET`` strobe
+   * - ``u_gate_wb``
+     - the writeback's second stage: the word, mask, warp, register, load
+       flag and matching entry that go to the cache or the queue
+     - the registered ``wb_valid``
+
+Each term covers one or more of the leaf enables behind the gate. A head
+operation can only be granted from a slot whose head is valid, a scoreboard row
+changes only on a grant or a clear, and a decision needs ``swap_may_start``,
+which already stands for every decision taken from flops. The far-load counts
+load on a captured stall or wake and on the registered reset, and the fill list
+steps on the candidate and pick flags. The gates add no cycle to any path.
+Registers that load from an input port in the same cycle stay under leaf gates
+on the free clock: the instruction buffers and their heads (``issue_valid``),
+the writeback capture registers (``wb_valid``) and the captured stall and wake
+warps. A writeback that arrives while ``u_gate_wb`` is closed is therefore
+captured as before, and its second stage loads at the next edge, when the
+registered ``wb_valid`` has opened the gate.
+
 Leaf gates, inferred by synthesis from register enables, cover each cache entry
 by lane, the operand registers, the instruction buffers, the scoreboard, the
 queue entries, the ``WSET`` registers, the writeback registers, and in the
@@ -511,39 +551,72 @@ the RTL:
 Inferred gates use the x2 gate cell, which drives about 12 flops where the x1
 drives about 6, so a 32-bit row such as a ``WSET`` mask takes three gates.
 
-In idle only the input capture flops, the detectors, the register block, the
-scheduler's small state and the leaf gates of the scheduler and register block
-run. After synthesis 12,107 of 12,467 flops (97.1%) sit behind a gate, and the
-free-running clock reaches about 680 sinks.
+Idle budget by cause
+~~~~~~~~~~~~~~~~~~~~
+
+In idle no data net toggles and every gate stays closed, so idle power is the
+free-running clock and leakage. The split by cause of the routed release 1.0
+block (run record *Idle power by cause*, 1.62 of 11.41 mW) gives a cost per
+free-running sink at TT: a root or branch gate about 1.5 uW, a leaf gate about
+2.8 uW (its clock pin loads the tree about 4.6 times as much as a flop's), and
+a flop behind no gate about 1.8 uW, each with its share of the free buffers.
+Release 1.1 changed none of these sinks and measured 1.64 of 11.46 mW. No split
+by cause was run on the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - free-running sinks in idle, after synthesis
-     - count
-   * - flops behind no gate (scheduler 173, register block 66, cache 80,
-       crossbar 12, detectors 25, reset synchronizers 4)
-     - 360
-   * - leaf gates whose clock is not behind a root or branch gate (scheduler
-       230, register block 54 of which 48 for ``WSET``, cache writeback
-       registers 39)
-     - 323
-   * - total
-     - 683
+   * - cause
+     - release 1.0 split
+     - with the three branch gates
+   * - free clock to root and branch gates
+     - 7 gates, 0.01 mW
+     - 10 gates, 0.02 mW
+   * - free clock to leaf gates
+     - 323 gates, 0.91 mW
+     - 96 gates, 0.27 mW: on ``core_clk`` the instruction buffers and
+       heads 72, the writeback capture 19 and the stall and wake warps 2,
+       and on ``cfg_clk`` the register port's request fields 3
+   * - flops behind no gate
+     - 360, 0.66 mW
+     - 360, 0.66 mW
+   * - leakage, all standard cells
+     - 0.05 mW
+     - 0.05 mW
+   * - idle total
+     - 1.62 mW, 14.21% of 11.41 mW
+     - 1.00 to 1.11 mW
 
-The routed block measured 3.63 mW in idle against 13.91 mW at full load (TT)
-when about 1,850 sinks ran free, of which the tree took 1.95 mW. A free flop
-costs about 2 uW with its share of the tree, and a free leaf gate about 1.8 uW.
-With 850 fewer free flops and 320 fewer free gates we estimated idle power at
-about 1.5 mW, or 11% of full load, against the limit of 15%.
+The lower figure scales the free buffers with the sinks they drive. Part of
+their power does not scale that way: the free tree must still reach the
+scheduler, register block, cache, crossbar and detectors that stay on it, so
+its wire stays about as long. The record's split of the free buffers (0.65 mW
+on their nets, of which 0.46 of 1.52 pF is wire) puts the wire share of the
+moved gates at about 0.11 mW, which gives the upper figure. Against the
+release 1.1 full load of 11.46 mW that is 8.7 to 9.7%. The three gates also
+stop their leaf gates in the load cycles that need none of them, so full load
+may fall, and the share rises with it: at 10.5 mW it is 9.5 to 10.6%. The
+derivation therefore does not settle the 10% target, and only the idle-power
+check on the routed block does.
 
-The routed block of the full sign-off then measured 1.62 mW in idle against
-11.41 mW at full load, or 14.21%. Split by cause (run record *Idle power by
-cause*), the 323 leaf gates on the free clock take 0.91 mW, about 2.8 uW each
-rather than 1.8, because a gate's clock pin loads the tree about 4.6 times as
-much as a flop's. The 360 free flops take 0.66 mW, leakage 0.05 mW, and the
-free tree ahead of the root gates 0.01 mW. Nothing else switches in idle. The
-margin is 0.09 mW, or about 32 more free leaf gates.
+The flops behind no gate are left as they are. Most of them are state that a
+reset clears through the enable (the buffer counts and ready flags, the
+scoreboard live flags, the cache entry flags), the registered copies that S
+reads every cycle, and the idle detectors, which must count in idle. Gating
+them would move reset edges or add flops for a few tens of microwatts.
+
+Each new gate puts one more gate level ahead of the leaf gates it covers, the
+same depth as the cache's branch gate (root gate, leaf gate, flop). The gates
+stand in the column at the clock entry with the root gates, where there are no
+buffers ahead of them to shorten, so an ICG's delay of about 30 ps at SS is
+taken up below the gate or adds to the insertion of its sinks. In release 1.0
+the cache's branch met insertion of at most 320.2 ps and skew of 36.3 ps, so
+one more branch of that depth is expected to stay within the 350 ps cap and
+the 80 ps skew. The registers behind ``u_gate_sched`` launch the worst setup
+paths of releases 1.0 and 1.1, into the free-running idle detectors, so any
+delay of the gate that the tree does not balance comes off that slack. The
+clock-tree check and the setup report at SS give both figures for the routed
+block.
 
 Clocks and resets
 -----------------
@@ -823,3 +896,14 @@ design review describes.
      - A due demotion had no bound on its wait (183 cycles in the bench), so a
        stalled warp could hold a slot that a ready pending warp needed. The
        change was reviewed as R29 to R35 of the design review.
+   * - Release 2.0, a new implementation from RTL: the round-robin demotion is
+       part of ``rfc_sched``, and three branch gates (``u_gate_sched``,
+       ``u_gate_wset``, ``u_gate_wb``) clock the scheduler's slot, scoreboard
+       and decision state, the register block's masks and read word, and the
+       writeback's second stage. Each module checks with its own ``gate_*``
+       assertions that a register behind a gate loads only while the gate is
+       open. The cache's one-hot invariant is written without ``$onehot0``.
+     - Idle power was 14.34% of full load in release 1.1, of which 0.91 mW fed
+       leaf gates straight under the free clock. The change was reviewed as
+       R36 to R40 of the design review, and its budget is derived under
+       *Clock gating and idle*.
