@@ -42,6 +42,8 @@ $(SYNTH_DIR)/cells.rpt: $(SYNTH_DIR)/$(RTL_TOP).v checks/cell_count.py checks/ne
 EQ_NETLIST ?= build/pnr/3_place.v
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_BUDGET_S ?= 3600
+# RTL of the reference, the design's own unless given
+EQ_REFERENCE_FILES ?= $(RTL_FILES)
 
 .PHONY: equivalence
 equivalence: $(TECH_DIR)/settings.tcl
@@ -49,7 +51,7 @@ equivalence: $(TECH_DIR)/settings.tcl
 	$(PYTHON) tools/eqcheck_prepare.py --netlist $(EQ_NETLIST) --top $(RTL_TOP) --design $(DESIGN_JSON) --settings $(TECH_DIR)/settings.tcl \
 	  --stages $(EQ_STAGES) --budget $(EQ_BUDGET_S) --template tools/eqcheck.yaml --out $(EQCHECK_DIR)
 	$(SYNTH) ref --top $(RTL_TOP) $$(sed 's/^/--lib /' $(EQCHECK_DIR)/libraries.txt) --remove-port scan_out \
-	  -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 \
+	  -o $(EQCHECK_DIR)/in/reference.v $(EQ_REFERENCE_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }
 	cd $$(realpath $(EQCHECK_DIR)) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 	  echo "eqcheck of $(EQ_NETLIST): exit $$status"; exit $$status; }
