@@ -203,6 +203,27 @@ STAGE_MARGINS = $(PYTHON) checks/stage_margins.py --place $(PNR_DIR)/reports/3_p
 stage-margins:
 	$(STAGE_MARGINS)
 
+# Equivalence of a netlist with release 1.1's RTL, the function before the branch gates of release
+# 2.0, as the RTL stood in main when the ECO was folded in
+RELEASE_1_1_RTL_COMMIT := 34af4f5
+RELEASE_1_1_RTL := build/release_1_1_rtl
+.PHONY: equivalence-1.1
+equivalence-1.1:
+	rm -rf $(RELEASE_1_1_RTL) && mkdir -p $(RELEASE_1_1_RTL)
+	for file in $(RTL_FILES); do git show $(RELEASE_1_1_RTL_COMMIT):$$file > $(RELEASE_1_1_RTL)/$$(basename $$file); done
+	$(MAKE) equivalence EQCHECK_DIR=build/eqcheck_1_1 EQ_REFERENCE_FILES="$(addprefix $(RELEASE_1_1_RTL)/,$(notdir $(RTL_FILES)))"
+
+# Proof that every register behind a branch gate loads only while its gate is open
+FORMAL_DIR := build/formal
+.PHONY: gate-enable-proof
+gate-enable-proof:
+	rm -rf $(FORMAL_DIR)/gate_enables_* && mkdir -p $(FORMAL_DIR)
+	sby -f checks/gate_enables.sby --prefix $(FORMAL_DIR)/gate_enables > $(FORMAL_DIR)/gate_enables.log 2>&1 || true
+	@grep -E 'DONE|failed assertion' $(FORMAL_DIR)/gate_enables.log
+	@[ "$$(grep -c 'DONE (PASS' $(FORMAL_DIR)/gate_enables.log)" = 3 ] \
+	  && echo "gate enables: PASS, sched, cache and csr proved" \
+	  || { echo "gate enables: FAIL, see $(FORMAL_DIR)/gate_enables.log"; exit 1; }
+
 # Pins and outline against release 1.0's pin table, so that the slice stays a drop-in beside its siblings
 PIN_TABLE ?= doc/pins_release_1_0.csv
 PIN_TABLE_LAYOUT ?= $(PNR_DIR)/final.def
@@ -277,6 +298,7 @@ ci: ci-function ci-layout
 
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(MAKE) gate-enable-proof
 	$(MAKE) sim-bench
 
 ci-layout: place

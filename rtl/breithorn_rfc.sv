@@ -204,13 +204,28 @@ module breithorn_rfc #(
   logic                          cache_clk;
   logic                          queue_enable;
   logic                          queue_clk;
+  logic                          sched_enable;
+  logic                          sched_clk;
+  logic                          wb_enable;
+  logic                          wb_clk;
+  logic                          wset_enable;
+  logic                          wset_clk;
 
-  // scheduler
+  // scheduler, its slot, scoreboard and decision state on a branch gate
+  rfc_clock_gate u_gate_sched (
+    .clk         (core_clk),
+    .enable      (sched_enable),
+    .test_enable (test_mode),
+    .gated_clk   (sched_clk)
+  );
+
   rfc_sched #(
     .ACTIVE_WARPS (ACTIVE_WARPS)
   ) u_sched (
     .clk               (core_clk),
+    .branch_clk        (sched_clk),
     .rst_n             (core_rst_sync_n),
+    .branch_enable     (sched_enable),
     .issue_valid       (issue_valid),
     .issue_warp        (issue_warp),
     .issue_type        (issue_type),
@@ -286,7 +301,14 @@ module breithorn_rfc #(
     .stall_error       (stall_error)
   );
 
-  // register cache, on the branch gate
+  // register cache on its branch gate, and the writeback's second stage on another
+  rfc_clock_gate u_gate_wb (
+    .clk         (core_clk),
+    .enable      (wb_enable),
+    .test_enable (test_mode),
+    .gated_clk   (wb_clk)
+  );
+
   rfc_clock_gate u_gate_cache (
     .clk         (core_clk),
     .enable      (cache_enable),
@@ -299,6 +321,7 @@ module breithorn_rfc #(
   ) u_cache (
     .clk               (core_clk),
     .cache_clk         (cache_clk),
+    .wb_clk            (wb_clk),
     .rst_n             (core_rst_sync_n),
     .request_first     (request_first),
     .request_warp      (request_warp),
@@ -334,6 +357,7 @@ module breithorn_rfc #(
     .wb_expected       (wb_expected),
     .wb_is_load        (wb_is_load),
     .wb_drop           (wb_drop),
+    .wb_enable         (wb_enable),
     .cache_done_valid  (cache_done_valid),
     .cache_done_warp   (cache_done_warp),
     .cache_done_reg    (cache_done_reg),
@@ -633,6 +657,14 @@ module breithorn_rfc #(
   );
 
   // register port and register block
+  // register block, its WSET masks and read word on a branch gate
+  rfc_clock_gate u_gate_wset (
+    .clk         (core_clk),
+    .enable      (wset_enable),
+    .test_enable (test_mode),
+    .gated_clk   (wset_clk)
+  );
+
   rfc_csr u_csr (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_sync_n),
@@ -643,7 +675,9 @@ module breithorn_rfc #(
     .csr_ack        (csr_ack),
     .csr_rdata      (csr_rdata),
     .core_clk       (core_clk),
+    .wset_clk       (wset_clk),
     .core_rst_n     (core_rst_sync_n),
+    .wset_enable    (wset_enable),
     .status_word    ({swap_open, bank_open, pending_count, active_warps}),
     .error_set      ({stall_error, wb_drop, wake_error}),
     .wset_warp      (wset_warp),

@@ -10,6 +10,7 @@ module rfc_cache #(
 ) (
   input  logic                     clk,
   input  logic                     cache_clk,
+  input  logic                     wb_clk,
   input  logic                     rst_n,
 
   input  logic                     request_first,
@@ -48,6 +49,7 @@ module rfc_cache #(
   input  logic                     wb_expected,
   input  logic                     wb_is_load,
   output logic                     wb_drop,
+  output logic                     wb_enable,
   output logic                     cache_done_valid,
   output logic [3:0]               cache_done_warp,
   output logic [4:0]               cache_done_reg,
@@ -238,7 +240,11 @@ module rfc_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The second stage loads only on an accept, which needs the registered valid, so its branch
+  // gate opens on that flop alone.
+  assign wb_enable = wb_valid_q;
+
+  always_ff @(posedge wb_clk) begin
     if (wb_accept) begin
       wb_entry_q <= match_wb;
       wb2_warp_q <= wb_warp_q;
@@ -351,7 +357,9 @@ module rfc_cache #(
   assign clock_enable = wb_write_q || fill_valid || load_a || load_b;
 
   // invariants, once the synchronized reset has acted
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match_a) && $onehot0(match_b) && $onehot0(match_dst) && $onehot0(match_wb))
+  // Written without $onehot0, which the formal check's front end does not read
+  assert property (@(posedge clk) disable iff (!rst_n) ((match_a & (match_a - 1'b1)) == '0) && ((match_b & (match_b - 1'b1)) == '0)
+                   && ((match_dst & (match_dst - 1'b1)) == '0) && ((match_wb & (match_wb - 1'b1)) == '0))
     else $error("a tag matches more than one entry");
   assert property (@(posedge clk) disable iff (!rst_n) !(request_first && request_rd_a) || ((|match_a) == request_hit_a))
     else $error("predicted hit of source A differs from the tag match");
@@ -361,6 +369,8 @@ module rfc_cache #(
     else $error("predicted hit of the destination differs from the tag match");
   assert property (@(posedge clk) disable iff (!rst_n) !(load_a || load_b || (|write_entry)) || clock_enable)
     else $error("cache register loads while the branch gate is closed");
+  gate_writeback: assert property (@(posedge clk) disable iff (!rst_n) !wb_accept || wb_enable)
+    else $error("writeback second stage loads while its branch gate is closed");
   assert property (@(posedge clk) disable iff (!rst_n) !(fill_valid && wb_write_q))
     else $error("fill and writeback on the write port in one cycle");
   assert property (@(posedge clk) disable iff (!rst_n) !(|(fill_select & valid_q & ~drain_select)))

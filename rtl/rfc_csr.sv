@@ -13,7 +13,9 @@ module rfc_csr (
   output logic [31:0] csr_rdata,
 
   input  logic        core_clk,
+  input  logic        wset_clk,
   input  logic        core_rst_n,
+  output logic        wset_enable,
   input  logic [25:0] status_word,
   input  logic [2:0]  error_set,
   input  logic [3:0]  wset_warp,
@@ -137,6 +139,9 @@ module rfc_csr (
   // acknowledge short nor change a word that the cfg side is sampling.
   always_ff @(posedge core_clk) begin
     core_ack_q <= perform || (core_ack_q && req_synced);
+  end
+
+  always_ff @(posedge wset_clk) begin
     if (perform)
       read_word_q <= read_value;
   end
@@ -170,6 +175,9 @@ module rfc_csr (
   // holds the word until well after the acknowledge, so it is still stable at that edge.
   always_ff @(posedge core_clk) begin
     wset_write_q <= write_access && wset_hit;
+  end
+
+  always_ff @(posedge wset_clk) begin
     if (perform)
       wset_index_q <= req_address_q[3:0];
   end
@@ -186,13 +194,20 @@ module rfc_csr (
   end
 
   for (genvar warp = 0; warp < 16; warp++) begin : g_wset
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge wset_clk) begin
       if (wset_write[warp])
         wset_q[warp] <= req_wdata_q;
     end
   end
 
   assign wset_mask = wset_written_q[wset_warp] ? wset_q[wset_warp] : 32'd0;
+
+  // Branch gate of the read word, the index and the masks: an access is performed only while the
+  // request level is high, and a mask is written from the strobe registered after it.
+  assign wset_enable = req_synced || wset_write_q;
+
+  gate_register_block: assert property (@(posedge core_clk) disable iff (!core_rst_n) !(perform || (|wset_write)) || wset_enable)
+    else $error("register block word, index or mask loads while its branch gate is closed");
 
   // IDLE_CFG, clamped to 5 to 10 cycles on write
   always_comb begin

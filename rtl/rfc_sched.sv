@@ -9,7 +9,9 @@ module rfc_sched #(
   localparam int ENTRY_BITS = $clog2(ENTRIES)
 ) (
   input  logic                          clk,
+  input  logic                          branch_clk,
   input  logic                          rst_n,
+  output logic                          branch_enable,
 
   input  logic                          issue_valid,
   input  logic [3:0]                    issue_warp,
@@ -382,10 +384,14 @@ module rfc_sched #(
     // a new warp. Otherwise it already equals row_next, so it loads under that enable and gets
     // clock gates. After a reset it may hold an old row until the slot's next promotion, which
     // S never reads, because the slot is invalid or fresh until then.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge branch_clk) begin
       if ((slot_valid_q[s] && head_valid_q[s]) || cache_done_valid || queue_done_valid || fresh_q[s])
         slot_row_q[s] <= row_next;
     end
+
+    gate_slot_row: assert property (@(posedge clk) disable iff (!rst_n)
+                     !((slot_valid_q[s] && head_valid_q[s]) || cache_done_valid || queue_done_valid || fresh_q[s]) || branch_enable)
+      else $error("slot row loads while the scheduler's branch gate is closed");
   end
 
   // S: checks, credits and type affinity
@@ -481,7 +487,7 @@ module rfc_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clk) begin
     if (issue_now) begin
       rq_warp_q <= grant_warp;
       rq_op_q <= grant_op;
@@ -594,15 +600,18 @@ module rfc_sched #(
         sb_live_q[w] <= 1'b1;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge branch_clk) begin
       if (set_here || (|sb_clear[w]))
         sb_row_q[w] <= (sb[w] & ~sb_clear[w]) | set_mask;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge branch_clk) begin
       if (set_here)
         sb_load_q[w] <= (sb_load_q[w] & ~set_mask) | (grant_load ? set_mask : 32'd0);
     end
+
+    gate_scoreboard: assert property (@(posedge clk) disable iff (!rst_n) !(set_here || (|sb_clear[w])) || branch_enable)
+      else $error("scoreboard row loads while the scheduler's branch gate is closed");
   end
 
   assign wb_expected = sb[wb_check_warp][wb_check_reg];
@@ -683,7 +692,7 @@ module rfc_sched #(
     in_reset_q <= !rst_n;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clk) begin
     if (in_reset_q || stall_q || wake_q)
       far_count_q <= in_reset_q ? '0 : far_next;
   end
@@ -747,7 +756,7 @@ module rfc_sched #(
       pick_valid_q <= candidate_valid_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clk) begin
     if (candidate_valid_q) begin
       pick_warp_q <= candidate_q;
       pick0_q <= encode32(first_pick);
@@ -767,7 +776,7 @@ module rfc_sched #(
       list_valid_q <= pick_valid_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clk) begin
     if (pick_valid_q) begin
       list_warp_q <= pick_warp_q;
       list_count_q <= 3'(pick_count_q) + ((pick_count_q == 2'd2) ? (3'(|third_pick) + 3'(|fourth_pick)) : 3'd0);
@@ -918,7 +927,7 @@ module rfc_sched #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge branch_clk) begin
       if (start_here)
         slot_warp_q[s] <= start_new_warp;
     end
@@ -934,10 +943,13 @@ module rfc_sched #(
     // An empty slot never reads its mask, and a promotion clears it in the slot's fresh cycle,
     // when S does not read it either. The enable then starts at flops rather than at the swap
     // decision, which is too late for a clock gate.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge branch_clk) begin
       if (fresh_q[s] || fill_here)
         cached_q[s] <= (fresh_q[s] ? 32'd0 : cached_q[s]) | (fill_here ? (32'd1 << fill_land_reg) : 32'd0);
     end
+
+    gate_slot: assert property (@(posedge clk) disable iff (!rst_n) !(start_here || fresh_q[s] || fill_here) || branch_enable)
+      else $error("slot warp or cached mask loads while the scheduler's branch gate is closed");
   end
 
   // pending age order: a demoted warp becomes the youngest. Until the first demotion after a
@@ -963,7 +975,7 @@ module rfc_sched #(
       order_live_q <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge branch_clk) begin
     if (swap_start && start_old_valid)
       older_q <= older_next;
   end
@@ -985,6 +997,12 @@ module rfc_sched #(
 
   assign swap_wake = load_event || work_waiting_q;
 
+  // Branch gate of the state above. Every term is a flop or starts at flops, and each covers
+  // the enables of some of those registers, so the gate is open whenever one of them loads.
+  assign branch_enable = (|(slot_valid_q & head_valid_q)) || cache_done_valid || queue_done_valid
+                         || (|fresh_q) || fill_land || in_reset_q || stall_q || wake_q
+                         || swap_may_start || candidate_valid_q || pick_valid_q;
+
   // status
   always_comb begin
     active_count = 5'd0;
@@ -996,6 +1014,18 @@ module rfc_sched #(
   assign pending_count = 5'd16 - active_count;
 
   // invariants, once the synchronized reset has acted
+  // Each register behind the branch gate loads only while the gate is open, checked with its own
+  // enable
+  gate_request: assert property (@(posedge clk) disable iff (!rst_n) !issue_now || branch_enable)
+    else $error("read request loads while the scheduler's branch gate is closed");
+  gate_far_count: assert property (@(posedge clk) disable iff (!rst_n) !(in_reset_q || stall_q || wake_q) || branch_enable)
+    else $error("far-load counts load while the scheduler's branch gate is closed");
+  gate_pick: assert property (@(posedge clk) disable iff (!rst_n) !candidate_valid_q || branch_enable)
+    else $error("fill picks load while the scheduler's branch gate is closed");
+  gate_list: assert property (@(posedge clk) disable iff (!rst_n) !pick_valid_q || branch_enable)
+    else $error("fill list loads while the scheduler's branch gate is closed");
+  gate_order: assert property (@(posedge clk) disable iff (!rst_n) !(swap_start && start_old_valid) || branch_enable)
+    else $error("age order loads while the scheduler's branch gate is closed");
   assert property (@(posedge clk) disable iff (!rst_n) op_credit_q <= 3'd4)
     else $error("operation credits above the pool size");
   assert property (@(posedge clk) disable iff (!rst_n) load_credit_q <= 2'd2)
