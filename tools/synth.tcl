@@ -28,8 +28,9 @@ set_keep_registers
 # Clock gating
 # Inferred gates tie their SE pin low, and the scan step joins every SE pin to test_mode.
 # They use the x2 cell of the technology's gate, which drives about twice the flops of the x1,
-# so that fewer gates sit on the free-running clock in idle.
-set_clock_gating -cells [string map {ICGx1_ ICGx2_} $CLOCK_GATE_CELL]
+# and take up to 20 bits, one instruction buffer entry, so that fewer gates sit on the
+# free-running clock in idle.
+set_clock_gating -cells [string map {ICGx1_ ICGx2_} $CLOCK_GATE_CELL] -max_bits 20
 
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc
