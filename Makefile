@@ -68,9 +68,11 @@ $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/2_pdn.def $(PNR_DIR)/bump_sites.txt &: $(PNR_DIR
 	$(PNR) -exit flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/logs/2_pdn.log
 pdn: $(PNR_DIR)/2_pdn.odb
 
-PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/density_report.tcl flow/settings/place.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/density_report.tcl \
+  flow/settings/place.tcl
 $(eval $(call stamp,$(PNR_DIR)/3_place.sha256,$(PLACE_SCRIPTS) $(LAYOUT_COMMON) $(PNR_DIR)/2_pdn.odb))
-$(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt &: \
+$(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt \
+    $(PNR_DIR)/spare_cells.txt &: \
     $(PNR_DIR)/3_place.sha256
 	$(PNR) -exit flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/3_place.log
 place: $(PNR_DIR)/3_place.odb
@@ -119,7 +121,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 HANDOFF_TECH := dont_use.txt cts_cells.txt hold_cells.txt tie_cells.txt fill_cells.txt layer_rc.tcl
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) \
-  $(VIEW_MODES:%=_%.sdc)) $(HANDOFF_TECH:%=$(HANDOFF_DIR)/tech/%)
+  $(VIEW_MODES:%=_%.sdc)) $(HANDOFF_TECH:%=$(HANDOFF_DIR)/tech/%) $(HANDOFF_DIR)/spare_cells.txt
 .SECONDARY: $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%.sdc)
 
 # Timing views, one session for each corner, so that no corner's delays leak into another's view
@@ -142,6 +144,11 @@ $(HANDOFF_DIR)/%.sdc: $(VIEW_DIR)/%.sdc
 	cp $< $@
 
 $(HANDOFF_DIR)/%: $(VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Spare cells as placement listed them; the final stage checks that each is still there
+$(HANDOFF_DIR)/spare_cells.txt: $(PNR_DIR)/spare_cells.txt $(PNR_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -18,6 +18,10 @@ class NetlistError(Exception):
     pass
 
 
+class TiedClock(Exception):
+    pass
+
+
 # Liberty: the kind of each used cell and the role of its pins
 
 def liberty_pins(paths, wanted):
@@ -252,13 +256,15 @@ def trace_clock(net, drivers, aliases, ports, cells, instances, cache):
             port = current
             break
         if current in ("0", "1", "x"):
-            raise NetlistError(f"clock path ends at a constant {current}")
+            raise TiedClock(f"clock path ends at a constant {current}")
         if current not in drivers:
             raise NetlistError(f"clock net {current} has no driver")
         instance, pin = drivers[current]
         cell, connections = instances[instance]
         kind = cells[cell]["kind"]
         pins = cells[cell]["pins"]
+        if kind == "logic" and pins[pin][2] in ("0", "1"):
+            raise TiedClock(f"clock net {current} is tied off by {instance} ({cell})")
         if kind == "clock_gate":
             gates.append(instance)
             clock_pins = [name for name, role in pins.items() if role[0] == "input" and role[1]]
@@ -334,6 +340,7 @@ def main():
     cache = {}
     flops = []
     macros = []
+    tied = []
     for instance, (cell, connections) in netlist.instances.items():
         kind = cells.get(cell, {}).get("kind")
         if kind not in ("flop", "latch", "macro"):
@@ -344,6 +351,12 @@ def main():
         try:
             gates, port = trace_clock(connections[clock_pins[0]][0], drivers, netlist.aliases, ports, cells,
                                       netlist.instances, cache)
+        except TiedClock as error:
+            # Spare flops for metal-only ECOs have their clock tied off and are no register of the design
+            if not instance.startswith("spare_"):
+                fail(f"clock of {instance} not traced: {error}")
+            tied.append(instance)
+            continue
         except NetlistError as error:
             fail(f"clock of {instance} not traced: {error}")
         if port not in clocks:
@@ -416,7 +429,8 @@ def main():
     verdict = "PASS" if share >= arguments.min_pct else "FAIL"
     print(f"gated flops: {verdict}, {len(gated)} of {len(flops)} flops behind a clock gate ({share:.2f}%) "
           f"against at least {arguments.min_pct:g}%; ungated by unit: "
-          + (", ".join(f"{unit} {count}" for unit, count in sorted(ungated.items())) or "none"))
+          + (", ".join(f"{unit} {count}" for unit, count in sorted(ungated.items())) or "none")
+          + f"; {len(tied)} spare flops with the clock tied off, not counted")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

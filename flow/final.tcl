@@ -4,6 +4,7 @@ source flow/settings/common.tcl
 
 set ::clock_tree_built 1
 load_checkpoint 6_eco
+check_spares $result_dir/spare_cells.txt
 set view_dir $result_dir/views
 file mkdir $view_dir $report_dir
 

@@ -73,6 +73,8 @@ def main():
         rows.append((f"tech/{name}", what, "technology set-up from the installed kit", "tech"))
     rows.append(("stage_margins.txt", "stage setup margins", "stage reports against the sign-off report",
                  "stage_margins"))
+    rows.append(("spare_cells.txt", "spare cells for metal-only ECOs, master and origin (um)",
+                 f"placement, checked unchanged in ``{source}``", "final"))
 
     missing = [name for name, *_ in rows if not os.path.exists(os.path.join(args.handoff, name))]
     if missing:

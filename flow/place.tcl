@@ -1,4 +1,4 @@
-# Placement: scan swap, global placement, scan stitch, repair, detailed placement
+# Placement: scan swap, global placement, scan stitch, repair, spare cells, detailed placement
 
 source flow/settings/common.tcl
 source flow/settings/place.tcl
@@ -75,6 +75,9 @@ repair_design
 # Logic and pin order stay as synthesized, so that the equivalence check of this netlist stays short
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
+# Spare cells, after the repairs so that tie repair and buffering leave their tie nets as built
+source flow/spare_cells.tcl
+
 # The channel's partial blockage is for global placement only: the placement check takes it as
 # hard over the taps inside it.
 foreach blockage [[ord::get_db_block] getBlockages] {
@@ -83,6 +86,17 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Spare cells stay where legalization put them, and are listed for the hand-off
+set spare_list [open $result_dir/spare_cells.txt w]
+puts $spare_list "# cell, master, origin x and y (um), orientation"
+foreach inst $spare_insts {
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts $spare_list [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+}
+close $spare_list
 
 # Stop on an illegal macro, an open supply pin or an unconstrained endpoint
 check_macros

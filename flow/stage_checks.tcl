@@ -88,3 +88,40 @@ proc check_supplies {} {
   }
   puts "check_supplies: every supply pin is connected"
 }
+
+# Every spare cell that placement listed is still there, with its master and its place, so that a
+# metal-only ECO can use the list.
+proc check_spares {list_file} {
+  if {![file exists $list_file]} {
+    error "check_spares: no $list_file"
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $list_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set count 0
+  set problems {}
+  foreach line $lines {
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    lassign $line name master x y
+    incr count
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend problems "$name is gone"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      lappend problems "$name is now [[$inst getMaster] getName]"
+    } elseif {[$inst getLocation] ne [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
+      lappend problems "$name has moved"
+    }
+  }
+  if {$count == 0} {
+    error "check_spares: $list_file lists no cell"
+  }
+  if {[llength $problems] > 0} {
+    error "check_spares: [llength $problems] of $count spare cells changed, first: [lindex $problems 0]"
+  }
+  puts "check_spares: $count spare cells as placed"
+}
