@@ -6,10 +6,11 @@ set cts_corners {slow fast}
 # take up the rest of the 80 ps target
 set cts_max_skew 50
 
-# Slack (ps) that the repairs behind the tree keep in hand. Hold inside the block reads a few ps worse
-# in flat timing at the parent than in the block alone.
-set setup_margin 0
-set hold_margin 5
+# Slack (ps) that the repairs behind the tree keep in hand. The block's targets at sign-off are +50 ps
+# of setup at SS, where the flow's own timing reads 10 to 15 ps below sign-off's, and +10 ps of hold
+# at FF, since hold inside the block reads 4 to 6 ps worse in flat timing at the parent.
+set setup_margin 30
+set hold_margin 15
 
 # Buffer of each SRAM's own clock pin, one of the tree's cells
 set sram_clock_buffer BUFx12_ASAP7_75t_L
