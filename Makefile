@@ -254,6 +254,12 @@ power-sources-check: $(PNR_DIR)/bump_sites.txt
 # Sign-off, then the project's own checks of the layout and the hand-off. The hand-off views are
 # built before the run, and the stage margins and manifest, which read its report, after the
 # checks. Every step runs whatever the others give, and the target fails if any failed.
+# Release 2.0 targets of the own checks: idle power at most 10% of full load, and full load no higher
+# than release 1.1's 11.46 mW (the clock tree check holds insertion and skew to 350 and 80 ps)
+MAX_IDLE_PCT := 10
+MAX_LOAD_MW := 11.46
+export MAX_LOAD_MW
+
 OWN_CHECKS := power-sources-check pin-table-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
   gated-flops-check idle-power-check scan-shift-check reset-x-check
 SIGNOFF_ARGS ?=

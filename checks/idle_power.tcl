@@ -69,6 +69,7 @@ set sdc_file [env_or POWER_SDC build/pnr/views/breithorn_rfc.sdc]
 set result_file [env_or POWER_RESULT build/power/$window.power]
 set reference_file [env_or POWER_REFERENCE ""]
 set max_idle_pct [env_or MAX_IDLE_PCT 15]
+set max_load_mw [env_or MAX_LOAD_MW ""]
 set min_annotated_pct [env_or MIN_ANNOTATED_PCT 95]
 set_thread_count [env_or THREADS 4]
 
@@ -318,6 +319,13 @@ if {[dict exists $load causes]} {
   report_causes [list $load $this] $load_mw
 }
 set verdict [expr {$ratio_pct <= $max_idle_pct ? "PASS" : "FAIL"}]
-puts [format "idle power: %s, standard cells idle %.4f mW against full load %.4f mW (%.2f%%), limit %s%%" \
-        $verdict $cell_mw $load_mw $ratio_pct $max_idle_pct]
+set load_limit ""
+if {$max_load_mw ne ""} {
+  if {$load_mw > $max_load_mw} {
+    set verdict FAIL
+  }
+  set load_limit [format ", full load at most %s mW" $max_load_mw]
+}
+puts [format "idle power: %s, standard cells idle %.4f mW against full load %.4f mW (%.2f%%), limit %s%%%s" \
+        $verdict $cell_mw $load_mw $ratio_pct $max_idle_pct $load_limit]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
