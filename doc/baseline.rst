@@ -94,7 +94,8 @@ are ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f`` with ``BUFx4`` at the
 leaves, and the inverters are ``CKINVDCx5p33``, ``CKINVDCx10`` and
 ``CKINVDCx20``. The clock gate is ``ICGx1``. Synthesis infers its gates with
 the x2 size of that cell, since the x1 drives only about six flops and would
-double the gates that run free in idle. The SRAM clock pins are taken off the
+double the gates that run free in idle, and puts at most 20 register bits
+behind one gate. The SRAM clock pins are taken off the
 tree while it is built and hung on the register tree afterwards, each behind a
 ``BUFx12`` of its own (``flow/cts.tcl``). The macros are then clocked with the
 registers around them, and their inputs need fewer hold buffers.
@@ -262,6 +263,27 @@ enough. A new block should start from these occupancies, run the table on its
 first routings, and refit the occupancies in ``flow/tech_setup.tcl`` to the
 mean of three of them if a layer comes near the 5% limit.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 has three levels of clock gates. Seven root gates (four banks, the
+swap engine, the write-around queue and the cache) and three branch gates
+(the scheduler's state, the register block's masks and read word, and the
+writeback's second stage) stand in one column at the ``core_clk`` pin. Their
+enables start at flops only, so no input port reaches a gate near the clock
+root. Synthesis infers the leaf gates below them from register enables. Only
+registers that load from an input port in the same cycle keep leaf gates
+straight on the free clock (55 of 716 leaf gates). In idle the free tree
+then feeds ten gates, 55 leaf gates and 360 registers behind no gate, and the
+block draws 8.59% of its full-load power (run record *Branch gates for idle
+power*). A branch gate adds one gate level ahead of its leaf gates, and the
+routed block measured 284.6 to 327.3 ps of insertion and 42.7 ps of skew at
+SS, against 283.9 to 320.2 ps and 36.3 ps with the seven root gates alone. A
+new block that gates its registers the same way should keep its port-loaded
+registers on their own leaf gates and budget about 10 ps of insertion for the
+extra level. Its registers behind two gate levels launch about 45 ps after
+the free-running ones, which the setup aims of the repairs must cover.
+
 Stage margins
 -------------
 
@@ -377,11 +399,17 @@ ASAP7 shader block with those macros.
      - ``pdn.tcl``
      - 40 um array from (20, 20) um, 16 um pads
      - take the parent's real sites
-   * - root clock gates
+   * - root and branch clock gates
      - ``place.tcl``
-     - seven gates fixed beside the ``core_clk`` pin
+     - ten gates fixed beside the ``core_clk`` pin
      - derive. Fixed at the clock entry, they keep the tree's delay behind
        them
+   * - spare cells
+     - ``place.tcl``
+     - 34 groups of 18 cells (inverters, buffers, NAND2, NOR2, an AO22 as
+       the multiplexer, a flop, tie cells), about 1% of the block, in the
+       west strip, the bank channel, the cache strip and by the root gates
+     - derive the regions from where the block's fixes are likely
    * - port buffers
      - ``place.tcl``
      - ``BUFx2`` at every port but the clocks, ``dont_touch``
@@ -396,8 +424,11 @@ ASAP7 shader block with those macros.
      - derive from its own skew target
    * - repair margins, corners
      - ``cts.tcl``, ``route.tcl``
-     - setup 0, hold 5 ps, slow and fast
-     - take. Hold inside a block reads a few ps worse in the parent's flat
+     - setup 30 ps behind the tree and 45 ps on global routes, hold 15 ps,
+       slow and fast
+     - derive from the block's targets at sign-off (here +50 ps of setup and
+       +10 ps of hold). The flow's timing read 12 to 22 ps below sign-off's,
+       and hold inside a block reads 4 to 6 ps worse in the parent's flat
        timing
    * - layer adjustment
      - ``route.tcl``
@@ -405,7 +436,8 @@ ASAP7 shader block with those macros.
      - start here, and lower it on a layer whose global route overflows
    * - ECO trigger and repair rounds
      - ``eco.tcl``
-     - the route stage's margins and corners, at most three rounds
+     - the route stage's setup margin and corners, hold below the block's
+       +10 ps target, at most three rounds
      - take. Where nothing misses, the stage passes the routed database on
        unchanged. A damaged copy of this block's routed database needed two
        rounds (run record *ECO stage on the routed database*)

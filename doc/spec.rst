@@ -548,8 +548,9 @@ the RTL:
   row loads the new warp's row then. Otherwise the row loads only when a pop
   or a clear can change it.
 
-Inferred gates use the x2 gate cell, which drives about 12 flops where the x1
-drives about 6, so a 32-bit row such as a ``WSET`` mask takes three gates.
+Inferred gates use the x2 gate cell, and one gate takes at most 20 register
+bits, so that a 20-bit instruction buffer entry needs one gate and a 32-bit
+row such as a ``WSET`` mask two.
 
 Idle budget by cause
 ~~~~~~~~~~~~~~~~~~~~
@@ -599,6 +600,14 @@ may fall, and the share rises with it: at 10.5 mW it is 9.5 to 10.6%. The
 derivation therefore does not settle the 10% target, and only the idle-power
 check on the routed block does.
 
+The first layout with the three gates measured 1.133 mW with 96 free leaf
+gates, 2% above the top of the range, because each free leaf gate costs more
+than the estimate while the free tree still spans the die. Two gates sat on
+each instruction buffer entry, so the 20-bit limit above took the free leaf
+gates to 55 (52 on ``core_clk``). The release layout measured 0.924 mW in idle
+against 10.766 mW at full load, 8.59% (run record *Branch gates for idle
+power*).
+
 The flops behind no gate are left as they are. Most of them are state that a
 reset clears through the enable (the buffer counts and ready flags, the
 scoreboard live flags, the cache entry flags), the registered copies that S
@@ -616,7 +625,9 @@ the 80 ps skew. The registers behind ``u_gate_sched`` launch the worst setup
 paths of releases 1.0 and 1.1, into the free-running idle detectors, so any
 delay of the gate that the tree does not balance comes off that slack. The
 clock-tree check and the setup report at SS give both figures for the routed
-block.
+block. The release layout measured 284.6 to 327.3 ps of insertion with 42.7 ps
+of skew at SS, and setup from the scheduler's branch into the detectors
+limits the block at +78.1 ps, with the repairs aimed 45 ps above zero.
 
 Clocks and resets
 -----------------
@@ -767,6 +778,17 @@ Signals route on M1 to M7. M8 and M9 carry power only. The grid has followpins
 on the rows, sparse straps on M5 to M7, and a mesh on M8 and M9. Macro grids join
 the macros' M4 supply pins to M5. The block is fed on M9 at the parent's bump
 sites, which the power-grid script lists.
+
+Spare cells sit in the base layers so that a later fix can change metal only.
+After the placement repairs, 34 groups go where fixes are likely: nine in the
+west strip, ten in the bank channel, thirteen in the cache strip and two by
+the root gates. Each group has four inverters, four buffers, three NAND2 and
+three NOR2 gates, an AO22 that makes a multiplexer with one of the inverters
+on its select (the kit has no 2:1 multiplexer), a flop, and a tie-low and a
+tie-high cell, 612 cells in all or about 1% of the block. Inputs are tied,
+outputs open, the flop's clock is tied low, and no spare is in a scan chain.
+They count in the cell count and their leakage in idle power, and the
+hand-off lists each with its master and position.
 
 Budgets
 -------

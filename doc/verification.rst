@@ -62,6 +62,25 @@ Own checks
        counterexamples is found again with its rule set back
      - the counterexample replays themselves, and two runs with the planned
        swap and miss times cut by one cycle
+   * - ``make gate-enable-proof`` (``checks/gate_enables.sby``, in CI)
+     - every register behind a branch gate loads only while its gate is open:
+       the ``gate_*`` assertions of ``rfc_sched`` (29), ``rfc_cache`` and
+       ``rfc_csr`` proved from an unconstrained state, so for every state
+     - ``pick_valid_q``, ``fill_land`` or ``wset_write_q`` taken out of an
+       enable, and the writeback gate's enable tied low (each fails with the
+       assertion of the register group named)
+   * - ``make pin-table-check`` (on the placed DEF in CI, on the final DEF in
+       ``make signoff``)
+     - pins, pin layers, positions, pin order along each side and the outline
+       equal release 1.0's, from the table that ``flow/pin_table.py`` wrote
+       from release 1.0's hand-off LEF
+     - one pin moved by one track, two pins swapped, a renamed pin, a layer
+       change, a taller outline, and files that cannot be read
+   * - ``check_spares`` in ``flow/stage_checks.tcl`` (final stage)
+     - every spare cell that placement listed is still there, with its master
+       and origin
+     - a list with one cell moved, one with a cell that is gone, and a missing
+       list
 
 Testbench
 ---------
@@ -1087,3 +1106,50 @@ Known weaknesses of these checks:
   engine bound, which no run has shown.
 * The netlist simulations of the sign-off have not been run on the ECO's
   bench.
+
+Release 2.0: branch gates
+-------------------------
+
+Release 2.0 keeps every cycle of release 1.1 and moves the registers behind
+three new branch gates (specification, *Clock gating and idle*). The bench and
+the model are release 1.1's and unchanged. Four kinds of evidence hold the
+change:
+
+* The twelve bench runs pass on the new RTL, with the ``gate_*`` assertions of
+  each moved register group active in every run. Each assertion reads the
+  register group's own enable, so it fires the cycle a register would load
+  behind a closed gate, whether or not the ports show it.
+* ``make gate-enable-proof`` proves those assertions from an unconstrained
+  state, so they hold in every state, reachable or not. It ran in 5 seconds
+  and failed with the named assertion on each of four bad copies:
+  ``pick_valid_q``, ``fill_land`` or ``wset_write_q`` taken out of an enable
+  (the three single-term deletions that the independent review found passing
+  all twelve bench runs), and the writeback gate's enable tied low.
+* Sign-off's equivalence and register checks prove the layout's netlist equal
+  to the new RTL, as for every layout.
+* ``make equivalence-1.1`` compares a netlist with release 1.1's RTL, which
+  would settle that the function did not change. On the placed netlist the
+  team's equivalence checker gave no answer within its budget of an hour
+  (exit 2, no relation found between the registers, 15,498 registers without
+  a partner). That comparison is therefore not a pass, and the claim rests on
+  the proof, the assertions and the bench.
+
+Mutants and coverage were run on the new RTL with ``signoff run
+signoff/breithorn_rfc.toml -j 4 --only lock,design,bench,coverage,mutants``.
+Line coverage is 100% (948 of 948) and branch coverage 99.74% (386 of 387,
+the test-mode arm of the reset synchronizer's bypass, as before). All modules
+give 30 of 30 and control logic 19 of 20. The survivor is again
+``rfc_swap.sv`` line 133, the equivalent mutant listed above. One mutant of the
+draw fell on a new enable (``u_csr.wset_enable`` stuck at 0) and was caught by
+``miss``.
+
+Known weaknesses of these checks:
+
+* The proof takes each branch gate as passing a clock edge only while its
+  enable is high. It holds only if the enable meets the gate's setup check,
+  which sign-off times.
+* The equivalence with release 1.1's RTL gave no answer, as said above.
+* ``u_gate_sched`` stays open whenever an active slot holds a head operation,
+  even one that cannot issue, and ``u_gate_wset`` for a whole register-port
+  handshake. The workload's idle window holds neither, so the idle figure is
+  that of a slice with no operation buffered and no register access.
