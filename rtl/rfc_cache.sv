@@ -357,9 +357,10 @@ module rfc_cache #(
   assign clock_enable = wb_write_q || fill_valid || load_a || load_b;
 
   // invariants, once the synchronized reset has acted
-  // Written without $onehot0, which the formal check's front end does not read
-  assert property (@(posedge clk) disable iff (!rst_n) ((match_a & (match_a - 1'b1)) == '0) && ((match_b & (match_b - 1'b1)) == '0)
-                   && ((match_dst & (match_dst - 1'b1)) == '0) && ((match_wb & (match_wb - 1'b1)) == '0))
+  // $countones in place of $onehot0, which the formal check's front end does not read; both leave
+  // unknown bits out
+  assert property (@(posedge clk) disable iff (!rst_n) ($countones(match_a) <= 1) && ($countones(match_b) <= 1)
+                   && ($countones(match_dst) <= 1) && ($countones(match_wb) <= 1))
     else $error("a tag matches more than one entry");
   assert property (@(posedge clk) disable iff (!rst_n) !(request_first && request_rd_a) || ((|match_a) == request_hit_a))
     else $error("predicted hit of source A differs from the tag match");
