@@ -924,7 +924,7 @@ design review describes.
        and decision state, the register block's masks and read word, and the
        writeback's second stage. Each module checks with its own ``gate_*``
        assertions that a register behind a gate loads only while the gate is
-       open. The cache's one-hot invariant is written without ``$onehot0``.
+       open. The cache's one-hot invariant uses ``$countones`` in place of ``$onehot0``.
      - Idle power was 14.34% of full load in release 1.1, of which 0.91 mW fed
        leaf gates straight under the free clock. The change was reviewed as
        R36 to R40 of the design review, and its budget is derived under

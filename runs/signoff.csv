@@ -1,6 +1,7 @@
 name,figure,value
 breithorn_rfc,bench_demotion_after_stall,5
 breithorn_rfc,bench_demotion_wait,5
+breithorn_rfc,bench_engine_busy_cycles,15
 breithorn_rfc,bench_hit_ipc,1
 breithorn_rfc,bench_idle_end_ns,4019.6
 breithorn_rfc,bench_idle_start_ns,3519.65
@@ -12,19 +13,19 @@ breithorn_rfc,bench_uncached_ipc,0.4487
 breithorn_rfc,bench_uncached_ipc_after_reset,0.2384
 breithorn_rfc,bench_uncached_ipc_lat6,0.3114
 breithorn_rfc,bench_uncached_rmw_ipc,0.4023
-breithorn_rfc,cell_area_um2,8368.25
+breithorn_rfc,cell_area_um2,8481.55
 breithorn_rfc,core_area_um2,25917.4
 breithorn_rfc,die_area_um2,27391.7
 breithorn_rfc,excepted_endpoints,3196
 breithorn_rfc,exceptions,10
-breithorn_rfc,hold_slack_ns,0.007821
+breithorn_rfc,hold_slack_ns,0.012323
 breithorn_rfc,max_delays_ns,1.111
 breithorn_rfc,period_ns,1.111
-breithorn_rfc,power_mw,45.2946
-breithorn_rfc,setup_slack_ns,0.066566
-breithorn_rfc,synth_cells,46076
-breithorn_rfc,timed_endpoints,55446
-breithorn_rfc,wire_length_um,524207
+breithorn_rfc,power_mw,44.6648
+breithorn_rfc,setup_slack_ns,0.078127
+breithorn_rfc,synth_cells,47138
+breithorn_rfc,timed_endpoints,54822
+breithorn_rfc,wire_length_um,512509
 breithorn_rfc_eco1,bench_demotion_after_stall,5
 breithorn_rfc_eco1,bench_demotion_wait,5
 breithorn_rfc_eco1,bench_engine_busy_cycles,15
