@@ -3,12 +3,75 @@ Integration notes
 
 Breithorn-RFC is placed four times in each sub-core, next to the lanes, and the
 notes below are what the sub-core needs to know to place, connect, time and
-power it. Figures come from the release run of commit af820bc (run record
+power it. Release 2.0 is the current release, and its figures and changes are
+in the next section. The sections after it were written for release 1.0 and
+still hold for release 2.0 where the next section does not say otherwise.
+Their figures come from the release run of commit af820bc (run record
 *Release 1.0*) unless they name another run. That run signed off the same
 layout, byte for byte, as the full sign-off of commit 7a7aee8 (run record
 *Full sign-off from a clean checkout*), and gave the same figures. Figures
 that go through the SRAMs rest on their placeholder views (see SRAM views
 below) and are estimates.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation from the RTL, with release 1.1's function
+and cycle timing, three more branch gates for idle power and 612 spare cells
+(run records *Branch gates for idle power* and *Release 2.0*). Its ports, pin
+positions, pin order and outline are release 1.0's, checked against a table
+generated from release 1.0's LEF (``make pin-table-check``), so it drops in
+where release 1.0 or 1.1 stood. The layout is new, so the sub-core takes all
+of its views again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 2.0
+   * - setup at SS, functional mode
+     - +66.6 ps
+     - +78.1 ps
+   * - hold at SS, TT, FF
+     - +23.0, +14.0, +7.8 ps
+     - +37.2, +24.0, +12.3 ps
+   * - ``core_clk`` insertion delay at SS, skew
+     - 283.9 to 320.2 ps, 36.3 ps
+     - 284.6 to 327.3 ps, 42.7 ps
+   * - power in the full-load window at TT, SRAMs included
+     - 45.29 mW
+     - 44.66 mW
+   * - idle against full-load standard-cell power
+     - 14.21%
+     - 8.59%
+   * - static IR drop, VDD and VSS
+     - 1.67%
+     - 1.14% and 1.41%
+
+The clock now passes up to three gate levels inside the slice: ten root and
+branch gates in a column at the ``core_clk`` pin, leaf gates that synthesis
+infers, and the registers. The three branch gates hold the scheduler's state,
+the register block's masks and read word, and the writeback's second stage.
+Their enables start at flops inside the slice, so no port reaches a gate near
+the clock pin and the port budgets are unchanged. The sub-core sees the slice's
+clock pin as before, and the insertion figures above are measured the same way,
+from the pin to every register and SRAM clock pin. Only SS was measured for
+release 2.0 (``make clock-tree-check``). The TT and FF figures below are release
+1.0's and were not measured again.
+
+Hold at FF is +12.3 ps at the block level, so about 6 to 8 ps would remain
+after the 4 to 6 ps that flat timing at a parent was seen to lose. The flow
+now aims its hold repairs at 15 ps, and its ECO stage repairs below 10 ps.
+
+The hand-off folder also lists the spare cells (``spare_cells.txt``: name,
+master, origin in um, orientation). They are 34 groups of four inverters, four
+buffers, three NAND2, three NOR2, an AO22 and a flop, each group with a
+tie-low and a tie-high cell, in the west strip, the bank channel, the cache
+strip and by the clock gates. Their inputs and the flop's clock are tied,
+their outputs are open, and the final stage checks that every one is still
+where placement put it. A metal-only fix disconnects a spare's inputs from its
+tie net and wires it in.
 
 Release 1.1
 -----------

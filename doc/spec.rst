@@ -837,10 +837,12 @@ timing across a hierarchy needs a separate run.
 The far corners of the east strip are about 230 um of wire from the clock entry,
 which estimates about 330 ps of insertion at SS against the 350 ps cap. A
 gated flop also sits behind one or two gates (a root or branch gate, then an
-inferred x2 leaf gate), which the wire estimate leaves out. The routed block
-with every gate in place measured 276.7 to 316.2 ps at SS, macros included,
-with 39.6 ps of skew, so the gates fit inside the cap. The tree is built on M5
-and above and the root gates sit next to the entry.
+inferred x2 leaf gate), which the wire estimate leaves out. The first routed
+block with every gate in place measured 276.7 to 316.2 ps at SS, macros
+included, with 39.6 ps of skew, and release 1.0 283.9 to 320.2 ps. Release
+2.0, with up to three gate levels, measured 284.6 to 327.3 ps with 42.7 ps of
+skew, so the gates fit inside the cap. The tree is built on M5 and above and
+the root and branch gates sit next to the entry.
 
 Test
 ----

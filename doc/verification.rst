@@ -76,6 +76,17 @@ Own checks
        from release 1.0's hand-off LEF
      - one pin moved by one track, two pins swapped, a renamed pin, a layer
        change, a taller outline, and files that cannot be read
+   * - ``checks/gated_flops.py`` (``make gated-flops-check``)
+     - at least 90% of the flops sit behind a clock gate, every clock traced
+       to a clock port through buffers, inverters and gates; spare flops
+       (named ``spare_*``) with a tied clock are left out and counted
+     - the routed netlist with one spare flop renamed, whose tied clock then
+       fails the trace (``clock of bogus_west_0_flop not traced``)
+   * - ``checks/idle_power.tcl`` (``make idle-power-check``)
+     - idle standard-cell power at most 10% of full load, and full load at
+       most 11.46 mW, release 1.1's
+     - the release 2.0 layout's own windows with the full-load cap lowered to
+       10.5 mW
    * - ``check_spares`` in ``flow/stage_checks.tcl`` (final stage)
      - every spare cell that placement listed is still there, with its master
        and origin

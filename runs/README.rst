@@ -2,11 +2,12 @@ Runs
 ====
 
 One line for each run that decided something, newest last. ``signoff.csv``
-holds the main figures of the last full sign-off, written by
-``make signoff SIGNOFF_ARGS=--record``, with the bench figures renewed by
-``signoff run signoff/breithorn_rfc.toml --only bench --record`` once the
-bench gained its demotion-wait figures. Sign-off's record check compares later
-runs with it, so it is written again only after a change that moves them. Setup and hold
+holds the main figures of the last full sign-off, release 2.0's, written by
+``make signoff SIGNOFF_ARGS=--record`` (run record *Branch gates for idle
+power*, layout C). Its ``breithorn_rfc_eco1`` rows are release 1.1's ECO
+configuration, which main no longer builds. Sign-off's record check compares
+later runs with it, so it is written again only after a change that moves
+them. Setup and hold
 are at SS with 5% OCV and the specification's uncertainty. Clocks are ideal
 before the clock tree. Overflow is global-route tracks over capacity, DRC the
 router's violations, and area the standard-cell area.
@@ -174,3 +175,35 @@ router's violations, and area the standard-cell area.
      - not read
      - 0 (sign-off drc, both)
      - 14,293 (1.0) and 14,385 (1.1) routed
+   * - ``2026-12-21-branch-gates.rst``, layout A
+     - three branch gates, to GDS, sign-off slack
+     - +37.8 (routed, flow), +50.2 (sign-off)
+     - 0
+     - +16.1 (sign-off, FF)
+     - not read
+     - 0 (router)
+     - 14,544 routed
+   * - ``2026-12-21-branch-gates.rst``, layout B
+     - 20 bits at most behind a leaf gate, to GDS, sign-off slack
+     - +24.5 (routed, flow), +46.5 (sign-off)
+     - 0
+     - +11.6 (sign-off, FF)
+     - not read
+     - 0 (router)
+     - not kept
+   * - ``2026-12-21-branch-gates.rst``, layout C
+     - spare cells and repair aims, to GDS, then ``make signoff`` with ``--record``, SIGNOFF PASS, own checks, hand-off
+     - +60.6 (routed, flow), +78.1 (sign-off)
+     - 0
+     - +12.3 (sign-off, FF)
+     - not read
+     - 0 (sign-off drc)
+     - 14,406 routed
+   * - ``2026-12-21-release-2.0.rst``
+     - full ``make signoff`` with the release bars from a clean checkout of 287c374, SIGNOFF PASS, own checks, hand-off folder with the spare-cell list
+     - +78.1 (sign-off)
+     - 0
+     - +12.3 (sign-off, FF)
+     - not read
+     - 0 (sign-off drc)
+     - 14,406 routed

@@ -9,81 +9,89 @@ sets in and out as warps stall on far loads. It is built flat in ASAP7 for
 
 <img src="doc/layout.png" alt="routed layout" width="210">
 
-The picture shows the routed release 1.0 block (`make picture`), which release 1.1 keeps but for
-under 3% of its cells: the west strip with the
-scheduler, register port and root clock gates, two columns of eight macros
-grouped by lane pair, the channel with the bank registers and crossbar, and
-the cache strip on the east edge.
+The picture shows the routed release 2.0 block (`make picture`): the west strip with the
+scheduler, register port and the column of root and branch clock gates, two columns of eight
+macros grouped by lane pair, the channel with the bank registers and crossbar, and the cache strip
+on the east edge.
 
-**Main builds release 1.1's function from its RTL, on the way to release 2.0.** Release 1.1 was
-release 1.0 with one functional ECO on the routed database: due demotions are served round-robin
-from the slot after the swap engine's last decision, so a due demotion waits at most 51 cycles
-(the specification's scheduler section derives the bound). That change is now part of the RTL
-(`rtl/rfc_sched.sv`), the bench and model check it, and the layout is built from the RTL through
-every stage. The ECO's patch and scripts are retired from main. Release 2.0 is in progress and
-none of its figures are signed off yet. The table gives the two signed-off releases, each from its
-release run: release 1.0 from commit af820bc (`runs/2026-12-20-release.rst`, tag `v1.0`) and
-release 1.1 from commit 39f20e6 (`runs/2026-12-20-release-1.1.rst`, tag `v1.1`). Either is rebuilt
-by checking out its tag and running `make signoff THREADS=8 SIGNOFF_ARGS=--release` there.
+**Release 2.0: SIGNOFF PASS with the release bars.** Release 2.0 is a new implementation from the
+RTL of release 1.1's function. The round-robin demotion that release 1.1 brought in as an ECO is
+part of the RTL, and three branch gates now hold the scheduler's state, the register block's masks
+and read word and the writeback's second stage (specification, *Clock gating and idle*), which
+brings idle power from 14.34% to 8.59% of full load. The layout goes through every stage again,
+wins back the setup margin that the ECO spent, and carries 612 spare cells for metal-only fixes.
+Ports, pin positions, pin order and outline are release 1.0's. The figures below come from
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of commit 287c374 (record
+`runs/2026-12-21-release-2.0.rst`). Later commits change only documents and run records. The tag
+`v2.0` marks the commit that carries this README.
 
-| target | limit | release 1.0 | release 1.1 | source |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | SIGNOFF PASS with `--release`, 30 checks, frozen against 1.0 | `signoff run` |
-| core_clk at SS, setup | 1,111 ps, 5% OCV, 33 ps uncertainty | +66.6 ps WNS, extracted | +7.1 ps | sign-off slack |
-| hold, every corner | not negative | +7.8 ps at FF | +7.8 ps at FF | sign-off slack |
-| outline | at most 27,400 um2 | 123.12 x 222.48 um, 27,392 um2 | the same | sign-off goals, frozen |
-| longest wait of a due demotion (`bench_max_demotion_wait`) | 1.1: at most 51 cycles | 183 | 34 | bench, all runs |
-| hit throughput (`bench_hit_ipc`) | at least 1.0 | 1.0 | 1.0 | bench run `workload` |
-| swap of 4 dirty + 4 live (`bench_max_swap_cycles`) | at most 12 | 9 | 9 | bench, all runs |
-| miss (`bench_max_miss_cycles`) | at most 5 | 5 | 5 | bench, all runs |
-| uncached-destination rate | 4/(7+L) | 0.4487 at L = 2 | 0.4487 | bench run `uncached` |
-| cells | about 50,000, ceiling 100,000 | 46,076 after synthesis, 55,246 placed | 46,054 synthesized for the patch, 56,653 placed | sign-off size |
-| utilization | 48% | 47.9% of the core at the floorplan, 55% routed | 55.5% routed | floorplan check, sign-off |
-| scan chains | at most 600 flops, one clock each | 24 chains of 78 to 539, every chain shifts | the same chains, every chain shifts | floorplan and scan shift checks |
-| insertion delay, skew | 350 ps, 80 ps, macros included | 283.9 to 320.2 ps, 36.3 ps | 284.0 to 320.4 ps, 36.4 ps | clock-tree check |
-| SLVT share | at most 28% | 2.9% | 4.3% | `checks/slvt_share.py` |
-| gated flops | at least 90% | 97.1% | 97.1% | `checks/gated_flops.py` |
-| idle power | at most 15% of full load | 14.21% (1.62 of 11.41 mW at TT) | 14.34% (1.64 of 11.46 mW) | idle-power check |
-| static IR drop | 2.5% per rail | 1.67% | 1.67% | sign-off ir |
-| layer RC against extraction | within 5% | within 4.5% on M2 to M7 | release 1.0's, see below | `checks/layer_rc_table.tcl` |
-| stage setup margins | 56, 44 and 33 ps | +2.2, -27.4 and -23.4 ps | release 1.0's, see below | `checks/stage_margins.py` |
-| reset from an unknown start | no control output unknown | none | none | reset check |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 100% lines, 99.75% branches | the same, on the patched copy | sign-off |
+Releases 1.0 and 1.1 stay buildable from their tags: check out `v1.0` (release run of commit
+af820bc, `runs/2026-12-20-release.rst`) or `v1.1` (release run of commit 39f20e6,
+`runs/2026-12-20-release-1.1.rst`) and run `make signoff THREADS=8 SIGNOFF_ARGS=--release` there
+(`make -j2` for 1.1, which signs off both of its configurations one after the other).
 
-In release 1.1 the ECO's configuration (in the `v1.1` commit) held the layout to release 1.0's
-ports, pins, pin order, outline, placement and clock tree, and its stage margins and layer RC fit
-were release 1.0's, since the ECO went through none of those stages.
+| target | limit | release 1.0 | release 1.1 | release 2.0 | source |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | `--release`, 29 checks | `--release`, 30 checks, frozen against 1.0 | `--release`, 29 checks | `signoff run` |
+| core_clk at SS, setup | 1,111 ps, 5% OCV, 33 ps uncertainty; 2.0: at least +50 ps | +66.6 ps | +7.1 ps | +78.1 ps | sign-off slack and goals |
+| hold | not negative; 2.0: at least +10 ps at FF | +7.8 ps at FF | +7.8 ps at FF | +12.3 ps at FF | sign-off slack and goals |
+| outline | at most 27,400 um2 | 123.12 x 222.48 um, 27,392 um2 | the same | the same, pins and pin order too | sign-off goals, pin table check |
+| longest wait of a due demotion (`bench_max_demotion_wait`) | 1.1 on: at most 51 cycles | 183 | 34 | 34 | bench, all runs |
+| hit throughput (`bench_hit_ipc`) | at least 1.0 | 1.0 | 1.0 | 1.0 | bench run `workload` |
+| swap of 4 dirty + 4 live (`bench_max_swap_cycles`) | at most 12 | 9 | 9 | 9 | bench, all runs |
+| miss (`bench_max_miss_cycles`) | at most 5 | 5 | 5 | 5 | bench, all runs |
+| uncached-destination rate | 4/(7+L) | 0.4487 at L = 2 | 0.4487 | 0.4487 | bench run `uncached` |
+| cells | about 50,000, ceiling 100,000 | 46,076 synthesized, 55,246 placed | 46,054 synthesized, 56,653 placed | 47,138 synthesized, 58,755 routed with 612 spares | sign-off size, SLVT check |
+| utilization | 48% | 47.9% at the floorplan, 55% routed | 55.5% routed | 56% routed | floorplan check, flow |
+| scan chains | at most 600 flops, one clock each | 24 chains of 78 to 539, every chain shifts | the same | 24 chains of 78 to 539, every chain shifts | floorplan and scan shift checks |
+| insertion delay, skew | 350 ps, 80 ps, macros included | 283.9 to 320.2 ps, 36.3 ps | 284.0 to 320.4 ps, 36.4 ps | 284.6 to 327.3 ps, 42.7 ps | clock-tree check |
+| SLVT share | at most 28% | 2.9% | 4.3% | 2.1% | `checks/slvt_share.py` |
+| gated flops | at least 90% | 97.1% | 97.1% | 97.1% | `checks/gated_flops.py` |
+| idle power | 1.x: at most 15%; 2.0: at most 10% of full load | 14.21% (1.62 of 11.41 mW at TT) | 14.34% (1.64 of 11.46 mW) | 8.59% (0.924 of 10.766 mW) | idle-power check |
+| full-load standard-cell power | 2.0: no higher than 1.1 | 11.41 mW | 11.46 mW | 10.77 mW | idle-power check |
+| static IR drop | 2.5% per rail | 1.67% | 1.67% | 1.14% VDD, 1.41% VSS | sign-off ir |
+| layer RC against extraction | within 5% | within 4.5% on M2 to M7 | release 1.0's | within 2.2% on M2 to M7 | `checks/layer_rc_table.tcl` |
+| stage setup margins | 56, 44 and 33 ps | +2.2, -27.4 and -23.4 ps | release 1.0's | -19.3, -5.1 and -16.3 ps | `checks/stage_margins.py` |
+| reset from an unknown start | no control output unknown | none | none | none | reset check |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30, 19 of 20; 100% lines, 99.75% branches | the same | 30 of 30, 19 of 20; 100% lines, 99.74% branches | sign-off |
 
-Listed and open at release 1.1, none of them a failing check (`doc/verification.rst`, the run
+Nothing fails, so `tb/pending` and `signoff/pending` hold no row. The release 2.0 targets beyond
+the limits are sign-off goals (setup and hold, in `signoff/breithorn_rfc.toml`) and own-check
+limits (idle share and full-load cap in the Makefile). The main sign-off figures are recorded in
+`runs/signoff.csv`, against which every later run is compared.
+
+Listed and open at release 2.0, none of them a failing check (`doc/verification.rst`, the run
 records and the integration notes):
 
-* Setup at SS has 7.1 ps in hand in release 1.1, against 66.6 in release 1.0. The round-robin
-  choice lengthens the path from the due flags through the decided slot's first step to the bank
-  wakes, and the ECO stage repairs only to a margin of 0 ps (`runs/2026-12-20-eco1-layout.rst`).
-* Hold at FF has 7.8 ps in hand at the block level in both releases. A parent that times the
-  slice flat was seen to lose 4 to 6 ps, which would leave 1.8 to 3.8 ps.
-* Idle power passes by 0.66 points in release 1.1 (0.79 in 1.0). It is all free clock and
-  leakage, mostly the 323 leaf gates that synthesis puts on the free clock.
-* M7's capacitance estimate sits 4.5% from extraction, against 5%.
+* The function is release 1.1's by the locked bench, the `gate_*` assertions of every moved
+  register group and their proof from an unconstrained state (`make gate-enable-proof`). The
+  team's equivalence checker gave no answer within an hour when comparing the placed netlist with
+  release 1.1's RTL (`make equivalence-1.1`, exit 2), so that comparison is not a pass.
+* The idle figure is that of the workload's idle window, with no operation buffered and no
+  register access. The scheduler's branch gate stays open while an active slot holds a head
+  operation, and the register block's for a whole register-port handshake.
+* The 360 registers behind no gate are unchanged; they cost 0.62 mW of the 0.92 mW in idle.
+* Hold at FF has 12.3 ps in hand at the block level, about 6 to 8 ps after the 4 to 6 ps that a
+  parent timing the slice flat was seen to lose.
+* Insertion delay at TT and FF and the read-back of the hand-off views in a parent were not run
+  again for release 2.0; the integration notes give release 1.0's.
+* The spare flops have their clock tied off. The gated-flop check leaves out flops named `spare_*`
+  whose clock is tied, and still fails on any other tied clock.
 * The wait bound of 51 cycles holds while no fill waits for the cache write port; each such cycle
   adds one. The bench checks every wait against 51 plus those cycles, and the sign-off goal holds
   the longest wait to 51, so a run with heavy writeback pressure could pass the bench and miss the
   goal. No test builds the worst case (34 cycles measured).
-* The changed registers of the ECO are found by random simulation, not by proof; the sign-off's
-  equivalence checks prove the result. The team's equivalence checker gave no answer on the
-  patched netlist within 25 minutes.
-* One mutant of the default draw survives, and it is equivalent. The second draw (`--seed 2`)
-  catches 28 of 30 and 19 of 20 in release 1.0, with one more equivalent survivor and two that the
-  ports cannot show; it was not run on the patched copy.
+* One mutant of the default draw survives, and it is equivalent. The second draw (`--seed 2`) was
+  last run on release 1.0 (28 of 30 and 19 of 20).
 * The control model's cycle timing follows rules settled from the RTL, so it is not an
   independent statement of intent.
 * The SRAMs are the kit's placeholders: typical timing only, assumed power, and empty cells in the
-  GDS. drc is judged on the 60 windows that sign-off draws.
+  GDS. drc is judged on the windows that sign-off draws.
 
 The integration notes (`doc/integration.rst`) tell the sub-core how to place, connect, time and
 power the slice from the hand-off views, and the flow baseline for the other shader blocks is
-`doc/baseline.rst`. Release 1.0 (tag `v1.0`) came from the release run of af820bc
-(`runs/2026-12-20-release.rst`).
+`doc/baseline.rst`. The design review (`doc/design_review.rst`) keeps the faults found in the
+plan and in each release's change, R36 to R40 for release 2.0.
 
 ## Running
 
@@ -92,20 +100,22 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the testbench with its coverage and mutants through the sign-off
-command, the bench in the four-state simulator, then the flow through placement with its stage checks,
-the floorplan and scan check, the equivalence of the placed netlist with the
-RTL, and the sign-off's early checks on the placed DEF. It takes about 10
-minutes.
+command, the proof of the branch-gate enables, the bench in the four-state
+simulator, then the flow through placement with its stage checks, the
+floorplan and scan check, the pin table check, the equivalence of the placed
+netlist with the RTL, and the sign-off's early checks on the placed DEF. It
+takes about 10 minutes.
 
 `make signoff` builds everything from the committed files (synthesis, the
 layout stages, the ECO stage on the routed database, the GDS and the hand-off
 views) and then signs the block off, followed by the project's own checks:
-the power sources against the grid, insertion and skew with the macros'
-clock pins, the per-layer RC table against extraction, the stage margins, the
+the power sources against the grid, the pins and outline against release
+1.0's pin table, insertion and skew with the macros' clock pins, the per-layer RC table against extraction, the stage margins, the
 SLVT share, the gated-flop share, idle against full-load power, a scan shift
 through every chain and a four-state reset simulation, and last completes the
-hand-off folder. A sign-off run takes about 25 GB at its peak and, for release
-1.0, 75 minutes from a clean checkout with `THREADS=8`. The block is flat, so
+hand-off folder, which also lists the spare cells. A sign-off run takes about
+25 GB at its peak and, for release 1.0, 75 minutes from a clean checkout with
+`THREADS=8`. The block is flat, so
 its sign-off timing is its flat timing. Other targets: `make synth`,
 `make place`, `make eco` (the ECO stage, which repairs the routed database
 where extracted timing or a limit misses, and otherwise passes it on
@@ -124,7 +134,8 @@ The project needs the machine's `signoff` command, which is the project's
 sign-off, and the team's synthesis, layout, simulation and equivalence tools,
 which `tools/` names and describes (`tools/README.rst`). Open tools do the
 rest: OpenROAD and Verilator, Tcl 8.6 and Python 3, KLayout for the GDS,
-ImageMagick's `convert` for the picture, and rumur for `make model`. The ASAP7
+ImageMagick's `convert` for the picture, Yosys and SymbiYosys for the proof of
+the gate enables, and rumur for `make model`. The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7` as installed.
 
 ## Contents
