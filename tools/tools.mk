@@ -56,6 +56,14 @@ equivalence: $(TECH_DIR)/settings.tcl
 	cd $$(realpath $(EQCHECK_DIR)) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 	  echo "eqcheck of $(EQ_NETLIST): exit $$status"; exit $$status; }
 
+# Equivalence of two releases' RTL, unit by unit and then the top
+RELEASE_EQ_BUDGET_S ?= 900
+.PHONY: release-equivalence
+release-equivalence: $(TECH_DIR)/settings.tcl
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) $(PYTHON) tools/release_equivalence.py --old $(RELEASE_EQ_OLD) --new $(RELEASE_EQ_NEW) \
+	  --files $(RTL_FILES) --top $(RTL_TOP) --gates $(RELEASE_EQ_GATES) --inline $(RELEASE_EQ_INLINE) \
+	  --settings $(TECH_DIR)/settings.tcl --budget $(RELEASE_EQ_BUDGET_S) --out $(RELEASE_EQ_DIR)
+
 # The bench in the four-state simulator
 .PHONY: sim-bench
 sim-bench:
