@@ -220,6 +220,21 @@ equivalence-1.1:
 	for file in $(RTL_FILES); do git show $(RELEASE_1_1_RTL_COMMIT):$$file > $(RELEASE_1_1_RTL)/$$(basename $$file); done
 	$(MAKE) equivalence EQCHECK_DIR=build/eqcheck_1_1 EQ_REFERENCE_FILES="$(addprefix $(RELEASE_1_1_RTL)/,$(notdir $(RTL_FILES)))"
 
+# Release 2.0's RTL against release 1.1's, unit by unit and then the top. Each new branch gate is
+# given as its unit, free clock, gated clock and enable, so that the check reads the gated registers
+# as enabled ones on the free clock. At the top the modules of unchanged files are black boxes, but
+# the clock gate wrapper stays in, because its library cell is what the check reads as an enable.
+# RELEASE_2_0_RTL can name another folder, such as a mutant.
+RELEASE_2_0_RTL ?= rtl
+RELEASE_2_0_GATES := rfc_sched:clk:branch_clk:branch_enable rfc_cache:clk:wb_clk:wb_enable rfc_csr:core_clk:wset_clk:wset_enable
+EQUIVALENCE_2_0_1_1_DIR ?= build/equivalence_2_0_1_1
+.PHONY: equivalence-2.0-1.1
+equivalence-2.0-1.1: $(TECH_DIR)/settings.tcl
+	rm -rf $(EQUIVALENCE_2_0_1_1_DIR) && mkdir -p $(EQUIVALENCE_2_0_1_1_DIR)/release_1_1
+	for file in $(RTL_FILES); do git show $(RELEASE_1_1_RTL_COMMIT):$$file > $(EQUIVALENCE_2_0_1_1_DIR)/release_1_1/$$(basename $$file); done
+	$(MAKE) release-equivalence RELEASE_EQ_OLD=$(EQUIVALENCE_2_0_1_1_DIR)/release_1_1 RELEASE_EQ_NEW=$(RELEASE_2_0_RTL) \
+	  RELEASE_EQ_GATES="$(RELEASE_2_0_GATES)" RELEASE_EQ_INLINE=rfc_clock_gate RELEASE_EQ_DIR=$(EQUIVALENCE_2_0_1_1_DIR)
+
 # Proof that every register behind a branch gate loads only while its gate is open
 FORMAL_DIR := build/formal
 .PHONY: gate-enable-proof
