@@ -180,6 +180,9 @@ handoff: $(HANDOFF_DIR)/manifest.rst
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt $<
 	@tail -1 $(HANDOFF_DIR)/stage_margins.txt
 
+# The STATUS gate-bits ECO of release 2.1, ahead of the sign-off and CI rules that name its files
+include eco/eco2.mk
+
 # Checks and views of the placed block
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
 	$(OPENROAD) -exit checks/floorplan_check.tcl 2>&1 | tee $(PNR_DIR)/logs/floorplan_check.log

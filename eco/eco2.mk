@@ -1,0 +1,180 @@
+# Release 2.1: the STATUS gate-bits ECO on the routed release 2.0 database, for the Makefile to include
+#
+# The release 2.0 RTL, model and bench stay as they are. The patch is applied to a copy of them in
+# build/eco2/src, which the ECO's design description and sign-off configuration point at.
+
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCH := eco/status_gates.patch
+ECO2_DESIGN := eco/breithorn_rfc_eco2.json
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_PNR_DIR := $(ECO2_DIR)/pnr
+ECO2_SOURCES := $(wildcard rtl/*.sv model/*.sv model/*.svh tb/*.sv tb/*.svh)
+
+.PHONY: eco2-source eco2-synth
+
+# Patched copy
+# The copy is made again when the patch or a source changes content; files that come out the same
+# keep their dates, so that nothing downstream reruns for a date alone.
+$(eval $(call stamp,$(ECO2_DIR)/source.sha256,$(ECO2_PATCH) $(ECO2_SOURCES)))
+$(ECO2_SRC)/applied: $(ECO2_DIR)/source.sha256
+	rm -rf $(ECO2_DIR)/src.new
+	mkdir -p $(ECO2_DIR)/src.new
+	cp -r rtl model tb $(ECO2_DIR)/src.new/
+	cd $(ECO2_DIR)/src.new && git apply --verbose -p1 $(CURDIR)/$(ECO2_PATCH)
+	mkdir -p $(ECO2_SRC)
+	cd $(ECO2_DIR)/src.new && find . -type f | while read -r file; do \
+	  mkdir -p $(CURDIR)/$(ECO2_SRC)/$$(dirname $$file); \
+	  cmp -s $$file $(CURDIR)/$(ECO2_SRC)/$$file || cp $$file $(CURDIR)/$(ECO2_SRC)/$$file; \
+	done
+	rm -rf $(ECO2_DIR)/src.new
+	touch $@
+eco2-source: $(ECO2_SRC)/applied
+
+# Synthesis of the patched copy, with the release's script and settings
+# A make of its own runs the release's synthesis rules on the copy; its content stamp decides
+# whether synthesis runs again. Its netlist is what the sign-off's equiv check compares the
+# ECO's layout with.
+.PHONY: $(ECO2_SYNTH_DIR)/$(DESIGN).v
+ifneq ($(SYNTH_DIR),$(ECO2_SYNTH_DIR))
+$(ECO2_SYNTH_DIR)/$(DESIGN).v: $(ECO2_SRC)/applied $(TECH_FILES)
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO2_SYNTH_DIR) DESIGN_JSON=$(ECO2_DESIGN) synth
+endif
+eco2-synth: $(ECO2_SYNTH_DIR)/$(DESIGN).v
+
+# Commit that an ECO step ran from
+ECO2_ORIGIN_DIR := $(ECO2_DIR)/origin
+eco2_record_origin = @mkdir -p $(ECO2_ORIGIN_DIR) && echo "$$(git rev-parse HEAD 2>/dev/null || echo unknown)" \
+  "$$(git status --porcelain 2>/dev/null | grep -q . && echo dirty || echo clean)" > $(ECO2_ORIGIN_DIR)/$(1)
+
+# Start: the signed-off release 2.0 database, copied only when its content changes
+$(ECO2_PNR_DIR)/release_2_0.odb: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(@D)/logs
+	cmp -s $< $@ || cp $< $@
+
+# Rewiring onto the spare cells, and routing of the changed nets in a scratch copy
+ECO2_EDIT := $(addprefix $(ECO2_PNR_DIR)/,eco2_connected.def eco2_scratch.def eco2_cells.txt eco2_nets.txt)
+$(eval $(call stamp,$(ECO2_PNR_DIR)/eco2_status.sha256,flow/eco2_status.tcl flow/settings/eco2.tcl $(LAYOUT_COMMON) \
+  $(ECO2_PNR_DIR)/release_2_0.odb $(PNR_DIR)/spare_cells.txt))
+$(ECO2_EDIT) &: $(ECO2_PNR_DIR)/eco2_status.sha256
+	PNR_DIR=$(ECO2_PNR_DIR) $(PNR) -exit flow/eco2_status.tcl 2>&1 | tee $(ECO2_PNR_DIR)/logs/eco2_status.log
+	$(call eco2_record_origin,edit)
+
+$(ECO2_PNR_DIR)/eco2_patched.def: $(ECO2_EDIT) flow/eco2_splice.py
+	$(PYTHON) flow/eco2_splice.py $(ECO2_PNR_DIR)/eco2_connected.def $(ECO2_PNR_DIR)/eco2_scratch.def \
+	  $(ECO2_PNR_DIR)/eco2_nets.txt --out $@
+
+# The spliced layout as the ECO database, with its rule check, timing and spare list
+$(eval $(call stamp,$(ECO2_PNR_DIR)/6_eco.sha256,flow/eco2_finish.tcl flow/settings/eco2.tcl flow/settings/route.tcl \
+  $(LAYOUT_COMMON) $(ECO2_PNR_DIR)/eco2_patched.def $(PNR_DIR)/spare_cells.txt))
+$(ECO2_PNR_DIR)/6_eco.odb $(ECO2_PNR_DIR)/6_eco.def $(ECO2_PNR_DIR)/spare_cells.txt &: $(ECO2_PNR_DIR)/6_eco.sha256
+	PNR_DIR=$(ECO2_PNR_DIR) $(PNR) -exit flow/eco2_finish.tcl 2>&1 | tee $(ECO2_PNR_DIR)/logs/eco2_finish.log
+	$(call eco2_record_origin,eco)
+
+# Final DEF and views, by the flow's own final stage
+ECO2_VIEW_DIR := $(ECO2_PNR_DIR)/views
+$(eval $(call stamp,$(ECO2_PNR_DIR)/6_final.sha256,flow/final.tcl $(LAYOUT_COMMON) $(ECO2_PNR_DIR)/6_eco.odb \
+  $(ECO2_PNR_DIR)/spare_cells.txt))
+$(ECO2_PNR_DIR)/final.def $(ECO2_VIEW_DIR)/$(DESIGN).v $(ECO2_VIEW_DIR)/$(DESIGN).sdc $(ECO2_VIEW_DIR)/$(DESIGN).spef \
+    $(ECO2_VIEW_DIR)/$(DESIGN).lef $(ECO2_PNR_DIR)/6_final.odb &: $(ECO2_PNR_DIR)/6_final.sha256
+	PNR_DIR=$(ECO2_PNR_DIR) $(PNR) -exit flow/final.tcl 2>&1 | tee $(ECO2_PNR_DIR)/logs/6_final.log
+	$(call eco2_record_origin,final)
+
+$(ECO2_PNR_DIR)/final.gds: $(ECO2_PNR_DIR)/final.def flow/gds_merge.py $(TECH_DIR)/settings.tcl
+	klayout -b -r flow/gds_merge.py -rd def_file=$< -rd settings=$(TECH_DIR)/settings.tcl -rd gds=$@ \
+	  2>&1 | tee $(ECO2_PNR_DIR)/logs/gds_merge.log
+	$(call eco2_record_origin,gds)
+
+.PHONY: eco2-layout
+eco2-layout: $(ECO2_PNR_DIR)/final.gds $(ECO2_VIEW_DIR)/$(DESIGN).spef
+
+# Timing views and mode constraints of the ECO's layout, one session each as for the release
+$(ECO2_VIEW_DIR)/$(DESIGN)_%.lib: $(ECO2_PNR_DIR)/6_final.odb $(ECO2_VIEW_DIR)/$(DESIGN).spef flow/timing_view.tcl $(LAYOUT_COMMON)
+	PNR_DIR=$(ECO2_PNR_DIR) VIEW_CORNER=$* $(PNR) -exit flow/timing_view.tcl 2>&1 | tee $(ECO2_PNR_DIR)/logs/view_$*.log
+	$(call eco2_record_origin,view_$*)
+
+$(ECO2_VIEW_DIR)/$(DESIGN)_%.sdc: $(ECO2_PNR_DIR)/6_final.odb $(ECO2_VIEW_DIR)/$(DESIGN).spef flow/mode_sdc.tcl \
+    constraints/%.sdc $(LAYOUT_COMMON)
+	PNR_DIR=$(ECO2_PNR_DIR) VIEW_MODE=$* $(PNR) -exit flow/mode_sdc.tcl 2>&1 | tee $(ECO2_PNR_DIR)/logs/sdc_$*.log
+	$(call eco2_record_origin,sdc_$*)
+.SECONDARY: $(VIEW_CORNERS:%=$(ECO2_VIEW_DIR)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(ECO2_VIEW_DIR)/$(DESIGN)_%.sdc)
+
+# Hand-off of release 2.1
+# The same views as the release's, from the ECO's database, and the spare list with the cells that
+# the ECO used. Stage margins belong to a layout that went through placement, tree and global
+# routing, which the ECO did not, so its margins file says so, and the manifest names the ECO.
+ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff
+ECO2_SIGNOFF_DIR := build/signoff/$(DESIGN)_eco2
+ECO2_HANDOFF_VIEWS := $(addprefix $(ECO2_HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef $(VIEW_CORNERS:%=_%.lib) \
+  $(VIEW_MODES:%=_%.sdc)) $(HANDOFF_TECH:%=$(ECO2_HANDOFF_DIR)/tech/%) $(ECO2_HANDOFF_DIR)/spare_cells.txt
+
+$(ECO2_HANDOFF_DIR)/%.sdc: $(ECO2_VIEW_DIR)/%.sdc
+	@mkdir -p $(@D)
+	@! grep -nE '$(NOT_STANDALONE)' $< || { echo "handoff: $< sources a file, names a path or a corner's library"; exit 1; }
+	cp $< $@
+
+$(ECO2_HANDOFF_DIR)/%: $(ECO2_VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_HANDOFF_DIR)/spare_cells.txt: $(ECO2_PNR_DIR)/spare_cells.txt $(ECO2_PNR_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_HANDOFF_DIR)/$(DESIGN).gds: $(ECO2_PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_HANDOFF_DIR)/tech/%: $(TECH_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_HANDOFF_DIR)/stage_margins.txt:
+	@mkdir -p $(@D)
+	echo "stage margins: not measured, since the ECO has no placement, clock tree or global-route stage of its own; release 2.0's hand-off gives those of the layout it started from" > $@
+	$(call eco2_record_origin,stage_margins)
+
+$(ECO2_SIGNOFF_DIR)/report.json:
+	@echo "handoff: no sign-off report $@: run make signoff first"; exit 1
+
+$(ECO2_HANDOFF_DIR)/manifest.rst: $(ECO2_HANDOFF_VIEWS) $(ECO2_HANDOFF_DIR)/stage_margins.txt flow/handoff_manifest.py \
+    $(ECO2_SIGNOFF_DIR)/report.json FORCE
+	@[ $(ECO2_SIGNOFF_DIR)/report.json -nt $(ECO2_PNR_DIR)/final.def ] || { echo "handoff: sign off the ECO's layout first"; exit 1; }
+	$(PYTHON) flow/handoff_manifest.py --design $(DESIGN) --handoff $(ECO2_HANDOFF_DIR) --origins $(ECO2_ORIGIN_DIR) \
+	  --final-stamp $(ECO2_PNR_DIR)/6_final.sha256 --signoff $(ECO2_SIGNOFF_DIR)/report.json --out $@.part
+	{ cat $@.part; echo; echo "Release 2.1"; echo "-----------"; echo; \
+	  echo "These views are release 2.1: release 2.0 with the STATUS gate-bits ECO, a change of metal"; \
+	  echo "and via layers M1 to M4 only. The patch \`\`eco/status_gates.patch\`\` was mapped onto spare cells"; \
+	  echo "of the routed release 2.0 database by \`\`flow/eco2_status.tcl\`\`; no cell was added, removed,"; \
+	  echo "moved or resized. Ports, pins, outline, clock tree and the base layers are release 2.0's, and"; \
+	  echo "\`\`spare_cells.txt\`\` marks the spare cells that the ECO used."; } > $@
+	rm $@.part
+
+.PHONY: eco2-handoff
+eco2-handoff: $(ECO2_HANDOFF_DIR)/manifest.rst
+	@ls -l $(ECO2_HANDOFF_VIEWS) $<
+
+# Own checks of the ECO's layout, as for the release. The stage margins and the layer RC fit
+# judge the stages of a layout built from the floorplan, which the ECO has not, so they are the
+# release's alone.
+ECO2_CHECKS := eco2-power-sources-check eco2-pin-table-check eco2-clock-tree-check eco2-slvt-share-check \
+  eco2-gated-flops-check eco2-idle-power-check eco2-scan-shift-check eco2-reset-x-check
+.PHONY: $(ECO2_CHECKS)
+eco2-power-sources-check: $(PNR_DIR)/bump_sites.txt
+	diff <(grep '^sources\.' $<) <(grep '^sources\.' signoff/$(DESIGN)_eco2.toml) \
+	  && echo "power sources: PASS, as in $<" || { echo "power sources: FAIL, signoff/$(DESIGN)_eco2.toml differs from $<"; exit 1; }
+eco2-pin-table-check: $(ECO2_PNR_DIR)/final.def
+	$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$<
+eco2-clock-tree-check: $(ECO2_PNR_DIR)/final.def $(ECO2_VIEW_DIR)/$(DESIGN).spef
+	CLOCK_TREE_DEF=$(ECO2_PNR_DIR)/final.def CLOCK_TREE_SPEF=$(ECO2_VIEW_DIR)/$(DESIGN).spef \
+	  $(OPENROAD) -exit checks/clock_tree.tcl 2>&1 | tee $(ECO2_PNR_DIR)/logs/clock_tree_check.log
+eco2-slvt-share-check: $(ECO2_PNR_DIR)/final.def
+	$(PYTHON) checks/slvt_share.py $<
+eco2-gated-flops-check: $(ECO2_VIEW_DIR)/$(DESIGN).v
+	$(MAKE) --no-print-directory gated-flops-check GATED_NETLIST=$< POWER_DIR=$(ECO2_DIR)/power
+eco2-idle-power-check: $(ECO2_VIEW_DIR)/$(DESIGN).v $(ECO2_VIEW_DIR)/$(DESIGN).spef $(ECO2_VIEW_DIR)/$(DESIGN).sdc
+	$(MAKE) --no-print-directory idle-power-check POWER_NETLIST=$< POWER_DIR=$(ECO2_DIR)/power POWER_BENCH=$(ECO2_DESIGN)
+eco2-scan-shift-check: $(ECO2_VIEW_DIR)/$(DESIGN).v $(PNR_DIR)/scan_chains.txt
+	$(MAKE) --no-print-directory scan-shift-check SCAN_NETLIST=$< SCAN_DIR=$(ECO2_DIR)/scan
+eco2-reset-x-check: $(ECO2_VIEW_DIR)/$(DESIGN).v
+	$(MAKE) --no-print-directory reset-x-check RESET_X_NETLIST=$< RESET_X_DIR=$(ECO2_DIR)/reset_x

@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+"""Splice the wiring of the ECO's routed nets from the scratch DEF into the edited release DEF."""
+
+import argparse
+import re
+import sys
+
+
+def net_entries(lines):
+    """Start and end line of every entry in the NETS section, by net name."""
+    entries = {}
+    inside = False
+    name = None
+    for number, line in enumerate(lines):
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        stripped = line.strip()
+        if stripped.startswith("- "):
+            name = stripped.split()[1]
+            start = number
+        if name is not None and stripped.endswith(";"):
+            entries[name] = (start, number)
+            name = None
+    return entries
+
+
+def routing_of(text):
+    """The regular wiring of one net entry, from its first ROUTED to the end of the entry."""
+    match = re.search(r"\+ ROUTED (.*?)\s*;\s*$", text, re.S)
+    if not match:
+        return None
+    wiring = match.group(1)
+    if re.search(r"(^|\s)\+ ", wiring):
+        raise ValueError("attributes follow the wiring")
+    return wiring
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("connected", help="DEF of the edited database, routed nets without wires")
+    parser.add_argument("scratch", help="DEF of the scratch copy with the routed nets' wiring")
+    parser.add_argument("nets", help="list of nets and how the ECO routes them")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    plan = {}
+    with open(args.nets) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                name, how = line.split()
+                plan[name] = how
+
+    with open(args.connected) as handle:
+        connected = handle.readlines()
+    with open(args.scratch) as handle:
+        scratch = handle.readlines()
+    connected_entries = net_entries(connected)
+    scratch_entries = net_entries(scratch)
+
+    # Vias that the router made in the scratch copy must already be in the edited DEF
+    def vias(lines):
+        names = set()
+        inside = False
+        for line in lines:
+            if line.startswith("VIAS "):
+                inside = True
+            elif line.startswith("END VIAS"):
+                break
+            elif inside and line.strip().startswith("- "):
+                names.add(line.split()[1])
+        return names
+    missing = vias(scratch) - vias(connected)
+    if missing:
+        sys.exit(f"eco2_splice: vias of the scratch copy not in the edited DEF: {sorted(missing)}")
+
+    replacements = {}
+    for name, how in plan.items():
+        if name not in connected_entries or name not in scratch_entries:
+            sys.exit(f"eco2_splice: net {name} missing from a DEF")
+        start, end = scratch_entries[name]
+        new_wiring = routing_of("".join(scratch[start:end + 1]))
+        if new_wiring is None:
+            sys.exit(f"eco2_splice: the router left {name} without wiring")
+        start, end = connected_entries[name]
+        entry = "".join(connected[start:end + 1])
+        old_wiring = routing_of(entry)
+        if how == "routed":
+            if old_wiring is not None:
+                sys.exit(f"eco2_splice: {name} still has wiring in the edited DEF")
+            entry = re.sub(r"\s*;\s*$", f"\n      + ROUTED {new_wiring} ;\n", entry)
+        elif how == "branch":
+            if old_wiring is None:
+                sys.exit(f"eco2_splice: {name} lost its wiring in the edited DEF")
+            # A via that the branch draws where the release's wiring already has it would be a second
+            # cut on the same spot, so it is left out.
+            old_statements = {" ".join(part.split()) for part in re.split(r"\bNEW\b", old_wiring)}
+            statements = [" ".join(part.split()) for part in re.split(r"\bNEW\b", new_wiring)]
+            added = [part for part in statements if part not in old_statements]
+            if not added:
+                sys.exit(f"eco2_splice: the branch of {name} adds no wiring")
+            entry = re.sub(r"\s*;\s*$", "".join(f"\n      NEW {part}" for part in added) + " ;\n", entry)
+        else:
+            sys.exit(f"eco2_splice: unknown plan {how} for {name}")
+        replacements[start] = (end, entry)
+
+    with open(args.out, "w") as handle:
+        number = 0
+        while number < len(connected):
+            if number in replacements:
+                end, entry = replacements[number]
+                handle.write(entry)
+                number = end + 1
+            else:
+                handle.write(connected[number])
+                number += 1
+    print(f"eco2_splice: {sum(how == 'routed' for how in plan.values())} nets routed, "
+          f"{sum(how == 'branch' for how in plan.values())} branches added, {args.out}")
+
+
+if __name__ == "__main__":
+    main()
