@@ -254,11 +254,9 @@ mid-handshake can take a stale acknowledge for the next request.
    * - 0x11
      - ``STATUS``
      - read
-     - see bits
-     - bits 15:0 active warps, bits 20:16 pending warp count, bits 25:21
-       gate open for banks 0 to 3 and the swap engine; 0x03F0_0000 at the
-       end of a core reset (16 pending warps, every gate open), and the gate
-       bits clear once ``IDLE_CFG`` cycles pass with no work
+     - 0x03F0_0000
+     - active warps, pending warp count and the enables of nine clock
+       gates, see below
    * - 0x12
      - ``ERROR``
      - read, write 1 to clear
@@ -285,6 +283,77 @@ Any other address reads 0, ignores a write and sets ``ERROR`` bit 3.
      - a register-port access to an unmapped address
 
 A flag set and a write clearing it in one cycle leave it set.
+
+``STATUS`` is sampled in the cycle in which the read is performed. Each gate
+bit is that gate's enable in this cycle, so it is 1 exactly when the gate
+passes the edge that performs the read. Cycle ``W`` is a writeback's port
+cycle, and R is the operation's read stage (see the pipeline in :doc:`spec`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bits
+     - field
+     - value
+   * - 15:0
+     - active warps
+     - bit ``w`` is 1 while warp ``w`` holds a slot
+   * - 20:16
+     - pending warp count
+     - 16 minus the number of active warps
+   * - 24:21
+     - gates of banks 0 to 3 (``u_gate_bank0`` to ``u_gate_bank3``)
+     - 1 while the bank's idle detector holds its gate open. It opens in the
+       cycle after a request and closes after ``IDLE_CFG`` cycles with no
+       request and no work
+   * - 25
+     - swap engine gate (``u_gate_swap``)
+     - 1 while the engine's idle detector holds its gate open, with the same
+       timing
+   * - 26
+     - write-around queue gate (``u_gate_queue``)
+     - 1 when a writeback to an uncached register is pushed (its cycle
+       ``W+2``) or a queue entry is in use, up to and including its retiring
+       cycle
+   * - 27
+     - cache gate (``u_gate_cache``)
+     - 1 when a cache entry or an operand register loads: a writeback to a
+       cached register in ``W+2``, a fill on the cache write port, a source
+       that hits in the operation's first R cycle, or a missed source in the
+       cycle in which its bank word reaches the operand register
+   * - 28
+     - scheduler gate (``u_gate_sched``)
+     - 1 when any term of its enable in the branch-gate table of :doc:`spec`
+       holds, among them an active slot with an operation at its head, a
+       scoreboard clear, a promotion candidate, a possible swap decision, and
+       a ``ld_stall`` or ``ld_wake`` sampled at the edge before, also one
+       that the slice ignores
+   * - 29
+     - writeback gate (``u_gate_wb``)
+     - 1 when a writeback was taken at the edge before (its cycle ``W+1``),
+       whether it is then written or dropped
+   * - 31:30
+     - reserved
+     - 0
+
+Release 2.1 adds bits 29:26, and release 2.0 reads 0 in them. The register
+block's own gate (``u_gate_wset``) is open during every access and is not
+reported.
+
+At the end of a core reset ``STATUS`` reads 0x03F0_0000: 16 pending warps, the
+five detectors open, since they reset open, and bits 29:26 low. The first read
+after a core reset is performed in the cycle that the fourth edge with
+``core_rst_n`` high ends. By then the synchronized reset that holds the
+queue's gate open has risen (at the second edge), the scheduler's registered
+copy of it has fallen (at the third), and nothing has been pushed, issued or
+filled. Only the lanes and the load unit can set a bit in that read: a
+writeback taken at the third edge (``ld_drained`` high at the second) sets bit
+29, and a stall or wake sampled at the third edge sets bit 28, even one that
+the slice ignores because it has not yet seen ``ld_drained`` high. With no
+work the detector bits clear 10 cycles after the reset. A register-port reset
+does not reach any ``STATUS`` bit, because they all belong to the core. While
+``cfg_rst_n`` is asserted no read is returned, and a read that the core side
+performs in that time is dropped.
 
 Requests that meet
 ------------------
@@ -349,6 +418,13 @@ Requests that meet
        issues either way
    * - pending warp with far-load count zero and an empty buffer
      - never promoted
+   * - ``STATUS`` read in the cycle in which a gate opens, the first cycle
+       with its enable high
+     - the gate's bit reads 1, since the gate passes the edge that performs
+       the read
+   * - ``STATUS`` read in the cycle in which a gate closes, the first cycle
+       with its enable low
+     - the gate's bit reads 0. A read performed one cycle earlier reads 1
 
 Resets
 ------

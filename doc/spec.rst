@@ -521,6 +521,20 @@ warps. A writeback that arrives while ``u_gate_wb`` is closed is therefore
 captured as before, and its second stage loads at the next edge, when the
 registered ``wb_valid`` has opened the gate.
 
+``STATUS`` shows the gate enables of the cycle in which a read is performed:
+the five detectors in bits 25:21 and, from release 2.1, the queue's root gate
+and the cache, scheduler and writeback branch gates in bits 26 to 29
+(:doc:`interface` gives the bits, their reset value and the cycle of each
+term). ``u_gate_wset`` is open during every register access and is not
+reported. During a core reset the queue's enable is high from the reset's
+assertion and the scheduler's from the cycle after its first edge, through the
+registered reset, so that the queue's clear and the far-load counts see an
+edge. The queue's term falls with the synchronized reset at the second edge
+with ``core_rst_n`` high and the scheduler's at the third. The cache and
+writeback enables are built from flops that the reset clears, so all four
+enables are low when the first read after a reset is performed, unless the
+lanes or the load unit sent an event at the third edge.
+
 Leaf gates, inferred by synthesis from register enables, cover each cache entry
 by lane, the operand registers, the instruction buffers, the scoreboard, the
 queue entries, the ``WSET`` registers, the writeback registers, and in the

@@ -1164,3 +1164,207 @@ Known weaknesses of these checks:
   even one that cannot issue, and ``u_gate_wset`` for a whole register-port
   handshake. The workload's idle window holds neither, so the idle figure is
   that of a slice with no operation buffered and no register access.
+
+Release 2.1: STATUS gate bits
+-----------------------------
+
+Release 2.1 reports four more clock-gate enables in ``STATUS`` bits 29:26: the
+write-around queue's root gate and the cache, scheduler and writeback branch
+gates (:doc:`interface`, register port). As for release 1.1, the RTL, model
+and bench of release 2.0 stay as they are, the change to all three is the
+patch in ``eco/``, and everything in this section runs on the copy that make
+builds from it.
+
+The control model predicts the four bits from its own state, with the terms
+that the specification gives for each enable. It needed one register more,
+the crossbar's third miss stage, which marks the cycle in which a missed
+source's bank word enters its operand register. Everything else it already
+stepped, so no bit is taken from the RTL. The model sets the four enables in
+each edge before it performs a register access, so a read compares them in the
+cycle of the access. Because the bench compares ``csr_rdata`` with the model
+in every ``cfg_clk`` cycle, every ``STATUS`` read of every run now checks bits
+29:26 as well.
+
+The background reader still starts a read only when bits 25:0 change. The
+enables change in most cycles of traffic, so a read at each of their changes
+would keep the port busy and move every test's own accesses. The twelve runs
+therefore read ``STATUS`` at the same changes as in release 2.0 (the same
+count in every run's log), and their stimulus is unchanged. ``csr_check``
+takes an optional mask for bits 29:26 and checks that bits 31:30 are 0, and
+the idle check at the end of most tests now expects all nine gate bits low.
+
+The directed checks run at the end of ``registers`` and alone as
+``+test=status_gates``. They are not a thirteenth run, because the sign-off
+allows twelve (``signoff run --only design`` with the extra entry failed:
+``13 runs (at most 12)``). Each read is placed: the test lists its events
+(or an operation to offer) at cycles counted from now, raises the request at
+once or one or two ``cfg_clk`` cycles later, and takes from the model the core
+cycle in which the access was performed. That lag seeds the next read, because
+the two clocks drift. Each expectation is worked out from the cycle of the
+access and the cycles in which the events went out, with the rules of the
+interface page, and not from the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - expected, at ``d`` cycles after the event
+   * - reset value
+     - a read put on the port during a core reset, with nothing, a stall and
+       a wake of one warp, a dropped writeback, or an old stall and writeback
+       that hold ``ld_drained`` low, at the third edge
+     - performed in the cycle that the fourth edge ends; 0x03F0_0000,
+       0x13F0_0000, 0x23F0_0000 and 0x13F0_0000, and ``ERROR`` 0, 0, 2, 0
+   * - writeback gate
+     - a writeback with no result due, ``d`` = -1 to 3
+     - bit 29 only at ``d`` = 1, the other gate bits 0
+   * - scheduler gate and detectors
+     - a stall and a wake of one pending warp in one cycle, ``d`` = -1 to 13
+     - bit 28 only at ``d`` = 1, bits 25:21 all 1 for ``d`` = 2 to 11
+       (``IDLE_CFG`` 10) and 0 otherwise
+   * - cache gate, writeback
+     - a result to a cached register, ``d`` = -1 to 4
+     - bit 29 at 1, bits 28 and 27 at 2, nothing at 3
+   * - queue gate
+     - a result to an uncached register, full mask and one split lane pair
+     - bit 26 for ``d`` = 2 to 4 (2 to 6 when the row is merged), bit 28 at
+       the retiring cycle, 4 (6)
+   * - cache gate, operands
+     - a read of two hits, two misses in two banks, and a hit and a miss,
+       ``d`` counted from the cycle ``t`` in which it is taken
+     - bit 28 at ``t+1``, bit 27 at ``t+2`` for a hit and ``t+5`` for a miss
+   * - writeback burst
+     - sixteen results to cached registers of four warps in sixteen
+       cycles, read at 0, 1, 2, 9, 16, 17 and 18 after the first
+     - bit 29 for 1 to 16, bits 28 and 27 for 2 to 17, bit 26 never
+   * - swap
+     - a pending warp's first operation, so that an idle warp gives up its
+       slot, read from 3 before to 12 after the decision
+     - bits 29 and 26 low, bit 28 high from 2 before to 2 after, bit 25 high
+       from the decision to 6 after, and some read sees bit 27 (fills)
+   * - register-port reset
+     - ``cfg_rst_n`` asserted once the request has reached the core side, so
+       the core performs the read in the reset, placed in the cycle after a
+       dropped writeback
+     - no acknowledge; the next read, on a quiet slice, reads all gate bits
+       low, and reads in ``W+2`` and ``W+1`` read bit 29 low and high
+
+A table of named cases makes the run fail when a sweep missed its cycle, for
+example when no read landed in the cycle in which a gate opens or closes.
+
+Runs
+~~~~
+
+The sign-off's own bench, coverage and mutants ran on the patched copy with
+``signoff run signoff/breithorn_rfc_eco2.toml -j 4 --only
+design,bench,coverage,mutants --out build/signoff/eco2_function``, after
+``make eco2-source``: SIGNOFF PARTIAL with all four groups passed. All twelve
+runs passed in Verilator. Line coverage is 100% (948 of 948) and branch
+coverage 99.74% (386 of 387, the test-mode arm of the reset synchronizer's
+bypass), as in release 2.0. All modules give 30 of 30 (one more proved
+equivalent, one set aside by rule) and control logic 19 of 20, with
+``rfc_swap.sv`` line 133 again the one survivor, the equivalent mutant listed
+above.
+
+No mutant of the draw fell on the new lines, so we changed them by hand in
+copies of the patched RTL and ran the twelve runs and ``+test=status_gates``
+in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the copy
+     - runs that fail
+   * - bit 26, 27, 28 or 29 stuck at 0 or at 1 (eight copies)
+     - ``registers`` and ``status_gates`` in every copy, and 8 to 11 of the
+       other eleven runs. ``workload`` passes with bit 26 or bit 29 stuck at
+       0, ``miss`` and ``swap`` with bit 27 stuck at 0, ``reset_cfg`` and
+       ``swap`` with bit 29 stuck at 0
+   * - bits 26 and 27 swapped, or bits 28 and 29 swapped
+     - ``registers`` and ``status_gates``, and all other runs except ``miss``
+       with 28 and 29 swapped
+   * - the four enables read a cycle late
+     - all thirteen
+   * - the release 2.0 RTL (bits 29:26 read 0)
+     - all thirteen
+
+Every check that the patch adds was seen to fail on a bad input in the
+four-state simulator, with ``+test=status_gates`` and the bench's limit of 12
+failures raised so that the later checks still ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+   * - the bits of each placed read after a pulse, an operand, a burst and a
+       register-port reset
+     - release 2.0 RTL, the enables a cycle late, bits 28 and 29 swapped and
+       bit 29 stuck at 1 (every case), bits 26 and 27 swapped (the cache,
+       queue, operand and burst cases)
+   * - the reset values
+     - release 2.0 RTL (three of the four), the enables a cycle late (two),
+       bits 28 and 29 swapped (three), and RTL that performs the read a cycle
+       early (two)
+   * - the quiet reads, before the sweeps and first after a register-port
+       reset
+     - bit 29 stuck at 1, and a read word with bit 30 set
+   * - detector bits 25:21 after a load event, and the engine's gate in a swap
+     - bits 25:21 read a cycle late
+   * - bits 31:30 and the idle check's mask of bits 29:26
+     - a read word with bit 30 set, and bit 29 stuck at 1
+   * - the reset read performed in the fourth cycle
+     - a bench that raises the read only after the reset has ended
+   * - ``ERROR`` after the dropped writebacks
+     - RTL whose dropped writeback sets no flag
+   * - scheduler high and writeback and queue low in a swap
+     - release 2.0 RTL and the enables a cycle late; the swapped pairs
+   * - the handshake of a placed read (no acknowledge, acknowledge held)
+     - RTL that never performs a ``STATUS`` read, and RTL whose acknowledge
+       never falls
+   * - a placed read cannot reach far enough back
+     - ``core_clk`` at 5 ns
+   * - the set-up checks (register cached, promotion after the first
+       operation, request at the core side, read performed in the reset)
+     - a bench with warp 0's mask 0, with an active warp as the swap's new
+       warp, and with ``cfg_rst_n`` asserted before the request
+   * - cases not reached
+     - release 2.0 RTL, the swapped pairs, the late enables, and the bench
+       changes for the reset, the swap and the register-port reset
+
+The four-state simulator was run the way ``make sim-bench`` runs it, through
+``tools/sim_bench.sh``, from a folder whose ``design.json`` is the ECO's
+design description, since the script reads no other. All twelve runs passed,
+and so did all 36 runs from random two-state starts (seeds 1 to 3, as ``make
+sim-bench-random``). The script gives the simulator no timescale, so the
+bench's delays round to whole nanoseconds there and ``core_clk`` runs at 2 ns
+against 10 ns on ``cfg_clk``. The placed reads measured a lag of 10 core
+cycles there, against 14 in Verilator. With ``--timescale 1ns/1ps`` added by
+hand the twelve runs and ``+test=status_gates`` passed as well.
+
+Known weaknesses of these checks:
+
+* The model's four enables are written from the specification's terms, which
+  were taken from the RTL, so a fault that both share shows in neither. The
+  directed checks are independent of the model only for the pulses they
+  build. The scheduler's terms for the candidate, the fill list and a
+  possible decision are held to the model alone, except in the five cycles
+  around a swap decision.
+* The background reader does not start a read on a change of bits 29:26, so
+  the existing runs compare those bits only at reads that a change of bits
+  25:0 or a test starts, not in every cycle.
+* The directed checks run inside ``registers``. A failure there stops the
+  run, so the register-port checks before them and the gate checks share one
+  verdict in the sign-off's report.
+* The detector checks run only at the reset threshold of 10. The swap checks
+  hold bit 27 only to being seen once, and its exact cycles to the model.
+* In Verilator 5.046 a counter local to the swap task lost its increments
+  across the task's waits, while the four-state simulator kept them. The
+  check now counts through the table of cases, and the cause was not found.
+* ``tools/sim_bench.sh`` takes no design description and runs without a
+  timescale, as said above, so ``make sim-bench`` cannot check the ECO's copy
+  and its runs use a clock ratio that the sign-off's runs do not.
+* The netlist simulations of the sign-off, the timing of the new paths from
+  the enables to the read word and the ECO's layout were not part of these
+  runs.

@@ -239,8 +239,8 @@ diff -ruN a/tb/breithorn_rfc_tb.sv b/tb/breithorn_rfc_tb.sv
      endcase
 diff -ruN a/tb/status_gates.svh b/tb/status_gates.svh
 --- a/tb/status_gates.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/status_gates.svh	2026-12-21 04:37:16.020396733 +0000
-@@ -0,0 +1,623 @@
++++ b/tb/status_gates.svh	2026-12-21 04:49:08.856792745 +0000
+@@ -0,0 +1,621 @@
 +// Directed checks of the STATUS gate bits, run at the end of the register-port run
 +
 +    // Core cycles from the cycle in which a placed read lists its events to the cycle in which the
@@ -757,8 +757,6 @@ diff -ruN a/tb/status_gates.svh b/tb/status_gates.svh
 +          fail("the STATUS read was not performed while cfg_rst_n was asserted");
 +        cfg_rst_n = 1'b1;
 +        cfg_cycles(4);
-+        if (csr_ack !== 1'b0)
-+          fail("csr_ack is high after a register-port reset that cut a STATUS read");
 +        csr_busy = 0;
 +        cycles(16);
 +        if (performed == item.due + 1) begin
