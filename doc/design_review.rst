@@ -482,3 +482,93 @@ were in the budget, the insertion argument and the evidence.
        release 2.0 netlist with release 1.1's RTL.
      - ``make gate-enable-proof``, seen failing on each of the three surviving
        mutants; ``make equivalence-1.1``; the assertions in every bench run
+
+Release 2.1 review
+------------------
+
+The ``STATUS`` gate bits of release 2.1 (interface, *Register port*) were
+reviewed by a reviewer who had the requirements, the specification's *Clock
+gating and idle* and *Clocks and resets* sections, the interface's register
+port, the proposal and the patch, and who read the release 2.0 RTL and netlist
+and the ECO's cell list and new paths where the documents left a question open.
+The reviewer worked seven cases through them, some in two small testbenches of
+its own on the patched RTL: each gate's opening and closing cycle, a core reset
+and the first read after it, a register-port reset, a writeback burst and a
+swap, scan shift and capture, the scheduler bit in an idle slice, and the new
+paths of the ECO's layout. All of them held except a read that meets a core
+reset, and the other faults were in how the documents state the bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R41
+     - A ``STATUS`` read whose request has crossed when ``core_rst_n`` falls
+       is still performed at the next edge. The queue's enable includes the
+       synchronized reset, which asserts at once, so bit 26 reads 1 with the
+       queue empty, and either value when the fall reaches the read register
+       within its setup time. The reviewer's testbench read 0x0410_0000 on a
+       quiet slice, where the read without the reset gives 0x0010_0000. The
+       documents said that a request waits during a core reset, and the bit
+       26 row left the reset term out.
+     - minor
+     - The bit keeps the reset term. The cfg side takes the word at least two
+       ``cfg_clk`` edges later, so a metastable capture settles first. The
+       interface gives the reset term in the bit 26 row, the outcome under
+       *Register port*, *Requests that meet* and ``core_rst_n`` alone, and
+       the specification's reset paragraph names the exception.
+     - directed reads with ``core_rst_n`` falling in the cycle of the
+       performing edge at five offsets, alone and in a stream of dropped
+       writebacks, against the same reads without the reset
+       (``+test=status_gates``, run at the end of ``registers``), seen
+       failing when it expects 0 in bit 26 and on RTL whose bit 26 leaves
+       the reset term out
+   * - R42
+     - Bit 28 could not be predicted cycle by cycle. Its row named only some
+       terms of the scheduler's enable, and the specification's table, which
+       said that the interface gives the cycle of each term, gave none. An
+       uncached writeback at ``W`` on a quiet slice reads bit 28 high in its
+       retiring cycle, and neither document said so. The table's "captured
+       load event" read as a taken event, while the enable also takes one
+       that the slice ignores.
+     - minor
+     - The bit 28 row lists every term with its cycle, and the
+       specification's table says a sampled ``ld_stall`` or ``ld_wake``.
+     - the expected values of ``+test=status_gates`` compared with the
+       rewritten row, and the model's enable, built from the same terms, in
+       every ``STATUS`` read of the twelve runs
+   * - R43
+     - With ``test_mode`` high every gate passes every edge through its test
+       pin, while the bits still show the functional enables, so "1 exactly
+       when the gate passes the edge that performs the read" was false.
+     - editorial
+     - The sentence is limited to functional mode, and the interface says
+       what the bits show in test mode.
+     - review of the text
+   * - R44
+     - A warp demoted for a far load waits pending with its operations
+       buffered. Once the detectors have closed, all nine gate bits read 0
+       while that work is held, so software that reads nine zeros as an idle
+       slice is wrong.
+     - editorial
+     - A sentence under the bit table says that the gate bits show clock
+       activity and not that the slice has no work.
+     - review of the text
+   * - R45
+     - "The detector bits clear 10 cycles after the reset" gave no edge. With
+       ``IDLE_CFG`` at 10, a read performed at the 12th edge with
+       ``core_rst_n`` high still reads bits 25:21 set, and one at the 13th
+       reads them clear. The edges at which the queue's and the scheduler's
+       reset terms fall were given in both the specification and the
+       interface.
+     - editorial
+     - The interface gives the detectors' closing edge and every reset edge
+       of the enables, and the specification refers to it.
+     - directed reads at the 12th and 13th edges after a core reset
+       (``+test=status_gates``), seen failing when it expects the detectors
+       closed at the 12th

@@ -285,9 +285,12 @@ Any other address reads 0, ignores a write and sets ``ERROR`` bit 3.
 A flag set and a write clearing it in one cycle leave it set.
 
 ``STATUS`` is sampled in the cycle in which the read is performed. Each gate
-bit is that gate's enable in this cycle, so it is 1 exactly when the gate
-passes the edge that performs the read. Cycle ``W`` is a writeback's port
-cycle, and R is the operation's read stage (see the pipeline in :doc:`spec`).
+bit is that gate's enable in this cycle. In functional mode (``test_mode``
+low) a gate bit is therefore 1 exactly when the gate passes the edge that
+performs the read. In test mode every gate passes every edge through its test
+pin, while the bits still show the functional enables. Cycle ``W`` is a
+writeback's port cycle, R is the operation's read stage and ``D`` is a swap
+decision's cycle (see the pipeline and the decision timing in :doc:`spec`).
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +317,10 @@ cycle, and R is the operation's read stage (see the pipeline in :doc:`spec`).
      - write-around queue gate (``u_gate_queue``)
      - 1 when a writeback to an uncached register is pushed (its cycle
        ``W+2``) or a queue entry is in use, up to and including its retiring
-       cycle
+       cycle, and while the synchronized core reset is asserted. That reset
+       term rises as soon as ``core_rst_n`` falls, not at an edge, and stays
+       high through the cycle that the second edge with ``core_rst_n`` high
+       ends
    * - 27
      - cache gate (``u_gate_cache``)
      - 1 when a cache entry or an operand register loads: a writeback to a
@@ -323,11 +329,31 @@ cycle, and R is the operation's read stage (see the pipeline in :doc:`spec`).
        cycle in which its bank word reaches the operand register
    * - 28
      - scheduler gate (``u_gate_sched``)
-     - 1 when any term of its enable in the branch-gate table of :doc:`spec`
-       holds, among them an active slot with an operation at its head, a
-       scoreboard clear, a promotion candidate, a possible swap decision, and
-       a ``ld_stall`` or ``ld_wake`` sampled at the edge before, also one
-       that the slice ignores
+     - 1 when any term of its enable holds. The terms, with their cycles:
+
+       * an active slot whose warp has an operation in its buffer, from
+         ``t+1`` for an operation taken in cycle ``t``
+       * the scoreboard clear of a writeback that is written into the cache
+         (a cached register or a pinned entry), in ``W+2``
+       * the scoreboard clear of a write-around, in the entry's retiring
+         cycle (``W+4``, or ``W+6`` with a read-modify-write, when the bank
+         is free)
+       * a slot's fresh cycle ``D+1`` after a demotion, promotion or give-up
+         decided in ``D``
+       * a fill, in its cycle on the cache write port
+       * the registered core reset, from the cycle after the first edge with
+         ``core_rst_n`` low through the cycle that the third edge with
+         ``core_rst_n`` high ends
+       * a ``ld_stall`` or ``ld_wake`` sampled at the edge before, also one
+         that the slice ignores
+       * a possible engine decision: the engine idle and clocked while a
+         demotion is due, a pinned entry's load has landed, or an empty slot
+         or an idle warp meets the promotion candidate. Every decision cycle
+         ``D`` is one of these
+       * the promotion candidate, in every cycle after one in which a pending
+         warp is ready, so from ``D-2`` at the latest before a promotion, and
+         for as long as a ready warp waits for a slot
+       * the fill-list pick, in the cycle after each candidate cycle
    * - 29
      - writeback gate (``u_gate_wb``)
      - 1 when a writeback was taken at the edge before (its cycle ``W+1``),
@@ -336,6 +362,10 @@ cycle, and R is the operation's read stage (see the pipeline in :doc:`spec`).
      - reserved
      - 0
 
+All nine gate bits can read 0 while the slice holds work, for example while
+warps wait for far loads after the detectors have closed, so they show clock
+activity and not that the slice has no work.
+
 Release 2.1 adds bits 29:26, and release 2.0 reads 0 in them. The register
 block's own gate (``u_gate_wset``) is open during every access and is not
 reported.
@@ -343,17 +373,29 @@ reported.
 At the end of a core reset ``STATUS`` reads 0x03F0_0000: 16 pending warps, the
 five detectors open, since they reset open, and bits 29:26 low. The first read
 after a core reset is performed in the cycle that the fourth edge with
-``core_rst_n`` high ends. By then the synchronized reset that holds the
-queue's gate open has risen (at the second edge), the scheduler's registered
-copy of it has fallen (at the third), and nothing has been pushed, issued or
-filled. Only the lanes and the load unit can set a bit in that read: a
-writeback taken at the third edge (``ld_drained`` high at the second) sets bit
-29, and a stall or wake sampled at the third edge sets bit 28, even one that
-the slice ignores because it has not yet seen ``ld_drained`` high. With no
-work the detector bits clear 10 cycles after the reset. A register-port reset
-does not reach any ``STATUS`` bit, because they all belong to the core. While
-``cfg_rst_n`` is asserted no read is returned, and a read that the core side
-performs in that time is dropped.
+``core_rst_n`` high ends. By then the reset terms of bits 26 and 28 have
+fallen, and nothing has been pushed, issued or filled. Only the lanes and the
+load unit can set a bit in that read: a writeback taken at the third edge
+(``ld_drained`` high at the second) sets bit 29, and a stall or wake sampled
+at the third edge sets bit 28, even one that the slice ignores because it has
+not yet seen ``ld_drained`` high. With no work, and ``IDLE_CFG`` at its reset
+value of 10, the detectors' enables stay high through the cycle that the 12th
+edge with ``core_rst_n`` high ends. A read performed at the 12th edge reads
+bits 25:21 set, and one performed at the 13th reads them clear.
+
+A read whose request has crossed to the core side when ``core_rst_n`` falls
+(the synchronized request level is high, so the next edge performs the read)
+is still performed at that edge, and the registers reset at the same edge. It
+returns bits 25:0 and 29:27 as they stood before the reset, and bit 26 reads
+1, since the queue's gate opens as soon as the synchronized reset asserts. If
+``core_rst_n`` falls so late in that cycle that the change reaches the read
+register within its setup time before the edge, bit 26 can read either value.
+For example, with warp 0 alone in a slot on a quiet slice, such a read returns
+0x040F_0001, where the same read without the reset returns 0x000F_0001.
+
+A register-port reset does not reach any ``STATUS`` bit, because they all
+belong to the core. While ``cfg_rst_n`` is asserted no read is returned, and a
+read that the core side performs in that time is dropped.
 
 Requests that meet
 ------------------
@@ -425,6 +467,11 @@ Requests that meet
    * - ``STATUS`` read in the cycle in which a gate closes, the first cycle
        with its enable low
      - the gate's bit reads 0. A read performed one cycle earlier reads 1
+   * - ``STATUS`` read and a core reset, with ``core_rst_n`` falling in the
+       cycle that the edge performing the read ends
+     - the read is performed and acknowledged. Bits 25:0 and 29:27 read as
+       before the reset and bit 26 reads 1, or either value when the fall
+       reaches the read register within its setup time
 
 Resets
 ------
@@ -435,9 +482,13 @@ Resets
   value becomes undefined. The register block returns to its reset values. A
   register-port access that has been acknowledged completes its handshake
   normally, because the core side's synchronizer, acknowledge and read word
-  are not reset. A request that arrives during the reset waits and is
-  performed after it, with the reset values. The core is out of reset from
-  the third rising edge of ``core_clk`` with ``core_rst_n`` high. Because the
+  are not reset. A request that has crossed to the core side when
+  ``core_rst_n`` falls is still performed at the next edge, the edge at which
+  the registers reset. A read then returns the registers as they stood before
+  the reset (``STATUS`` as the register port section gives it), and a write
+  is undone by the reset. A request that crosses later waits and is
+  performed after the reset, with the reset values. The core is out of reset
+  from the third rising edge of ``core_clk`` with ``core_rst_n`` high. Because the
   slice cannot tell a result of an operation taken before the reset from that
   of a new operation with the same warp and destination (see :doc:`ordering`),
   it then waits for ``ld_drained``. The first sample of ``ld_drained`` that

@@ -461,8 +461,9 @@ each under an ``rfc_idle`` detector with a threshold of 5 to 10 cycles from
 and no work, and a request opens it with its first clock edge at the end of the
 cycle after the request. The detectors run on the free clock and reset open, so
 every unit behind them is clocked from the second edge of a core reset and its
-synchronous reset acts. With no work the gates close again 10 cycles after the
-reset, at the reset threshold. A bank's requests are a predicted miss in S, a queue
+synchronous reset acts. With no work the gates close again after the reset
+threshold of 10 idle cycles (:doc:`interface` gives the edge, under the
+register port). A bank's requests are a predicted miss in S, a queue
 entry for the bank, any captured load event, and a swap or late drain that
 still has to use the bank. The engine's requests are a captured load event, a
 decision, and the waiting work listed under the swap engine. The queue's gate
@@ -497,9 +498,10 @@ each is open in every cycle in which a register behind it can load:
        load bits, the slot rows, cached masks and warps, the far-load
        counts, the age order and the fill list
      - a slot with a valid head, a scoreboard clear from the cache or the
-       queue, a slot in its fresh cycle, a fill landing, a captured load
-       event or the registered core reset, a possible engine decision
-       (``swap_may_start``), a promotion candidate or a fill list pick
+       queue, a slot in its fresh cycle, a fill landing, a sampled
+       ``ld_stall`` or ``ld_wake`` (taken or ignored) or the registered core
+       reset, a possible engine decision (``swap_may_start``), a promotion
+       candidate or a fill list pick
    * - ``u_gate_wset``
      - the ``WSET`` masks, their registered warp index and the read word
      - the synchronized request level or the registered ``WSET`` strobe
@@ -512,7 +514,7 @@ Each term covers one or more of the leaf enables behind the gate. A head
 operation can only be granted from a slot whose head is valid, a scoreboard row
 changes only on a grant or a clear, and a decision needs ``swap_may_start``,
 which already stands for every decision taken from flops. The far-load counts
-load on a captured stall or wake and on the registered reset, and the fill list
+load on a sampled stall or wake and on the registered reset, and the fill list
 steps on the candidate and pick flags. The gates add no cycle to any path.
 Registers that load from an input port in the same cycle stay under leaf gates
 on the free clock: the instruction buffers and their heads (``issue_valid``),
@@ -526,14 +528,12 @@ the five detectors in bits 25:21 and, from release 2.1, the queue's root gate
 and the cache, scheduler and writeback branch gates in bits 26 to 29
 (:doc:`interface` gives the bits, their reset value and the cycle of each
 term). ``u_gate_wset`` is open during every register access and is not
-reported. During a core reset the queue's enable is high from the reset's
-assertion and the scheduler's from the cycle after its first edge, through the
-registered reset, so that the queue's clear and the far-load counts see an
-edge. The queue's term falls with the synchronized reset at the second edge
-with ``core_rst_n`` high and the scheduler's at the third. The cache and
-writeback enables are built from flops that the reset clears, so all four
-enables are low when the first read after a reset is performed, unless the
-lanes or the load unit sent an event at the third edge.
+reported. During a core reset the queue's enable is held high by the
+synchronized reset and the scheduler's by the registered reset, so that the
+queue's clear and the far-load counts see an edge. The cache and writeback
+enables are built from flops that the reset clears. The edges at which these
+reset terms rise and fall, and what a read that meets a core reset returns,
+are given once, in :doc:`interface` under the register port.
 
 Leaf gates, inferred by synthesis from register enables, cover each cache entry
 by lane, the operand registers, the instruction buffers, the scoreboard, the
@@ -655,7 +655,9 @@ once and releases it two clock edges later. Every other flop uses a synchronous
 reset or none. The core logic is out of reset from the third rising edge of
 ``core_clk`` at which ``core_rst_n`` is high. While the core is in reset,
 ``issue_ready`` is low, writebacks and load events are ignored, and a
-register-port request waits.
+register-port request waits. The one exception is a request that has already
+crossed to the core side when ``core_rst_n`` falls, which the next edge still
+performs (:doc:`interface`, *Resets*).
 
 A core reset does not reach the lanes or the load unit, which may still send
 results, stalls and wakes of operations taken before it. The slice cannot tell
@@ -945,3 +947,13 @@ design review describes.
        leaf gates straight under the free clock. The change was reviewed as
        R36 to R40 of the design review, and its budget is derived under
        *Clock gating and idle*.
+   * - Release 2.1, as a patch to the release 2.0 RTL that make applies to a
+       copy, and a metal-only ECO of the routed release 2.0 layout that maps
+       it onto spare cells: ``STATUS`` bits 29:26 report the enables of the
+       write-around queue's root gate and the cache, scheduler and writeback
+       branch gates (the top and ``rfc_csr`` only, no new register or port).
+       ``rtl/`` still builds release 2.0.
+     - In release 2.0 ``STATUS`` reported only the five gates under an idle
+       detector, so the queue's gate and the three branch gates could not be
+       read at the register port. The change was reviewed as R41 to R45 of
+       the design review, and :doc:`verification` gives its checks.

@@ -1204,6 +1204,19 @@ the two clocks drift. Each expectation is worked out from the cycle of the
 access and the cycles in which the events went out, with the rules of the
 interface page, and not from the model.
 
+A read that meets a core reset needs the reset inside one cycle, which the lag
+cannot promise. Those reads are placed from the request instead: once the
+model shows the request through the first synchronizer stage, the read is
+performed at the second edge after, and ``core_rst_n`` falls at a fraction of
+the cycle that this edge ends. A fraction in the low phase counts from the
+bench's own step at the falling edge, so that the bench sees the reset after
+its checks of that cycle. Bit 29 cannot be placed on that cycle in advance, so
+the second variant sends a dropped writeback in every cycle from the request
+on, and the reset discards the rest. For the detector reads after a reset, the
+release of ``core_rst_n`` is placed from the lag of a read without a reset just
+before, and a read that lands on another edge is checked all the same and the
+placement is tried again, at most eight times.
+
 .. list-table::
    :header-rows: 1
 
@@ -1249,6 +1262,19 @@ interface page, and not from the model.
        dropped writeback
      - no acknowledge; the next read, on a quiet slice, reads all gate bits
        low, and reads in ``W+2`` and ``W+1`` read bit 29 low and high
+   * - read against a core reset
+     - warp 0 alone in a slot on a quiet slice; ``core_rst_n`` falls at 0.1,
+       0.3, 0.5, 0.7 and 0.9 of the cycle whose ending edge performs the
+       read, alone and in a stream of dropped writebacks; the same two reads
+       without the reset
+     - performed at that edge and acknowledged; 0x040F_0001 and 0x240F_0001
+       (bits 25:0 and 29:27 as before the reset, bit 26 1), 0x000F_0001 and
+       0x200F_0001 without the reset; ``ERROR`` 0 after the reset
+   * - detectors after a core reset
+     - a quiet slice, with the release placed so that the read is performed
+       at the 12th and then the 13th edge with ``core_rst_n`` high
+     - 0x03F0_0000 at the 12th edge and 0x0010_0000 at the 13th (``IDLE_CFG``
+       at its reset value of 10)
 
 A table of named cases makes the run fail when a sweep missed its cycle, for
 example when no read landed in the cycle in which a gate opens or closes.
@@ -1260,12 +1286,18 @@ The sign-off's own bench, coverage and mutants ran on the patched copy with
 ``signoff run signoff/breithorn_rfc_eco2.toml -j 4 --only
 design,bench,coverage,mutants --out build/signoff/eco2_function``, after
 ``make eco2-source``: SIGNOFF PARTIAL with all four groups passed. All twelve
-runs passed in Verilator. Line coverage is 100% (948 of 948) and branch
-coverage 99.74% (386 of 387, the test-mode arm of the reset synchronizer's
-bypass), as in release 2.0. All modules give 30 of 30 (one more proved
-equivalent, one set aside by rule) and control logic 19 of 20, with
-``rfc_swap.sv`` line 133 again the one survivor, the equivalent mutant listed
-above.
+runs passed in Verilator, with ``core_rst_n`` low for 0.06 to 1.96% of a run
+(the reads against a core reset put the top of that range in ``registers``).
+Line coverage is 100% (948 of 948) and branch coverage 99.74% (386 of 387,
+the test-mode arm of the reset synchronizer's bypass), as in release 2.0. All
+modules give 30 of 30 (one more proved equivalent, one set aside by rule) and
+control logic 19 of 20, with ``rfc_swap.sv`` line 133 again the one survivor,
+the equivalent mutant listed above.
+
+In that ``registers`` run the ten reads against a core reset returned
+0x040F_0001 and 0x240F_0001 at every fraction. The detector reads after a
+reset took three placements: the first landed on the fifth edge (0x03F0_0000,
+as expected there), then the 12th (0x03F0_0000) and the 13th (0x0010_0000).
 
 No mutant of the draw fell on the new lines, so we changed them by hand in
 copies of the patched RTL and ran the twelve runs and ``+test=status_gates``
@@ -1332,6 +1364,32 @@ failures raised so that the later checks still ran:
    * - cases not reached
      - release 2.0 RTL, the swapped pairs, the late enables, and the bench
        changes for the reset, the swap and the register-port reset
+   * - bit 26 reads 1 in a read against a core reset
+     - a bench that expects 0 there, and RTL whose bit 26 leaves out the
+       reset term (every fraction, alone and in the stream)
+   * - bits 25:0 and 29:27 as before the reset in that read
+     - RTL that does not perform an access once the synchronized reset has
+       asserted, so the read waits out the reset (every fraction)
+   * - the same read without a reset
+     - bit 26 stuck at 1
+   * - the read performed at the second edge after the first synchronizer
+       stage, and the reset in the cycle of the read
+     - a bench that waits for the synchronized level instead, and a bench
+       that lets one more edge pass before the reset falls
+   * - ``ERROR`` after a read against a core reset
+     - a bench that expects the dropped writebacks' flag after the reset
+   * - the request at the core side, and the handshake of a read against a
+       core reset (no acknowledge, acknowledge held before and after)
+     - a bench that never raises the request, and RTL whose acknowledge
+       never falls
+   * - detector bits at the 12th and 13th edges after a core reset
+     - a bench that expects them clear at the 12th, and bit 26 stuck at 1
+   * - the release cannot be placed early enough
+     - ``core_clk`` at 5 ns
+   * - the cases of the reads against a core reset and of the detector
+       reads not reached
+     - the bench that expects them clear at the 12th, RTL that waits out the
+       reset, and bit 26 stuck at 1
 
 The four-state simulator was run the way ``make sim-bench`` runs it, through
 ``tools/sim_bench.sh``, from a folder whose ``design.json`` is the ECO's
@@ -1340,8 +1398,12 @@ and so did all 36 runs from random two-state starts (seeds 1 to 3, as ``make
 sim-bench-random``). The script gives the simulator no timescale, so the
 bench's delays round to whole nanoseconds there and ``core_clk`` runs at 2 ns
 against 10 ns on ``cfg_clk``. The placed reads measured a lag of 10 core
-cycles there, against 14 in Verilator. With ``--timescale 1ns/1ps`` added by
-hand the twelve runs and ``+test=status_gates`` passed as well.
+cycles there, against 14 in Verilator. At that precision only the fractions
+0.5 and 0.7 place a reset against a read, both at the falling edge, and the
+bench notes the other three as skipped. With ``--timescale 1ns/1ps`` added by
+hand the twelve runs and ``+test=status_gates`` passed as well, with all five
+fractions placed. In every four-state run the detector reads landed on the
+12th and 13th edges at the first placement.
 
 Known weaknesses of these checks:
 
@@ -1365,6 +1427,13 @@ Known weaknesses of these checks:
 * ``tools/sim_bench.sh`` takes no design description and runs without a
   timescale, as said above, so ``make sim-bench`` cannot check the ECO's copy
   and its runs use a clock ratio that the sign-off's runs do not.
+* The simulations have no delays, so a fall of ``core_rst_n`` within the
+  read register's setup time, where bit 26 can read either value, is not
+  simulated. The offsets only show that every fall inside the cycle gives 1.
+* The detector reads after a reset are placed from a lag that, in Verilator,
+  moved by several core cycles from one read to the next, so they may need
+  several placements, and eight that all miss the 12th or the 13th edge fail
+  the run.
 * The netlist simulations of the sign-off, the timing of the new paths from
   the enables to the read word and the ECO's layout were not part of these
   runs.

@@ -239,8 +239,8 @@ diff -ruN a/tb/breithorn_rfc_tb.sv b/tb/breithorn_rfc_tb.sv
      endcase
 diff -ruN a/tb/status_gates.svh b/tb/status_gates.svh
 --- a/tb/status_gates.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/status_gates.svh	2026-12-21 04:49:08.856792745 +0000
-@@ -0,0 +1,621 @@
++++ b/tb/status_gates.svh	2026-12-21 05:24:53.203929754 +0000
+@@ -0,0 +1,848 @@
 +// Directed checks of the STATUS gate bits, run at the end of the register-port run
 +
 +    // Core cycles from the cycle in which a placed read lists its events to the cycle in which the
@@ -277,8 +277,11 @@ diff -ruN a/tb/status_gates.svh b/tb/status_gates.svh
 +    // Reads STATUS with events and operations placed at cycles counted from the cycle in which they
 +    // are listed. The request goes on the port raise_after cfg_clk cycles later. Gives the word, the
 +    // cycle in which the core side performed the read and the cycle from which the offsets count.
++    // Where release_at is 0 or more, core_rst_n falls at the next falling edge of core_clk and rises in
++    // the cycle release_at cycles after the listing, so that the first edge with core_rst_n high ends it.
 +    task placed_status_read(bench_event events[$], rfc_op ops[$], int op_offsets[$], int raise_after,
-+                            output logic [31:0] data, output longint performed, output longint base);
++                            output logic [31:0] data, output longint performed, output longint base,
++                            input int release_at = -1);
 +      longint raised;
 +      int waited;
 +      while (csr_busy)
@@ -294,8 +297,19 @@ diff -ruN a/tb/status_gates.svh b/tb/status_gates.svh
 +        end
 +      end
 +
-+      // events and operations
++      // core reset, events and operations
 +      base = cycle;
++      if (release_at >= 0) begin
++        fork
++          begin
++            @(core_tick);
++            core_rst_n = 1'b0;
++            while (cycle < base + release_at)
++              @(core_tick);
++            core_rst_n = 1'b1;
++          end
++        join_none
++      end
 +      foreach (events[i]) begin
 +        events[i].due += base;
 +        if (events[i].kind == EVENT_WB)
@@ -791,6 +805,201 @@ diff -ruN a/tb/status_gates.svh b/tb/status_gates.svh
 +    endtask
 +
 +    // ---------------------------------------------------------------------------------------------
++    // A core reset that falls in the cycle whose ending edge performs a read. The read is still
++    // performed at that edge, with bits 25:0 and 29:27 as they stood before the reset, and bit 26
++    // reads 1 because the queue's enable takes the synchronized reset, which asserts at once. A
++    // negative fraction gives the same read without the reset.
++
++    task status_racing_core_reset(real fraction, bit with_writebacks);
++      logic [31:0] data;
++      logic [31:0] expected;
++      longint listed;
++      longint fell;
++      realtime edge_time;
++      realtime period;
++      realtime high;
++      bit placed;
++      int waited;
++      string what;
++
++      // warp 0 active on a quiet slice
++      set_wset(0, 32'h0000_000F);
++      push(write_op(0, 0));
++      wait_quiet();
++      cycles(20);
++      expected = {2'b00, with_writebacks, 3'b000, 5'b00000, 5'd15, 16'h0001};
++      what = $sformatf("a core reset %0.2f of a cycle after the edge before the read", fraction);
++      if (with_writebacks)
++        what = {what, ", in a stream of dropped writebacks"};
++      @(posedge core_clk);
++      edge_time = $realtime;
++      @(negedge core_clk);
++      high = $realtime - edge_time;
++      @(posedge core_clk);
++      period = $realtime - edge_time;
++
++      while (csr_busy)
++        @(cfg_tick);
++      csr_busy = 1;
++      @(cfg_tick);
++      waited = 0;
++      while (csr_ack !== 1'b0) begin
++        @(cfg_tick);
++        if (++waited > 80) begin
++          fail("csr_ack stays high before a STATUS read against a core reset");
++          break;
++        end
++      end
++      csr_req_next = 1'b1;
++      csr_we_next = 1'b0;
++      csr_addr_next = ADDR_STATUS;
++      csr_wdata_next = '0;
++
++      // The read cannot be placed on a cycle in advance, so a writeback in every cycle until well
++      // after it keeps bit 29 high in the cycle of the read. The reset drops those still listed.
++      if (with_writebacks)
++        for (int k = 1; k <= 48; k++)
++          wb_queue.push_back(placed_event(EVENT_WB, 3, cycle + k, 7));
++
++      // With the request level through the first synchronizer stage, the next edge raises the
++      // synchronized level and the one after performs the read.
++      waited = 0;
++      do begin
++        @(core_tick);
++        if (++waited > 40) begin
++          fail("the STATUS request did not reach the core side");
++          break;
++        end
++      end while (!(model.control.req_sync1 && !model.control.req_sync2));
++      listed = cycle;
++      @(posedge core_clk);
++      edge_time = $realtime;
++
++      // An offset in the low phase counts from the bench's own step at the falling edge, so that the
++      // bench sees the reset after its checks of that cycle. At a coarse time precision an offset can
++      // round onto an edge, and that placement is skipped.
++      placed = 0;
++      fell = -1;
++      if (fraction >= 0.0) begin
++        if (fraction * period < high) begin
++          #(fraction * period);
++          placed = $realtime > edge_time && $realtime < edge_time + high;
++        end else begin
++          @(core_tick);
++          #(fraction * period - high);
++          placed = $realtime < edge_time + period;
++        end
++        if (placed) begin
++          core_rst_n = 1'b0;
++          fell = cycle;
++        end else begin
++          note($sformatf("no core reset placed for %s: the offset fell on an edge", what));
++        end
++      end
++
++      waited = 0;
++      do begin
++        @(cfg_tick);
++        if (++waited > 80) begin
++          fail("no csr_ack for a STATUS read against a core reset");
++          break;
++        end
++      end while (csr_ack !== 1'b1);
++      data = csr_rdata;
++      csr_req_next = 1'b0;
++      waited = 0;
++      do begin
++        @(cfg_tick);
++        if (++waited > 80) begin
++          fail("csr_ack stays high after a STATUS read against a core reset");
++          break;
++        end
++      end while (csr_ack !== 1'b0);
++      csr_busy = 0;
++
++      if (model.control.performed_cycle != listed + 1)
++        fail($sformatf("the STATUS read with %s was performed %0d cycles after the first synchronizer stage took it, not 1",
++                       what, model.control.performed_cycle - listed));
++      if (!placed) begin
++        if (data !== expected)
++          fail($sformatf("STATUS reads %h with no reset placed for %s, expected %h", data, what, expected));
++        else if (fraction < 0.0 && with_writebacks)
++          status_case("the read against a core reset without it, in a stream of writebacks");
++        else if (fraction < 0.0)
++          status_case("the read against a core reset without it");
++      end else begin
++        if (fell != model.control.performed_cycle)
++          fail($sformatf("core_rst_n fell in cycle %0d, not in the cycle %0d of the read", fell,
++                         model.control.performed_cycle));
++        if (data[31:30] !== 2'b00 || data[29:27] !== expected[29:27] || data[25:0] !== expected[25:0])
++          fail($sformatf("STATUS reads %h with %s: expected %h in bits 29:27 and 25:0, as before the reset", data,
++                         what, expected));
++        else if (data[26] !== 1'b1)
++          fail($sformatf("STATUS reads %h with %s: bit 26 is not 1", data, what));
++        else if (with_writebacks)
++          status_case("read performed as core_rst_n falls, in a stream of writebacks");
++        else
++          status_case("read performed as core_rst_n falls");
++        note($sformatf("STATUS reads %h with %s", data, what));
++        cycles(4);
++        core_rst_n = 1'b1;
++        wait_core_running();
++      end
++
++      // The reset clears the flag of the dropped writebacks.
++      wait_quiet();
++      csr_expect(ADDR_ERROR, (with_writebacks && !placed) ? 32'h2 : 32'h0, {"after ", what});
++      csr_write(ADDR_ERROR, 32'hF);
++    endtask
++
++    // Detector bits of a quiet slice after a core reset. They reset open and close at the reset value
++    // of IDLE_CFG (10), so a read performed at the 12th edge with core_rst_n high still sees them and
++    // one at the 13th does not. The release is placed from the register port's lead, measured just
++    // before, and a read that lands on another edge is checked all the same and tried again.
++    task detectors_after_core_reset();
++      bench_event no_events[$];
++      rfc_op no_ops[$];
++      int no_offsets[$];
++      logic [31:0] data;
++      logic [31:0] expected;
++      longint performed;
++      longint base;
++      int edge_number;
++      int target;
++      int release_at;
++
++      for (int attempt = 0; attempt < 8; attempt++) begin
++        if (!status_cases.exists("detectors open at the 12th edge after a core reset"))
++          target = 12;
++        else if (!status_cases.exists("detectors closed at the 13th edge after a core reset"))
++          target = 13;
++        else
++          break;
++        // the lead of this stretch, from a read without a reset
++        placed_status_read(no_events, no_ops, no_offsets, 2, data, performed, base);
++        expect_gates("a quiet stretch", data, 0, 4'b0000);
++        cycles(16);
++
++        release_at = status_lead[2] - target + 1;
++        if (release_at < 4) begin
++          fail($sformatf("no placed read reaches the %0dth edge after a core reset", target));
++          break;
++        end
++        placed_status_read(no_events, no_ops, no_offsets, 2, data, performed, base, release_at);
++        edge_number = int'(performed - (base + release_at)) + 1;
++        note($sformatf("STATUS reads %h at edge %0d with core_rst_n high", data, edge_number));
++        expected = {6'b000000, edge_number <= 12 ? 5'h1F : 5'h00, 5'd16, 16'h0000};
++        if (data !== expected)
++          fail($sformatf("STATUS reads %h at edge %0d with core_rst_n high, expected %h", data, edge_number, expected));
++        else if (edge_number == 12)
++          status_case("detectors open at the 12th edge after a core reset");
++        else if (edge_number == 13)
++          status_case("detectors closed at the 13th edge after a core reset");
++        cycles(16);
++      end
++    endtask
++
++    // ---------------------------------------------------------------------------------------------
 +
 +    task status_gates();
 +      bench_event no_events[$];
@@ -808,7 +1017,14 @@ diff -ruN a/tb/status_gates.svh b/tb/status_gates.svh
 +                           "read during a swap with the cache gate open",
 +                           "read performed in a register-port reset with a gate open",
 +                           "first read after a register-port reset",
-+                           "writeback gate opens after a register-port reset"};
++                           "writeback gate opens after a register-port reset",
++                           "the read against a core reset without it",
++                           "the read against a core reset without it, in a stream of writebacks",
++                           "read performed as core_rst_n falls",
++                           "read performed as core_rst_n falls, in a stream of writebacks",
++                           "detectors open at the 12th edge after a core reset",
++                           "detectors closed at the 13th edge after a core reset"};
++      real fractions[$] = '{-1.0, 0.1, 0.3, 0.5, 0.7, 0.9};
 +
 +      hold_status_watch();
 +      csr_write(ADDR_ERROR, 32'hF);
@@ -853,6 +1069,17 @@ diff -ruN a/tb/status_gates.svh b/tb/status_gates.svh
 +      writeback_burst();
 +      swap_reads();
 +      status_in_cfg_reset();
++
++      // core resets against a read, from a slice with every warp pending
++      core_reset(8, 0.3);
++      wait_core_running();
++      cycles(20);
++      foreach (fractions[i]) begin
++        status_racing_core_reset(fractions[i], 1'b0);
++        status_racing_core_reset(fractions[i], 1'b1);
++      end
++      detectors_after_core_reset();
++      cycles(20);
 +
 +      foreach (needed[i])
 +        if (!status_cases.exists(needed[i]))
