@@ -176,9 +176,13 @@ $(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt f
 	$(PYTHON) flow/handoff_manifest.py --design $(DESIGN) --handoff $(HANDOFF_DIR) --origins $(ORIGIN_DIR) \
 	  --final-stamp $(PNR_DIR)/6_final.sha256 --signoff $(SIGNOFF_DIR)/report.json --out $@
 
-handoff: $(HANDOFF_DIR)/manifest.rst
+.PHONY: handoff-2.0
+handoff-2.0: $(HANDOFF_DIR)/manifest.rst
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt $<
 	@tail -1 $(HANDOFF_DIR)/stage_margins.txt
+
+# Release 2.0's views are in build/handoff, release 2.1's in build/eco2/handoff.
+handoff: handoff-2.0 eco2-handoff
 
 # The STATUS gate-bits ECO of release 2.1, ahead of the sign-off and CI rules that name its files
 include eco/eco2.mk
@@ -279,7 +283,7 @@ MAX_LOAD_MW := 11.46
 export MAX_LOAD_MW
 
 OWN_CHECKS := power-sources-check pin-table-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
-  gated-flops-check idle-power-check scan-shift-check reset-x-check
+  gated-flops-check idle-power-check scan-shift-check reset-x-check equivalence-2.0-1.1
 SIGNOFF_ARGS ?=
 .PHONY: signoff-run
 signoff-run: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)
@@ -288,12 +292,28 @@ signoff-run: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spe
 	  > $(PNR_DIR)/logs/signoff.log 2>&1; echo $$? > $(PNR_DIR)/logs/signoff.status
 	tail -1 $(PNR_DIR)/logs/signoff.log
 
-signoff: signoff-run
+# Release 2.1 is signed off after release 2.0, since each run peaks at about 25 GB; make -j2 builds
+# the ECO's layout meanwhile.
+.PHONY: signoff-eco2-run
+signoff-eco2-run: $(ECO2_SRC)/applied $(ECO2_SYNTH_DIR)/$(DESIGN).v $(ECO2_PNR_DIR)/final.def $(ECO2_PNR_DIR)/final.gds \
+    $(ECO2_VIEW_DIR)/$(DESIGN).spef $(ECO2_VIEW_DIR)/$(DESIGN).v $(ECO2_HANDOFF_VIEWS) | signoff-run
+	@mkdir -p $(ECO2_PNR_DIR)/logs
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_ARGS) \
+	  > $(ECO2_PNR_DIR)/logs/signoff.log 2>&1; echo $$? > $(ECO2_PNR_DIR)/logs/signoff.status
+	tail -1 $(ECO2_PNR_DIR)/logs/signoff.log
+
+signoff: signoff-run signoff-eco2-run
 	status=0; \
-	tail -3 $(PNR_DIR)/logs/signoff.log; [ "$$(cat $(PNR_DIR)/logs/signoff.status)" = 0 ] || status=1; \
-	for check in $(OWN_CHECKS) handoff; do \
+	for log in $(PNR_DIR)/logs/signoff $(ECO2_PNR_DIR)/logs/signoff; do \
+	  echo "== $$log.log"; tail -3 $$log.log; [ "$$(cat $$log.status)" = 0 ] || status=1; \
+	done; \
+	for check in $(OWN_CHECKS) handoff-2.0; do \
 	  $(MAKE) --no-print-directory $$check > $(PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
 	  printf '%-26s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
+	done; \
+	for check in $(ECO2_CHECKS) eco2-handoff; do \
+	  $(MAKE) --no-print-directory $$check > $(ECO2_PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
+	  printf '%-26s %s  (%s)\n' $$check $$result $(ECO2_PNR_DIR)/logs/$$check.log; \
 	done; \
 	exit $$status
 
@@ -319,16 +339,17 @@ clean-layout:
 	rm -rf $(PNR_DIR)
 
 # Continuous integration
-# The bench, its coverage and mutants and the design description, and the bench in the
-# four-state simulator; then the flow through placement with its own
+# The bench, its coverage and mutants and the design description, release 2.1's bench on the
+# patched copy, and the bench in the four-state simulator; then the flow through placement with its own
 # stage checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
 # the sign-off's early checks of the constraints and taps on the placed DEF.
 CI_DIR := build/ci
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
 
-ci-function:
+ci-function: $(ECO2_SRC)/applied
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco2_function
 	$(MAKE) gate-enable-proof
 	$(MAKE) sim-bench
 

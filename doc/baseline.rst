@@ -450,6 +450,43 @@ ASAP7 shader block with those macros.
      - signals M2 to M7, clock M5 to M7, pins M4, M8 and M9 power only
      - take while the sub-core keeps the same layer rule
 
+Metal-only ECO
+--------------
+
+A change after the base masks are made is mapped onto the spare cells and wired
+on the lower metals, so that every cell, fill included, keeps its master and
+place and the upper masks are reused. Release 2.1 of this block was made this
+way (run record *Release 2.1 STATUS ECO*), and its scripts are the baseline:
+
+* ``flow/eco2_status.tcl`` works on a copy of the routed database. It finds the
+  nets it needs by query (here a gate's enable at the gate's pin, the read-word
+  register's D pins, and the read select as the net that meets each already
+  reported enable in the register's D cone), takes the nearest free spare of
+  the right kind for each function, and moves spare inputs from their tie nets
+  onto the signals. Every net whose pins change is routed again, and the script
+  stops if such a net has wiring above the ECO's top layer. A net that only
+  gains a load and has wiring on the upper metals keeps it and gets a branch
+  from the pin it already has to the new load.
+* The router's incremental mode reroutes neighbouring nets and clock trunks,
+  which would change the upper masks. The script therefore routes in a scratch
+  copy in which every other net is held as fixed special wiring, and in which a
+  branched net keeps only the pin it branches from and the new load. Global and
+  detailed routing run on M2 to M4 alone.
+* ``flow/eco2_splice.py`` copies the new wires into the DEF of the edited
+  database. A via that a branch draws where the net already has one is left
+  out, since two cuts on one spot are a cut short.
+* ``flow/eco2_finish.tcl`` reads the spliced DEF, checks the rules over the
+  area of the new wires and the antennas, times both corners on extracted
+  wires, reports the paths through each used spare and writes the spare list
+  with the used cells marked. The flow's final stage then writes the views.
+* The sign-off configuration of the ECO has a ``[frozen]`` table against the
+  released DEF that keeps ports, clock tree, base layers, placement, pins, pin
+  order and outline, and lists the layers that must not change (here V4 to M9).
+
+Choose the spares' regions so that each likely fix has one of each kind within
+about 20 um, and keep a buffer near every clock gate: an enable that gains a
+load there gets a buffer beside the gate and the long wire behind it.
+
 Hand-off folder
 ---------------
 

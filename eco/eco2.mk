@@ -66,9 +66,15 @@ $(ECO2_PNR_DIR)/eco2_patched.def: $(ECO2_EDIT) flow/eco2_splice.py
 
 # The spliced layout as the ECO database, with its rule check, timing and spare list
 $(eval $(call stamp,$(ECO2_PNR_DIR)/6_eco.sha256,flow/eco2_finish.tcl flow/settings/eco2.tcl flow/settings/route.tcl \
-  $(LAYOUT_COMMON) $(ECO2_PNR_DIR)/eco2_patched.def $(PNR_DIR)/spare_cells.txt))
+  checks/extract_spef.tcl checks/spef_nets.py $(LAYOUT_COMMON) $(ECO2_PNR_DIR)/eco2_patched.def $(PNR_DIR)/spare_cells.txt))
+# The sign-off's extractor joins wires only where ends and vias meet, so every changed net is
+# extracted the same way here and must join all of its pins.
 $(ECO2_PNR_DIR)/6_eco.odb $(ECO2_PNR_DIR)/6_eco.def $(ECO2_PNR_DIR)/spare_cells.txt &: $(ECO2_PNR_DIR)/6_eco.sha256
 	PNR_DIR=$(ECO2_PNR_DIR) $(PNR) -exit flow/eco2_finish.tcl 2>&1 | tee $(ECO2_PNR_DIR)/logs/eco2_finish.log
+	EXTRACT_DEF=$(ECO2_PNR_DIR)/6_eco.def EXTRACT_SPEF=$(ECO2_PNR_DIR)/reports/eco2_check.spef \
+	  $(OPENROAD) -exit checks/extract_spef.tcl > $(ECO2_PNR_DIR)/logs/eco2_extract.log 2>&1
+	$(PYTHON) checks/spef_nets.py $(ECO2_PNR_DIR)/reports/eco2_check.spef $(ECO2_PNR_DIR)/eco2_nets.txt \
+	  | tee $(ECO2_PNR_DIR)/reports/eco2_nets_joined.txt
 	$(call eco2_record_origin,eco)
 
 # Final DEF and views, by the flow's own final stage

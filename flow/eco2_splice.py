@@ -40,6 +40,57 @@ def routing_of(text):
     return wiring
 
 
+SEGMENT = re.compile(r"^(M\d+) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)$")
+VIA = re.compile(r"^(M\d+) \( (-?\d+) (-?\d+) \) (VIA(\d)(\d)\w*)$")
+
+
+def statements_of(wiring):
+    return [" ".join(part.split()) for part in re.split(r"\bNEW\b", wiring) if part.strip()]
+
+
+def touch_points(statements):
+    """Points on each layer where the branch's wires end or its vias land."""
+    points = set()
+    for statement in statements:
+        segment = SEGMENT.match(statement)
+        via = VIA.match(statement)
+        if segment:
+            layer, x1, y1, x2, y2 = segment.groups()
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            points.update({(layer, int(x1), int(y1)), (layer, int(x2), int(y2))})
+        elif via:
+            layer, x, y, name, bottom, top = via.groups()
+            points.update({(f"M{bottom}", int(x), int(y)), (f"M{top}", int(x), int(y))})
+    return points
+
+
+def split_at(statements, points):
+    """The release's straight wires, cut at every point of the branch that lies inside one."""
+    result = []
+    for statement in statements:
+        segment = SEGMENT.match(statement)
+        if not segment:
+            result.append(statement)
+            continue
+        layer, x1, y1, x2, y2 = segment.groups()
+        x1, y1 = int(x1), int(y1)
+        x2 = x1 if x2 == "*" else int(x2)
+        y2 = y1 if y2 == "*" else int(y2)
+        if y1 == y2:
+            cuts = sorted({x for (point_layer, x, y) in points
+                           if point_layer == layer and y == y1 and min(x1, x2) < x < max(x1, x2)})
+            stops = [min(x1, x2), *cuts, max(x1, x2)]
+            pieces = [f"{layer} ( {a} {y1} ) ( {b} * )" for a, b in zip(stops, stops[1:])]
+        else:
+            cuts = sorted({y for (point_layer, x, y) in points
+                           if point_layer == layer and x == x1 and min(y1, y2) < y < max(y1, y2)})
+            stops = [min(y1, y2), *cuts, max(y1, y2)]
+            pieces = [f"{layer} ( {x1} {a} ) ( * {b} )" for a, b in zip(stops, stops[1:])]
+        result.extend(pieces if cuts else [statement])
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("connected", help="DEF of the edited database, routed nets without wires")
@@ -96,14 +147,19 @@ def main():
         elif how == "branch":
             if old_wiring is None:
                 sys.exit(f"eco2_splice: {name} lost its wiring in the edited DEF")
-            # A via that the branch draws where the release's wiring already has it would be a second
-            # cut on the same spot, so it is left out.
-            old_statements = {" ".join(part.split()) for part in re.split(r"\bNEW\b", old_wiring)}
-            statements = [" ".join(part.split()) for part in re.split(r"\bNEW\b", new_wiring)]
-            added = [part for part in statements if part not in old_statements]
+            # The extraction joins wires only where their ends or vias meet, so a release wire that a
+            # branch meets part way along is split there. A via or wire that the branch draws where
+            # the release's wiring already has it would be a second cut or a parallel wire on the
+            # same spot, so it is left out.
+            old_statements = statements_of(old_wiring)
+            statements = statements_of(new_wiring)
+            split = split_at(old_statements, touch_points(statements))
+            kept = set(split)
+            added = [part for part in statements if part not in kept]
             if not added:
                 sys.exit(f"eco2_splice: the branch of {name} adds no wiring")
-            entry = re.sub(r"\s*;\s*$", "".join(f"\n      NEW {part}" for part in added) + " ;\n", entry)
+            wiring = " ".join(split[:1]) + "".join(f"\n      NEW {part}" for part in split[1:] + added)
+            entry = entry[:entry.index("+ ROUTED ")] + "+ ROUTED " + wiring + " ;\n"
         else:
             sys.exit(f"eco2_splice: unknown plan {how} for {name}")
         replacements[start] = (end, entry)
