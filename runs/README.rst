@@ -4,7 +4,9 @@ Runs
 One line for each run that decided something, newest last. ``signoff.csv``
 holds the main figures of the last full sign-off, release 2.0's, written by
 ``make signoff SIGNOFF_ARGS=--record`` (run record *Branch gates for idle
-power*, layout C). Its ``breithorn_rfc_eco1`` rows are release 1.1's ECO
+power*, layout C). Its ``breithorn_rfc_eco2`` rows are release 2.1's ECO
+configuration, written by its own recording run (run record *Release 2.1
+STATUS ECO*), and its ``breithorn_rfc_eco1`` rows are release 1.1's ECO
 configuration, which main no longer builds. Sign-off's record check compares
 later runs with it, so it is written again only after a change that moves
 them. Setup and hold
@@ -207,3 +209,11 @@ router's violations, and area the standard-cell area.
      - not read
      - 0 (sign-off drc)
      - 14,406 routed
+   * - ``2026-12-21-status-eco.rst``
+     - release 2.1 metal-only ECO on the routed 2.0 database, sign-off of the ECO with ``--record``, SIGNOFF PASS, own checks
+     - +60.5 (extracted, flow), +78.1 (sign-off)
+     - 0
+     - +12.3 (sign-off, FF)
+     - not measured (25 nets routed on M2 to M4)
+     - 0 (router's rule check of the ECO's area, sign-off drc)
+     - 14,406 routed, unchanged

@@ -53,3 +53,30 @@ breithorn_rfc_eco1,setup_slack_ns,0.007138
 breithorn_rfc_eco1,synth_cells,46054
 breithorn_rfc_eco1,timed_endpoints,55447
 breithorn_rfc_eco1,wire_length_um,528326
+breithorn_rfc_eco2,bench_demotion_after_stall,5
+breithorn_rfc_eco2,bench_demotion_wait,5
+breithorn_rfc_eco2,bench_engine_busy_cycles,15
+breithorn_rfc_eco2,bench_hit_ipc,1
+breithorn_rfc_eco2,bench_idle_end_ns,4019.6
+breithorn_rfc_eco2,bench_idle_start_ns,3519.65
+breithorn_rfc_eco2,bench_load_end_ns,3429.66
+breithorn_rfc_eco2,bench_load_start_ns,1164.33
+breithorn_rfc_eco2,bench_miss_cycles,5
+breithorn_rfc_eco2,bench_swap_cycles,9
+breithorn_rfc_eco2,bench_uncached_ipc,0.4487
+breithorn_rfc_eco2,bench_uncached_ipc_after_reset,0.2384
+breithorn_rfc_eco2,bench_uncached_ipc_lat6,0.3114
+breithorn_rfc_eco2,bench_uncached_rmw_ipc,0.4023
+breithorn_rfc_eco2,cell_area_um2,8481.55
+breithorn_rfc_eco2,core_area_um2,25917.4
+breithorn_rfc_eco2,die_area_um2,27391.7
+breithorn_rfc_eco2,excepted_endpoints,3198
+breithorn_rfc_eco2,exceptions,10
+breithorn_rfc_eco2,hold_slack_ns,0.012323
+breithorn_rfc_eco2,max_delays_ns,1.111
+breithorn_rfc_eco2,period_ns,1.111
+breithorn_rfc_eco2,power_mw,44.665
+breithorn_rfc_eco2,setup_slack_ns,0.078117
+breithorn_rfc_eco2,synth_cells,45707
+breithorn_rfc_eco2,timed_endpoints,54822
+breithorn_rfc_eco2,wire_length_um,512882
