@@ -169,8 +169,8 @@ ECO2_CHECKS := eco2-power-sources-check eco2-pin-table-check eco2-clock-tree-che
 eco2-power-sources-check: $(PNR_DIR)/bump_sites.txt
 	diff <(grep '^sources\.' $<) <(grep '^sources\.' signoff/$(DESIGN)_eco2.toml) \
 	  && echo "power sources: PASS, as in $<" || { echo "power sources: FAIL, signoff/$(DESIGN)_eco2.toml differs from $<"; exit 1; }
-eco2-pin-table-check: $(ECO2_PNR_DIR)/final.def
-	$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$<
+eco2-pin-table-check: $(ECO2_PNR_DIR)/final.def $(PIN_TABLE)
+	$(PYTHON) checks/pin_table_check.py $< --table $(PIN_TABLE) 2>&1 | tee $(ECO2_PNR_DIR)/logs/pin_table_check.log
 eco2-clock-tree-check: $(ECO2_PNR_DIR)/final.def $(ECO2_VIEW_DIR)/$(DESIGN).spef
 	CLOCK_TREE_DEF=$(ECO2_PNR_DIR)/final.def CLOCK_TREE_SPEF=$(ECO2_VIEW_DIR)/$(DESIGN).spef \
 	  $(OPENROAD) -exit checks/clock_tree.tcl 2>&1 | tee $(ECO2_PNR_DIR)/logs/clock_tree_check.log
