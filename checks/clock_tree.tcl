@@ -1,6 +1,6 @@
-# Insertion delay and skew of each clock tree at the slow corner, macros included
-# Usage: CLOCK_TREE_DEF=routed.def [CLOCK_TREE_SPEF=routed.spef] [MAX_INSERTION_PS=350] [MAX_SKEW_PS=80] \
-#   openroad -exit checks/clock_tree.tcl
+# Insertion delay and skew of each clock tree at one corner, the slow one unless named, macros included
+# Usage: CLOCK_TREE_DEF=routed.def [CLOCK_TREE_SPEF=routed.spef] [CLOCK_TREE_CORNER=slow|typical|fast] \
+#   [CLOCK_TREE_TABLE=rows.txt] [MAX_INSERTION_PS=350] [MAX_SKEW_PS=80] openroad -exit checks/clock_tree.tcl
 
 source flow/settings/common.tcl
 
@@ -13,11 +13,20 @@ set def_file [env_or CLOCK_TREE_DEF $result_dir/final.def]
 set spef_file [env_or CLOCK_TREE_SPEF ""]
 set max_insertion [env_or MAX_INSERTION_PS 350]
 set max_skew [env_or MAX_SKEW_PS 80]
+set corner [env_or CLOCK_TREE_CORNER slow]
+set table_file [env_or CLOCK_TREE_TABLE ""]
 if {![file exists $def_file]} {
   fail "no DEF $def_file"
 }
+if {$corner ni {slow typical fast}} {
+  fail "unknown corner $corner"
+}
 
-read_libraries
+if {$corner eq "slow"} {
+  read_libraries
+} else {
+  read_libraries [list $corner]
+}
 read_def $def_file
 if {$spef_file ne ""} {
   read_spef $spef_file
@@ -31,7 +40,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # A sink's latency is the mean of its early and late arrival, so the derates of the SDC cancel and the
-# figures are those of the slow corner itself. Clock gates are no sinks; the macros' clock pins are.
+# figures are those of the corner itself. Clock gates are no sinks; the macros' clock pins are.
 set failed 0
 foreach clock {core_clk cfg_clk} {
   set sinks {}
@@ -61,6 +70,18 @@ foreach clock {core_clk cfg_clk} {
   if {[llength $macros] > 0} {
     puts [format "  macros %.1f to %.1f ps" [lindex $macros 0 0] [lindex $macros end 0]]
   }
+  set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+  puts [format "  mean %.1f ps at the %s corner" $mean $corner]
+  if {$table_file ne ""} {
+    set macro_range -
+    if {[llength $macros] > 0} {
+      set macro_range [format "%.1f-%.1f" [lindex $macros 0 0] [lindex $macros end 0]]
+    }
+    set channel [open $table_file a]
+    puts $channel [format "%-9s %-8s %6d %8.1f %8.1f %8.1f %13s %8.1f" $clock $corner [llength $sinks] $first $mean \
+      $last $macro_range $skew]
+    close $channel
+  }
   if {$last > $max_insertion} {
     puts [format "  insertion %.1f ps over the limit of %s ps" $last $max_insertion]
     set failed 1
@@ -71,6 +92,6 @@ foreach clock {core_clk cfg_clk} {
   }
 }
 if {$failed} {
-  fail "limits insertion $max_insertion ps, skew $max_skew ps, in $def_file"
+  fail "limits insertion $max_insertion ps, skew $max_skew ps, at $corner in $def_file"
 }
-puts "clock tree: PASS, insertion at most $max_insertion ps and skew at most $max_skew ps in $def_file"
+puts "clock tree: PASS, insertion at most $max_insertion ps and skew at most $max_skew ps at $corner in $def_file"

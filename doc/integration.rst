@@ -3,15 +3,98 @@ Integration notes
 
 Breithorn-RFC is placed four times in each sub-core, next to the lanes, and the
 notes below are what the sub-core needs to know to place, connect, time and
-power it. Release 2.0 is the current release, and its figures and changes are
-in the next section. The sections after it were written for release 1.0 and
-still hold for release 2.0 where the next section does not say otherwise.
+power it. Release 2.1 is release 2.0 with one metal-only ECO, and the next two
+sections give the figures and changes of releases 2.1 and 2.0. The sections
+after them were written for release 1.0 and still hold for release 2.0 where
+its section does not say otherwise.
 Their figures come from the release run of commit af820bc (run record
 *Release 1.0*) unless they name another run. That run signed off the same
 layout, byte for byte, as the full sign-off of commit 7a7aee8 (run record
 *Full sign-off from a clean checkout*), and gave the same figures. Figures
 that go through the SRAMs rest on their placeholder views (see SRAM views
 below) and are estimates.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the gate bits 29:26 of ``STATUS`` (*Breithorn-RFC
+interface*, section Register port) as a metal-only ECO of release 2.0. The
+change is mapped onto spare cells and wired on M1 to M4, so ports, pins, outline,
+cells and the clock tree's buffers are release 2.0's. Its views are built again
+from the ECO's layout (``make eco2-handoff``), and the sub-core takes all of
+them, since release 2.0's Liberty view reads the register port's outputs 2.5 ps
+off against the new layout.
+
+Software sees bits 29:26 of ``STATUS`` set while the queue's, the cache's, the
+scheduler's or the writeback's gate is open. The value at the end of a core
+reset is still 0x03F0_0000, and a read that meets a core reset returns bit 26
+set (design review R41). For the sub-core, ports, pin shapes, pin order and
+outline are release 2.0's (``make eco2-pin-table-check``), and so are every
+cell, the base layers, the power grid and the bump sites, so the floorplan and
+the power connection stay. It reads again:
+
+* the GDS, in which M1 to M4 and V1 to V3 changed and V4 to M9 did not,
+* the netlist, with nine spare cells connected, and the SPEF,
+* the three Liberty views,
+* the mode constraints, whose reference registers for the port budgets moved
+  with the new latencies while the budgets stay,
+* the LEF, if it routes over the slice on M3 or M4. Its pins are release 2.0's,
+  and only its obstructions on M3 and M4 follow the new wires.
+
+``spare_cells.txt`` in the hand-off marks the nine spare cells that release 2.1
+used, which later ECOs must leave out.
+
+The ECO's wires pass next to the output of bank 1's branch gate in the
+clock-entry column, so bank 1's four SRAMs and 524 registers see ``core_clk``
+1.0 ps later at SS than in release 2.0. No other sink moved by more than 0.4 ps.
+``make eco2-insertion`` measures the insertion delay at the three corners in the
+same way as the table in Clocks and resets (run record *Release 2.1 hand-off
+views and their read-back*).
+
+.. list-table:: core_clk insertion delay from the clock pin, release 2.1 (ps)
+   :header-rows: 1
+
+   * - corner
+     - min
+     - mean
+     - max
+     - SRAM clock pins
+     - skew
+   * - SS
+     - 284.7
+     - 298.6
+     - 327.8
+     - 306.2 to 327.8
+     - 43.1
+   * - TT
+     - 207.9
+     - 218.4
+     - 237.7
+     - 221.9 to 237.7
+     - 29.7
+   * - FF
+     - 164.5
+     - 174.0
+     - 187.7
+     - 172.6 to 187.7
+     - 23.2
+
+Release 2.0 measured 327.3, 237.6 and 187.7 ps of maximum insertion and 42.7,
+29.7 and 23.2 ps of skew. ``cfg_clk`` reaches its 80 registers in 100.7 to
+105.5 ps at SS, 70.8 to 74.4 at TT and 54.0 to 57.0 at FF.
+
+``make eco2-view-readback`` reads the views back in a parent that holds one
+slice and passes every port through, one corner at a time, and compares every
+port's setup and hold slack with flat timing of the routed slice. The parent's
+constraints are the written ``func`` constraints with each reference register
+replaced by a virtual clock at that register's flat arrival. Every interface's
+worst slack agreed with flat timing within 0.7 ps at SS, TT and FF, once the
+parent's own reference is allowed for (outputs read tighter by 49.0, 37.5 and
+28.8 ps, as Hand-off views below explains). Every single port agreed within
+1.0 ps, except hold on six issue inputs, where the view reads up to 5.4 ps lower
+(``issue_warp[1]`` at SS) and in one case 1.3 ps higher (``issue_src_b[0]`` at
+TT). A sub-core that times the slice flat, as Hold at the parent advises, does
+not see this difference.
 
 Release 2.0
 -----------
@@ -56,9 +139,10 @@ the register block's masks and read word, and the writeback's second stage.
 Their enables start at flops inside the slice, so no port reaches a gate near
 the clock pin and the port budgets are unchanged. The sub-core sees the slice's
 clock pin as before, and the insertion figures above are measured the same way,
-from the pin to every register and SRAM clock pin. Only SS was measured for
-release 2.0 (``make clock-tree-check``). The TT and FF figures below are release
-1.0's and were not measured again.
+from the pin to every register and SRAM clock pin. Release 2.0 was measured at
+SS by ``make clock-tree-check``, and at TT and FF with the same script for
+release 2.1 (see Release 2.1). The table in Clocks and resets below gives
+release 1.0's figures.
 
 Hold at FF is +12.3 ps at the block level, so about 6 to 8 ps would remain
 after the 4 to 6 ps that flat timing at a parent was seen to lose. The flow
