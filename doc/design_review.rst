@@ -481,7 +481,9 @@ were in the budget, the insertion argument and the evidence.
        an unconstrained state as a project check, and equivalence of the
        release 2.0 netlist with release 1.1's RTL.
      - ``make gate-enable-proof``, seen failing on each of the three surviving
-       mutants; ``make equivalence-1.1``; the assertions in every bench run
+       mutants; ``make equivalence-2.0-1.1``, which proves release 2.0's RTL
+       equal to release 1.1's unit by unit (``make equivalence-1.1``, on the
+       placed netlist, gave no answer); the assertions in every bench run
 
 Release 2.1 review
 ------------------

@@ -217,3 +217,11 @@ router's violations, and area the standard-cell area.
      - not measured (25 nets routed on M2 to M4)
      - 0 (router's rule check of the ECO's area, sign-off drc)
      - 14,406 routed, unchanged
+   * - ``2026-12-21-handoff-views-2.1.rst``
+     - insertion at SS, TT and FF and the read-back of release 2.1's views in a parent
+     - the ECO's layout
+     - the ECO's layout
+     - the ECO's layout
+     - the ECO's layout
+     - the ECO's layout
+     - the ECO's layout
