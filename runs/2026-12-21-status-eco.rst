@@ -25,8 +25,23 @@ gate that opens for the access, so the new bits need only
 The read select of ``STATUS`` already exists: in the D cone of each of bits 21
 to 25 an OAI cell ORs the bit's detector enable with the inverted select
 (``net1253``), whose inverter is fed by the select itself (``_029616_``). The
-script finds it that way and stops if the five bits disagree. The gate enables
-are the nets on each gate's ``ENA`` pin.
+script finds it that way and stops if the five bits disagree or a bit's
+detector meets no such net (seen with banks 0 and 1 swapped in its list). The
+gate enables are the nets on each gate's ``ENA`` pin.
+
+The RTL part of the patch is two lines of ``breithorn_rfc`` and two of
+``rfc_csr``:
+
+.. code-block:: text
+
+   -    .status_word    ({swap_open, bank_open, pending_count, active_warps}),
+   +    .status_word    ({wb_enable, sched_enable, cache_enable, queue_enable, swap_open, bank_open, pending_count,
+   +                      active_warps}),
+
+   -  input  logic [25:0] status_word,
+   +  input  logic [29:0] status_word,
+   -      read_value = {6'd0, status_word};
+   +      read_value = {2'd0, status_word};
 
 .. list-table:: Spare cells used (origin in um)
    :header-rows: 1
