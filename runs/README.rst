@@ -225,3 +225,11 @@ router's violations, and area the standard-cell area.
      - the ECO's layout
      - the ECO's layout
      - the ECO's layout
+   * - ``2026-12-21-release-2.1.rst``
+     - full ``make -j2 signoff`` of releases 2.0 and 2.1 with the release bars from a clean checkout of 04061da, SIGNOFF PASS for both, own checks, both hand-off folders
+     - +78.1 (sign-off, both)
+     - 0
+     - +12.3 (sign-off, FF, both)
+     - not read
+     - 0 (sign-off drc, both)
+     - 14,406 routed, both
