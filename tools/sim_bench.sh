@@ -1,13 +1,15 @@
 #!/bin/bash
-# Every run of design.json's bench in the four-state simulator (poppy), with the SRAM model and the
-# kit's ICG cell model; fails unless each run's last line of its own, past the simulator's notes, is BENCH PASS.
+# Every run of the design description's bench (DESIGN, design.json unless set) in the four-state
+# simulator (poppy), with the SRAM model and the kit's ICG cell model; fails unless each run's last
+# line of its own, past the simulator's notes, is BENCH PASS.
 # START=random:N starts the design top from a random two-state value of every register and memory (seed N).
 set -u
 out=${1:-build/sim}
 python=${PYTHON:-python3}
+design=${DESIGN:-design.json}
 mkdir -p "$out"
 
-"$python" - design.json "$out" <<'PY'
+"$python" - "$design" "$out" <<'PY'
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 out = sys.argv[2]

@@ -66,8 +66,9 @@ release-equivalence: $(TECH_DIR)/settings.tcl
 
 # The bench in the four-state simulator
 .PHONY: sim-bench
+SIM_DIR ?= build/sim
 sim-bench:
-	PYTHON=$(PYTHON) tools/sim_bench.sh build/sim
+	PYTHON=$(PYTHON) DESIGN=$(DESIGN_JSON) tools/sim_bench.sh $(SIM_DIR)
 
 # The bench with the slice started from random register and memory values, one folder a seed
 SIM_START_SEEDS ?= 1 2 3
