@@ -340,7 +340,7 @@ clean-layout:
 
 # Continuous integration
 # The bench, its coverage and mutants and the design description, release 2.1's bench on the
-# patched copy, and the bench in the four-state simulator; then the flow through placement with its own
+# patched copy, and both benches in the four-state simulator; then the flow through placement with its own
 # stage checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
 # the sign-off's early checks of the constraints and taps on the placed DEF.
 CI_DIR := build/ci
@@ -352,6 +352,7 @@ ci-function: $(ECO2_SRC)/applied
 	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco2_function
 	$(MAKE) gate-enable-proof
 	$(MAKE) sim-bench
+	$(MAKE) eco2-sim-bench
 
 ci-layout: place
 	$(MAKE) floorplan-check

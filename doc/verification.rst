@@ -1392,8 +1392,10 @@ failures raised so that the later checks still ran:
        reset, and bit 26 stuck at 1
 
 The four-state simulator was run the way ``make sim-bench`` runs it, through
-``tools/sim_bench.sh``, from a folder whose ``design.json`` is the ECO's
-design description, since the script reads no other. All twelve runs passed,
+``tools/sim_bench.sh``, first from a folder whose ``design.json`` was the ECO's
+design description, since the script then read no other. It now takes the
+description from make, and ``make eco2-sim-bench``, which CI runs, passed the
+twelve runs of the patched copy again. All twelve runs passed,
 and so did all 36 runs from random two-state starts (seeds 1 to 3, as ``make
 sim-bench-random``). The script gives the simulator no timescale, so the
 bench's delays round to whole nanoseconds there and ``core_clk`` runs at 2 ns

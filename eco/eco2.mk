@@ -185,6 +185,11 @@ eco2-scan-shift-check: $(ECO2_VIEW_DIR)/$(DESIGN).v $(PNR_DIR)/scan_chains.txt
 eco2-reset-x-check: $(ECO2_VIEW_DIR)/$(DESIGN).v
 	$(MAKE) --no-print-directory reset-x-check RESET_X_NETLIST=$< RESET_X_DIR=$(ECO2_DIR)/reset_x
 
+# The patched copy's bench in the four-state simulator
+.PHONY: eco2-sim-bench
+eco2-sim-bench: $(ECO2_SRC)/applied
+	$(MAKE) --no-print-directory sim-bench DESIGN_JSON=$(ECO2_DESIGN) SIM_DIR=$(ECO2_DIR)/sim
+
 # Insertion delay and skew of both clocks at SS, TT and FF, one session a corner, as a table. The
 # limits of the clock tree check hold at every corner. INSERTION_DEF and INSERTION_SPEF can name
 # another layout, with INSERTION_TABLE and INSERTION_LOGS elsewhere.

@@ -102,8 +102,9 @@ records, the design review and the integration notes):
   last run on release 1.0 (28 of 30 and 19 of 20).
 * The control model's cycle timing follows rules settled from the RTL, so it is not an
   independent statement of intent.
-* The four-state simulator's bench script reads `design.json` only, so the ECO's runs in it were
-  made from a copy of the ECO's design description; it also runs without the sign-off's timescale.
+* The bench in the four-state simulator runs without the sign-off's timescale, so its clock ratio
+  differs from the sign-off's runs, and it skips three of the five reset-race offsets, which fall
+  between its time steps.
 * The SRAMs are the kit's placeholders: typical timing only, assumed power, and empty cells in the
   GDS. drc is judged on the windows that sign-off draws; the ECO's area was checked in full by the
   router's rule check.
@@ -121,7 +122,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the testbench with its coverage and mutants through the sign-off
 command, release 2.1's bench on the patched copy, the proof of the
-branch-gate enables, the bench in the four-state simulator, then the flow
+branch-gate enables, both benches in the four-state simulator, then the flow
 through placement with its stage checks, the floorplan and scan check, the
 pin table check, the equivalence of the placed netlist with the RTL, and the
 sign-off's early checks on the placed DEF. It takes about 10 minutes.
