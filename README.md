@@ -26,8 +26,9 @@ M9 (run record `runs/2026-12-21-status-eco.rst`). The locked RTL, bench and mode
 `signoff/breithorn_rfc_eco2.toml` with a `[frozen]` table against release 2.0). The figures below
 come from `make -j2 signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of commit
 04061da, which signs off release 2.0 and then release 2.1 (record `runs/2026-12-21-release-2.1.rst`).
-Later commits change only documents, run records and the scripts of the hand-off read-back and
-the insertion at three corners, which gave release 2.0's figures at SS unchanged when run on it. The tag `v2.1`
+Later commits change only documents, run records, the scripts of the hand-off read-back, the
+four-state bench run of the patched copy in CI, and the clock-tree check, which gained an
+optional corner and gives both releases' SS figures unchanged. None of them changes a layout. The tag `v2.1`
 marks the commit that carries this README.
 
 Releases 1.0, 1.1 and 2.0 stay buildable from their tags `v1.0` (release run of commit af820bc,
