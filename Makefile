@@ -176,16 +176,12 @@ $(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt f
 	$(PYTHON) flow/handoff_manifest.py --design $(DESIGN) --handoff $(HANDOFF_DIR) --origins $(ORIGIN_DIR) \
 	  --final-stamp $(PNR_DIR)/6_final.sha256 --signoff $(SIGNOFF_DIR)/report.json --out $@
 
-.PHONY: handoff-2.0
-handoff-2.0: $(HANDOFF_DIR)/manifest.rst
+.PHONY: handoff-3.0
+handoff-3.0: $(HANDOFF_DIR)/manifest.rst
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt $<
 	@tail -1 $(HANDOFF_DIR)/stage_margins.txt
 
-# Release 2.0's views are in build/handoff, release 2.1's in build/eco2/handoff.
-handoff: handoff-2.0 eco2-handoff
-
-# The STATUS gate-bits ECO of release 2.1, ahead of the sign-off and CI rules that name its files
-include eco/eco2.mk
+handoff: handoff-3.0
 
 # Checks and views of the placed block
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
@@ -231,14 +227,17 @@ equivalence-1.1:
 # given as its unit, free clock, gated clock and enable, so that the check reads the gated registers
 # as enabled ones on the free clock. At the top the modules of unchanged files are black boxes, but
 # the clock gate wrapper stays in, because its library cell is what the check reads as an enable.
-# RELEASE_2_0_RTL can name another folder, such as a mutant.
-RELEASE_2_0_RTL ?= rtl
-RELEASE_2_0_GATES := rfc_sched:clk:branch_clk:branch_enable rfc_cache:clk:wb_clk:wb_enable rfc_csr:core_clk:wset_clk:wset_enable
+# Release 2.0's RTL is taken from the commit tagged v2.0; RELEASE_2_0_RTL can name another folder,
+# such as a mutant.
+RELEASE_2_0_RTL_COMMIT := 7a9c8df
 EQUIVALENCE_2_0_1_1_DIR ?= build/equivalence_2_0_1_1
+RELEASE_2_0_RTL ?= $(EQUIVALENCE_2_0_1_1_DIR)/release_2_0
+RELEASE_2_0_GATES := rfc_sched:clk:branch_clk:branch_enable rfc_cache:clk:wb_clk:wb_enable rfc_csr:core_clk:wset_clk:wset_enable
 .PHONY: equivalence-2.0-1.1
 equivalence-2.0-1.1: $(TECH_DIR)/settings.tcl
-	rm -rf $(EQUIVALENCE_2_0_1_1_DIR) && mkdir -p $(EQUIVALENCE_2_0_1_1_DIR)/release_1_1
+	rm -rf $(EQUIVALENCE_2_0_1_1_DIR) && mkdir -p $(EQUIVALENCE_2_0_1_1_DIR)/release_1_1 $(EQUIVALENCE_2_0_1_1_DIR)/release_2_0
 	for file in $(RTL_FILES); do git show $(RELEASE_1_1_RTL_COMMIT):$$file > $(EQUIVALENCE_2_0_1_1_DIR)/release_1_1/$$(basename $$file); done
+	for file in $(RTL_FILES); do git show $(RELEASE_2_0_RTL_COMMIT):$$file > $(EQUIVALENCE_2_0_1_1_DIR)/release_2_0/$$(basename $$file); done
 	$(MAKE) release-equivalence RELEASE_EQ_OLD=$(EQUIVALENCE_2_0_1_1_DIR)/release_1_1 RELEASE_EQ_NEW=$(RELEASE_2_0_RTL) \
 	  RELEASE_EQ_GATES="$(RELEASE_2_0_GATES)" RELEASE_EQ_INLINE=rfc_clock_gate RELEASE_EQ_DIR=$(EQUIVALENCE_2_0_1_1_DIR)
 
@@ -276,14 +275,15 @@ power-sources-check: $(PNR_DIR)/bump_sites.txt
 # Sign-off, then the project's own checks of the layout and the hand-off. The hand-off views are
 # built before the run, and the stage margins and manifest, which read its report, after the
 # checks. Every step runs whatever the others give, and the target fails if any failed.
-# Release 2.0 targets of the own checks: idle power at most 10% of full load, and full load no higher
-# than release 1.1's 11.46 mW (the clock tree check holds insertion and skew to 350 and 80 ps)
+# Release 3.0 targets of the own checks: idle power at most 10% of full load, and full load at
+# 1.0 GHz no higher than 12.73 mW, release 1.1's 11.46 mW at 900 MHz at the same energy per cycle
+# (the clock tree check holds insertion and skew to 350 and 80 ps)
 MAX_IDLE_PCT := 10
-MAX_LOAD_MW := 11.46
+MAX_LOAD_MW := 12.73
 export MAX_LOAD_MW
 
 OWN_CHECKS := power-sources-check pin-table-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
-  gated-flops-check idle-power-check scan-shift-check reset-x-check equivalence-2.0-1.1
+  gated-flops-check idle-power-check scan-shift-check reset-x-check
 SIGNOFF_ARGS ?=
 .PHONY: signoff-run
 signoff-run: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)
@@ -292,28 +292,13 @@ signoff-run: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spe
 	  > $(PNR_DIR)/logs/signoff.log 2>&1; echo $$? > $(PNR_DIR)/logs/signoff.status
 	tail -1 $(PNR_DIR)/logs/signoff.log
 
-# Release 2.1 is signed off after release 2.0, since each run peaks at about 25 GB; make -j2 builds
-# the ECO's layout meanwhile.
-.PHONY: signoff-eco2-run
-signoff-eco2-run: $(ECO2_SRC)/applied $(ECO2_SYNTH_DIR)/$(DESIGN).v $(ECO2_PNR_DIR)/final.def $(ECO2_PNR_DIR)/final.gds \
-    $(ECO2_VIEW_DIR)/$(DESIGN).spef $(ECO2_VIEW_DIR)/$(DESIGN).v $(ECO2_HANDOFF_VIEWS) | signoff-run
-	@mkdir -p $(ECO2_PNR_DIR)/logs
-	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_ARGS) \
-	  > $(ECO2_PNR_DIR)/logs/signoff.log 2>&1; echo $$? > $(ECO2_PNR_DIR)/logs/signoff.status
-	tail -1 $(ECO2_PNR_DIR)/logs/signoff.log
-
-signoff: signoff-run signoff-eco2-run
+signoff: signoff-run
 	status=0; \
-	for log in $(PNR_DIR)/logs/signoff $(ECO2_PNR_DIR)/logs/signoff; do \
-	  echo "== $$log.log"; tail -3 $$log.log; [ "$$(cat $$log.status)" = 0 ] || status=1; \
-	done; \
-	for check in $(OWN_CHECKS) handoff-2.0; do \
+	echo "== $(PNR_DIR)/logs/signoff.log"; tail -3 $(PNR_DIR)/logs/signoff.log; \
+	[ "$$(cat $(PNR_DIR)/logs/signoff.status)" = 0 ] || status=1; \
+	for check in $(OWN_CHECKS) handoff-3.0; do \
 	  $(MAKE) --no-print-directory $$check > $(PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
 	  printf '%-26s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
-	done; \
-	for check in $(ECO2_CHECKS) eco2-handoff; do \
-	  $(MAKE) --no-print-directory $$check > $(ECO2_PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
-	  printf '%-26s %s  (%s)\n' $$check $$result $(ECO2_PNR_DIR)/logs/$$check.log; \
 	done; \
 	exit $$status
 
@@ -339,20 +324,18 @@ clean-layout:
 	rm -rf $(PNR_DIR)
 
 # Continuous integration
-# The bench, its coverage and mutants and the design description, release 2.1's bench on the
-# patched copy, and both benches in the four-state simulator; then the flow through placement with its own
+# The bench, its coverage and mutants and the design description, and the bench in the four-state
+# simulator; then the flow through placement with its own
 # stage checks, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
 # the sign-off's early checks of the constraints and taps on the placed DEF.
 CI_DIR := build/ci
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
 
-ci-function: $(ECO2_SRC)/applied
+ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco2_function
 	$(MAKE) gate-enable-proof
 	$(MAKE) sim-bench
-	$(MAKE) eco2-sim-bench
 
 ci-layout: place
 	$(MAKE) floorplan-check

@@ -1,7 +1,7 @@
 # Functional mode (ps, fF)
 
 # Clocks
-set core_period 1111
+set core_period 1000
 set cfg_period 10000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]

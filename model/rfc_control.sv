@@ -8,6 +8,12 @@ package rfc_control;
   localparam int QUEUE_DEPTH = 6;
   localparam int SWAP_DETECTOR = 4;
 
+  // gates that STATUS reports beside the detectors, in bit order from bit 26
+  localparam int GATE_QUEUE = 0;
+  localparam int GATE_CACHE = 1;
+  localparam int GATE_SCHED = 2;
+  localparam int GATE_WB = 3;
+
   localparam logic [1:0] KIND_MEM = 2'd2;
 
   localparam int QUEUE_FREE = 0;
@@ -211,6 +217,8 @@ package rfc_control;
     bit stage1_b;
     bit stage2_a;
     bit stage2_b;
+    bit stage3_a;
+    bit stage3_b;
     logic [3:0] access_q;
 
     // write-around queue
@@ -254,6 +262,10 @@ package rfc_control;
     // idle detectors: banks 0 to 3 and the swap engine
     int idle_count[5];
     bit gate_open[5];
+
+    // Enables of the queue's root gate and of the cache, scheduler and writeback branch gates in the
+    // cycle that the last edge ended. The edge sets them before it performs a register access.
+    logic [3:0] gate_enable;
 
     // register block, core side
     bit req_sync1;
@@ -341,6 +353,7 @@ package rfc_control;
       wset_strobe = 0;
       wset_index = 0;
       performed_cycle = -1;
+      gate_enable = '0;
       queue_pushes = 0;
       cycle = 0;
       longest_stalled = '{wait_cycles: -1, warp: -1, slot: -1, from: -1, cancelled: 0, reset: 0, served: 0,
@@ -418,6 +431,8 @@ package rfc_control;
       stage1_b = 0;
       stage2_a = 0;
       stage2_b = 0;
+      stage3_a = 0;
+      stage3_b = 0;
       access_q = '0;
       for (int q = 0; q < QUEUE_DEPTH; q++)
         queue_state[q] = QUEUE_FREE;
@@ -456,7 +471,7 @@ package rfc_control;
       logic [4:0] gates;
       for (int d = 0; d < 5; d++)
         gates[d] = gate_open[d];
-      return {6'd0, gates, 5'(WARPS - $countones(active)), active};
+      return {2'd0, gate_enable, gates, 5'(WARPS - $countones(active)), active};
     endfunction
 
     function int slot_of(int warp);
@@ -647,6 +662,9 @@ package rfc_control;
 
       // detectors and register block
       bit detector_active[5];
+      bit slot_head;
+      bit queue_used;
+      bit fresh_any;
       bit req_level;
       bit perform;
       bit write_access;
@@ -1036,6 +1054,23 @@ package rfc_control;
       third_pick = lowest(pick_rest);
       fourth_pick = third_pick >= 0 ? lowest(pick_rest & ~(32'd1 << third_pick)) : -1;
 
+      // gate enables of this cycle, for STATUS
+      slot_head = 0;
+      fresh_any = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_head |= slot_valid[s] && head_valid[s];
+        fresh_any |= fresh[s];
+      end
+      queue_used = 0;
+      for (int q = 0; q < QUEUE_DEPTH; q++)
+        queue_used |= queue_state[q] != QUEUE_FREE;
+      gate_enable[GATE_QUEUE] = !rst || wb_push_q || queue_used;
+      gate_enable[GATE_CACHE] = wb_write_q || fill_valid || (rq_first && op_rd_a(rq_op) && rq_hit_a)
+                                || (rq_first && op_rd_b(rq_op) && rq_hit_b) || stage3_a || stage3_b;
+      gate_enable[GATE_SCHED] = slot_head || wb_write_q || done_valid || fresh_any || fill_valid || in_reset_q || stall_q
+                                || wake_q || swap_may_start || candidate_valid || pick_valid;
+      gate_enable[GATE_WB] = wb_valid_q;
+
       // register block: an access is performed once its request level has crossed
       req_level = req_sync2;
       perform = req_level && !core_ack && core_running;
@@ -1281,6 +1316,8 @@ package rfc_control;
         // crossbar
         wait_a = want_a && !grant_a;
         wait_b = want_b && !grant_b;
+        stage3_a = stage2_a;
+        stage3_b = stage2_b;
         stage2_a = stage1_a;
         stage2_b = stage1_b;
         stage1_a = grant_a;

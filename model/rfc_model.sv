@@ -408,9 +408,10 @@ package rfc_model;
       return control.active_mask();
     endfunction
 
-    function logic [31:0] status(logic [4:0] gates);
+    // gates: banks 0 to 3 and the swap engine; branches: the queue, cache, scheduler and writeback gates
+    function logic [31:0] status(logic [4:0] gates, logic [3:0] branches = '0);
       logic [15:0] active = active_mask();
-      return {6'd0, gates, 5'(WARPS - $countones(active)), active};
+      return {2'd0, branches, gates, 5'(WARPS - $countones(active)), active};
     endfunction
 
     function int slot_of(int warp);

@@ -16,7 +16,7 @@ module rfc_csr (
   input  logic        wset_clk,
   input  logic        core_rst_n,
   output logic        wset_enable,
-  input  logic [25:0] status_word,
+  input  logic [29:0] status_word,
   input  logic [2:0]  error_set,
   input  logic [3:0]  wset_warp,
   output logic [31:0] wset_mask,
@@ -163,7 +163,7 @@ module rfc_csr (
     else if (idle_cfg_hit)
       read_value = {28'd0, idle_cfg_q};
     else if (status_hit)
-      read_value = {6'd0, status_word};
+      read_value = {2'd0, status_word};
     else
       read_value = {28'd0, error_q};
   end

@@ -66,7 +66,7 @@ Release 2.0 and 2.1 side by side
      - release 2.1
    * - sign-off
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 29 checks, frozen included
+     - SIGNOFF PASS, 30 checks, frozen included (corrected: this table gave 29 until release 3.0 work began; the verdict line above says 30)
    * - frozen against release 2.0
      - not applicable
      - no cell added, removed, resized or moved; ports, pins, pin order,

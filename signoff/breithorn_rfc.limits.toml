@@ -11,13 +11,14 @@ top_layer = "M7"                   # signals on M1 to M7
 top_supply_layer = "M9"            # M8 and M9 carry power only
 
 [power]
-macro_mw.fakeram7_128x64 = 2.0     # the IR-drop assumption for each macro
+macro_mw.fakeram7_128x64 = 2.2     # the IR-drop assumption for each macro at 1.0 GHz (2.0 at 900 MHz)
 
-# Clocks: 900 MHz core, 100 MHz register port, 100 MHz scan shift
+# Clocks: 1.0 GHz core (the speed grade of release 3.0; 900 MHz up to release 2.1),
+# 100 MHz register port, 100 MHz scan shift
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.033]
 
 [[timing.clock]]
@@ -32,7 +33,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# Port budgets by interface, functional mode
+# Port budgets by interface, functional mode: the parent's delays, in ns, whatever the core clock
 [[timing.port]]
 name = "issue_*"
 modes = ["func"]

@@ -964,13 +964,20 @@ module breithorn_rfc_tb;
     endtask
 
     // Reads a register against the model. The port compares STATUS with the model in the cycle of
-    // the access, and the caller gives the gates that it expects open (none by default).
-    task csr_check(logic [7:0] address, logic [4:0] gates = '0);
+    // the access, and the caller gives the detector gates that it expects open (none by default)
+    // and, where branch_mask selects them, the queue, cache, scheduler and writeback enables.
+    task csr_check(logic [7:0] address, logic [4:0] gates = '0, logic [3:0] branches = '0,
+                   logic [3:0] branch_mask = '0);
       logic [31:0] data;
       if (address == ADDR_STATUS) begin
         csr_read(address, data);
         if (data[25:21] !== gates)
           fail($sformatf("STATUS reads %h, expected gates %b open", data, gates));
+        if ((data[29:26] & branch_mask) !== (branches & branch_mask))
+          fail($sformatf("STATUS reads %h, expected enables %b in bits 29:26 under mask %b", data, branches,
+                         branch_mask));
+        if (data[31:30] !== 2'b00)
+          fail($sformatf("STATUS reads %h, bits 31:30 are not 0", data));
       end else begin
         csr_expect(address, model.csr_read(address, gates), "(model)");
       end
@@ -983,14 +990,18 @@ module breithorn_rfc_tb;
         @(cfg_tick);
     endtask
 
-    // Reads STATUS whenever it has changed since the last read, while a run lets it
+    // Reads STATUS whenever bits 25:0 have changed since the last read, while a run lets it. The
+    // enables in bits 29:26 change in most cycles of traffic and would keep the port busy, so they
+    // start no read, and every read compares them with the model all the same.
     task watch_status();
       logic [31:0] seen = '1;
       logic [31:0] data;
+      logic [31:0] current;
       forever begin
         @(core_tick);
+        current = model.control.status();
         if (status_watch && !csr_busy && core_running() && !cfg_in_reset() && cfg_rst_n === 1'b1
-            && model.control.status() !== seen) begin
+            && current[25:0] !== seen[25:0]) begin
           csr_read(ADDR_STATUS, data);
           seen = data;
           status_reads++;
@@ -1105,7 +1116,7 @@ module breithorn_rfc_tb;
     endtask
 
     task check_idle_status();
-      csr_check(ADDR_STATUS);
+      csr_check(ADDR_STATUS, '0, '0, 4'hF);
       csr_check(ADDR_ERROR);
     endtask
 
@@ -1113,6 +1124,7 @@ module breithorn_rfc_tb;
     `include "review_checks.svh"
     `include "mutant_checks.svh"
     `include "demotion_checks.svh"
+    `include "status_gates.svh"
   endclass
 
   bench_runs runs;
@@ -1186,7 +1198,10 @@ module breithorn_rfc_tb;
       end
       "reset_cfg": runs.test_reset_cfg();
       "random": runs.test_random();
-      "registers": runs.test_registers();
+      "registers": begin
+        runs.test_registers();
+        runs.status_gates();
+      end
       "ordering": runs.test_ordering();
       "idle_warps": runs.test_idle_warps();
       "pending_stalls": runs.test_pending_stalls();
@@ -1197,6 +1212,7 @@ module breithorn_rfc_tb;
       "demotion_order": runs.test_demotion_order();
       "demotion_bound": runs.demotion_bound();
       "review_checks": runs.review_checks();
+      "status_gates": runs.status_gates();
       "slow_core_cfg_resets", "clears_every_register", "fill_checks", "order_after_empty_slots", "held_demotions": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase

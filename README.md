@@ -7,6 +7,13 @@ cache backed by four SRAM banks (sixteen `fakeram7_128x64`), and swaps working
 sets in and out as warps stall on far loads. It is built flat in ASAP7 for
 900 MHz at the SS corner (0.63 V, 100 C).
 
+**Work in progress on main: release 3.0**, a 1.0 GHz speed grade of the slice with release 2.1's
+function, pins and outline, as a new implementation from RTL. Release 2.1's STATUS change is now
+part of `rtl/`, the core clock is 1.000 ns in the design description and constraints, and the
+release 2.1 ECO build has left `make`: release 2.1 is rebuilt from its tag `v2.1` with
+`make -j2 signoff THREADS=8 SIGNOFF_ARGS=--release`. Until the release 3.0 run is recorded, the
+figures below are those of releases 1.0 to 2.1 at 900 MHz.
+
 <img src="doc/layout.png" alt="routed layout" width="210">
 
 The picture shows the routed release 2.0 block (`make picture`): the west strip with the
@@ -38,7 +45,7 @@ Releases 1.0, 1.1 and 2.0 stay buildable from their tags `v1.0` (release run of 
 
 | target | limit | release 1.0 | release 1.1 | release 2.0 | release 2.1 | source |
 |---|---|---|---|---| --- |---|
-| sign-off | SIGNOFF PASS | `--release`, 29 checks | `--release`, 30 checks, frozen against 1.0 | `--release`, 29 checks | `--release`, 29 checks, frozen against 2.0 (no cell changed, V4 to M9 unchanged) | `signoff run` |
+| sign-off | SIGNOFF PASS | `--release`, 29 checks | `--release`, 30 checks, frozen against 1.0 | `--release`, 29 checks | `--release`, 30 checks, frozen against 2.0 included (no cell changed, V4 to M9 unchanged) | `signoff run` |
 | core_clk at SS, setup | 1,111 ps, 5% OCV, 33 ps uncertainty; 2.x: at least +50 ps | +66.6 ps | +7.1 ps | +78.1 ps | +78.1 ps | sign-off slack and goals |
 | hold | not negative; 2.x: at least +10 ps at FF | +7.8 ps at FF | +7.8 ps at FF | +12.3 ps at FF | +12.3 ps at FF | sign-off slack and goals |
 | outline | at most 27,400 um2 | 123.12 x 222.48 um, 27,392 um2 | the same | the same, pins and pin order too | the same, pins and pin order too | sign-off goals, pin table check |
