@@ -252,6 +252,32 @@ gate-enable-proof:
 	  && echo "gate enables: PASS, sched, cache and csr proved" \
 	  || { echo "gate enables: FAIL, see $(FORMAL_DIR)/gate_enables.log"; exit 1; }
 
+# Metal-only ECO scripts on a routed database, with a change that alters no function: two spare
+# buffers joined output to input, the first one's input moved to a tie net as a branch. Edit, scratch
+# routing, splice, rule check and extraction run as for a real ECO, into a folder of their own.
+METAL_ECO_SELFTEST_DIR ?= build/metal_eco_selftest
+METAL_ECO_SELFTEST_ODB ?= $(PNR_DIR)/6_eco.odb
+METAL_ECO_SELFTEST_DEF ?= $(PNR_DIR)/6_eco.def
+METAL_ECO_SELFTEST_SPARES ?= $(PNR_DIR)/spare_cells.txt
+METAL_ECO_SELFTEST_RUN = PNR_DIR=$(METAL_ECO_SELFTEST_DIR) METAL_ECO_START=$(METAL_ECO_SELFTEST_ODB) \
+  METAL_ECO_SPARES=$(METAL_ECO_SELFTEST_SPARES) METAL_ECO_RELEASE="the metal-only ECO self-test"
+.PHONY: metal-eco-selftest
+metal-eco-selftest: $(METAL_ECO_SELFTEST_ODB) $(METAL_ECO_SELFTEST_DEF) $(METAL_ECO_SELFTEST_SPARES) $(TECH_DIR)/settings.tcl
+	cd $(METAL_ECO_SELFTEST_DIR) 2>/dev/null && rm -rf logs reports metal_eco_* 6_eco.* spare_cells.txt || true
+	mkdir -p $(METAL_ECO_SELFTEST_DIR)/logs $(METAL_ECO_SELFTEST_DIR)/reports
+	$(METAL_ECO_SELFTEST_RUN) $(PNR) -exit checks/metal_eco_selftest.tcl 2>&1 \
+	  | tee $(METAL_ECO_SELFTEST_DIR)/logs/metal_eco_edit.log
+	$(PYTHON) flow/metal_eco_splice.py $(addprefix $(METAL_ECO_SELFTEST_DIR)/,metal_eco_connected.def \
+	  metal_eco_scratch.def metal_eco_nets.txt) --start $(METAL_ECO_SELFTEST_DEF) \
+	  --out $(METAL_ECO_SELFTEST_DIR)/metal_eco_patched.def
+	$(METAL_ECO_SELFTEST_RUN) $(PNR) -exit flow/metal_eco_finish.tcl 2>&1 \
+	  | tee $(METAL_ECO_SELFTEST_DIR)/logs/metal_eco_finish.log
+	EXTRACT_DEF=$(METAL_ECO_SELFTEST_DIR)/6_eco.def EXTRACT_SPEF=$(METAL_ECO_SELFTEST_DIR)/reports/metal_eco_check.spef \
+	  $(OPENROAD) -exit checks/extract_spef.tcl > $(METAL_ECO_SELFTEST_DIR)/logs/metal_eco_extract.log 2>&1
+	$(PYTHON) checks/spef_nets.py $(METAL_ECO_SELFTEST_DIR)/reports/metal_eco_check.spef \
+	  $(METAL_ECO_SELFTEST_DIR)/metal_eco_nets.txt | tee $(METAL_ECO_SELFTEST_DIR)/reports/metal_eco_nets_joined.txt
+	@echo "metal eco self-test: PASS, $(METAL_ECO_SELFTEST_DIR)"
+
 # Pins and outline against release 1.0's pin table, so that the slice stays a drop-in beside its siblings
 PIN_TABLE ?= doc/pins_release_1_0.csv
 PIN_TABLE_LAYOUT ?= $(PNR_DIR)/final.def

@@ -41,7 +41,7 @@ def read_nets(path, wanted):
             elif current is not None and line and section == "*RES":
                 fields = line.split()
                 current["resistors"].append((fields[1], fields[2]))
-    return nets
+    return nets, names
 
 
 def joined(pins, resistors):
@@ -61,6 +61,12 @@ def joined(pins, resistors):
     return [pin for pin in pins if pin not in seen]
 
 
+def readable(pin, names):
+    """A pin as instance and pin name, through the SPEF's name map."""
+    instance, colon, terminal = pin.rpartition(":")
+    return f"{names.get(instance, instance)}/{terminal}" if colon else names.get(pin, pin)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("spef")
@@ -72,7 +78,7 @@ def main():
         for line in handle:
             if line.strip() and not line.startswith("#"):
                 wanted.add(line.split()[0])
-    nets = read_nets(args.spef, wanted)
+    nets, names = read_nets(args.spef, wanted)
 
     problems = []
     for name in sorted(wanted):
@@ -83,9 +89,9 @@ def main():
         if len(net["pins"]) < 2:
             problems.append(f"{name}: {len(net['pins'])} pins")
             continue
-        loose = joined(net["pins"], net["resistors"])
+        loose = [readable(pin, names) for pin in joined(net["pins"], net["resistors"])]
         if loose:
-            problems.append(f"{name}: {', '.join(loose)} not joined to {net['pins'][0]}")
+            problems.append(f"{name}: {', '.join(loose)} not joined to {readable(net['pins'][0], names)}")
     for problem in problems:
         print(f"spef nets: {problem}")
     if problems:

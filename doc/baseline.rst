@@ -456,36 +456,118 @@ Metal-only ECO
 A change after the base masks are made is mapped onto the spare cells and wired
 on the lower metals, so that every cell, fill included, keeps its master and
 place and the upper masks are reused. Release 2.1 of this block was made this
-way (run record *Release 2.1 STATUS ECO*), and its scripts are the baseline:
+way (run record *Release 2.1 STATUS ECO*). What was general in its scripts
+stays in the flow for the next such change.
 
-* ``flow/eco2_status.tcl`` works on a copy of the routed database. It finds the
-  nets it needs by query (here a gate's enable at the gate's pin, the read-word
-  register's D pins, and the read select as the net that meets each already
-  reported enable in the register's D cone), takes the nearest free spare of
-  the right kind for each function, and moves spare inputs from their tie nets
-  onto the signals. Every net whose pins change is routed again, and the script
-  stops if such a net has wiring above the ECO's top layer. A net that only
-  gains a load and has wiring on the upper metals keeps it and gets a branch
-  from the pin it already has to the new load.
-* The router's incremental mode reroutes neighbouring nets and clock trunks,
-  which would change the upper masks. The script therefore routes in a scratch
-  copy in which every other net is held as fixed special wiring, and in which a
-  branched net keeps only the pin it branches from and the new load. Global and
-  detailed routing run on M2 to M4 alone.
-* ``flow/eco2_splice.py`` copies the new wires into the DEF of the edited
-  database. A via that a branch draws where the net already has one is left
-  out, since two cuts on one spot are a cut short.
-* ``flow/eco2_finish.tcl`` reads the spliced DEF, checks the rules over the
-  area of the new wires and the antennas, times both corners on extracted
-  wires, reports the paths through each used spare and writes the spare list
-  with the used cells marked. The flow's final stage then writes the views.
-* The sign-off configuration of the ECO has a ``[frozen]`` table against the
-  released DEF that keeps ports, clock tree, base layers, placement, pins, pin
-  order and outline, and lists the layers that must not change (here V4 to M9).
+An ECO is a script of its own on the routed database of the release. It sources
+``flow/settings/common.tcl``, ``flow/settings/metal_eco.tcl`` and the procs of
+``flow/metal_eco.tcl``, finds the nets it needs by query, and does its edit
+with these procs of the namespace ``metal_eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proc
+     - what it does
+   * - ``net_of``, ``driver_of``, ``input_pins``, ``center_of``
+     - the net on a pin, the driving pin of a net, the inputs of a cell and
+       its centre
+   * - ``read_spares``
+     - reads the spare list that placement writes (``spare_cells.txt``); a
+       spare is free while its output drives nothing
+   * - ``take_spare``
+     - the nearest free spare whose master matches a pattern
+   * - ``reconnect``, ``new_net``
+     - moves a pin onto a net (a spare input leaves its tie net this way) and
+       makes a new signal net; every net whose pins change is noted
+   * - ``add_branch``
+     - marks a net that keeps its wiring and gains only a branch from one of
+       its pins to the new load
+   * - ``record_use``
+     - notes what a spare does and its nets, for the records and the spare list
+   * - ``clear_wires``
+     - removes the old wires of the nets to route again, and stops if one of
+       them has wiring above the ECO's top metal
+   * - ``write_edited``
+     - writes the cell and net records and the edited database and DEF, with
+       the routed nets still open
+   * - ``hold_other_nets``
+     - turns the database into the scratch copy described below
+   * - ``route_changed``
+     - global and detailed routing between two metal levels
+
+The ECO's wiring uses M2 to M4 (``flow/settings/metal_eco.tcl``), so the masks
+from V4 up stay the release's. Every net whose pins change is routed again,
+unless it is marked as a branch. A branch suits a net that has wiring on the
+upper metals and only gains a load, such as a clock gate's enable in release
+2.1.
+
+The router's incremental mode reroutes neighbouring nets and clock trunks,
+which would change the upper masks. We therefore route in a scratch copy in
+which every other net is held as special wiring, which the router leaves
+alone. A branched net keeps its old wiring as special boxes and only the two
+pins of its branch. Its boxes over the cell it branches from are left out,
+because with them in place the router found no access point to that pin. The
+router's own report on the scratch copy lists what is left on the held boxes of
+a branched net (minimum area, and shorts with the pins taken off the net).
+Those exist only in the scratch copy and are not a check.
+
+``flow/metal_eco_splice.py`` copies the new wires from the scratch DEF into
+the edited DEF. The sign-off's extraction joins wires only where their ends and
+vias meet, so a release wire that a branch meets part way along is split
+there. A via or wire that a branch draws where the net already has one is left
+out, since two cuts on one spot are a cut short. Given the release's DEF with
+``--start``, the splice also stops if a cell, pin, supply or any net outside
+the ECO's list differs from it.
+
+``flow/metal_eco_finish.tcl`` reads the spliced DEF and stops on a rule
+violation within 2 um of the ECO's wires or on an antenna violation. It then
+checks the placement, times both corners on extracted wires, reports the paths
+through the outputs of each used spare, writes the spare list with the used
+cells marked, and saves the ECO checkpoint. ``checks/extract_spef.tcl``
+extracts that DEF as the sign-off does, and ``checks/spef_nets.py`` fails
+unless each changed net joins all of its pins. The flow's final stage then
+writes the views.
+
+A future ECO adds its own make rules in the way release 2.1 did (``eco/eco2.mk``
+in the commit tagged ``v2.1``): a copy of the released database in a folder of
+its own (``PNR_DIR``), the edit script, the splice, the finish, the extraction
+check and the final stage. It also gets its own sign-off configuration, with a
+``[frozen]`` table against the released DEF that keeps ports, clock tree, base
+layers, placement, pins, pin order and outline, and lists the layers that must
+not change (V4 to M9 here).
 
 Choose the spares' regions so that each likely fix has one of each kind within
-about 20 um, and keep a buffer near every clock gate: an enable that gains a
-load there gets a buffer beside the gate and the long wire behind it.
+about 20 um, and keep a buffer near every clock gate. An enable that gains a
+load there gets a buffer beside the gate, which drives the long wire behind it.
+
+Self-test
+~~~~~~~~~
+
+``make metal-eco-selftest`` runs the whole chain with a change that alters no
+function, so that the scripts are exercised between ECOs. It reads the routed
+database, its DEF and the spare list given as ``METAL_ECO_SELFTEST_ODB``,
+``METAL_ECO_SELFTEST_DEF`` and ``METAL_ECO_SELFTEST_SPARES`` (the flow's ECO
+checkpoint and spare list in ``build/pnr`` unless set) and writes to
+``build/metal_eco_selftest``. ``checks/metal_eco_selftest.tcl`` takes the free
+spare buffer nearest the middle of the core and the one nearest to it, and
+joins the output of the first to the input of the second on a new net. The
+input of the first moves from its low tie net to the high tie net of its
+group, as a branch from the tie cell. The second buffer's output stays open.
+The target fails if any step fails.
+
+On a copy of release 2.0's routed database from a clean run, the self-test
+took two buffers of the spare group ``spare_channel_4`` and gave two routed
+nets and one branch, no rule or antenna violation, and all three nets joined
+in extraction, in three to four minutes with four threads. Two bad inputs were
+seen to fail:
+
+* With the branch's M2 wire deleted from the finished DEF, the extraction check
+  reported ``spare_channel_4_high: ... spare_channel_4_tiehigh/H not joined to
+  spare_channel_4_buf2/A`` and ``FAIL, 1 of 3 nets``.
+* With one M3 wire of an unrelated net deleted from the release's DEF, the
+  splice stopped with ``1 changes outside the listed nets, first: ['net
+  _000007_']``.
 
 Hand-off folder
 ---------------

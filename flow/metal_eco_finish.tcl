@@ -1,12 +1,12 @@
-# Release 2.1: the spliced ECO layout as the flow's ECO database, with its rule check and timing
+# Metal-only ECO: the spliced layout as the flow's ECO database, with its rule check and timing
 
 source flow/settings/common.tcl
 source flow/settings/route.tcl
-source flow/settings/eco2.tcl
+source flow/settings/metal_eco.tcl
 
 set ::clock_tree_built 1
 read_libraries $route_corners
-read_def $result_dir/eco2_patched.def
+read_def $result_dir/metal_eco_patched.def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $report_dir
@@ -23,8 +23,8 @@ proc read_rows {file} {
   close $channel
   return $rows
 }
-set eco_cells [lmap row [read_rows $result_dir/eco2_cells.txt] {lindex $row 0}]
-set eco_nets [lmap row [read_rows $result_dir/eco2_nets.txt] {lindex $row 0}]
+set eco_cells [lmap row [read_rows $result_dir/metal_eco_cells.txt] {lindex $row 0}]
+set eco_nets [lmap row [read_rows $result_dir/metal_eco_nets.txt] {lindex $row 0}]
 foreach name $eco_cells {
   [$block findInst $name] setDoNotTouch 1
 }
@@ -33,6 +33,9 @@ foreach name $eco_cells {
 set x_min {}
 foreach name $eco_nets {
   set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    error "metal eco: $name has no wiring"
+  }
   set shapes [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   $shapes begin $wire
@@ -46,19 +49,22 @@ foreach name $eco_nets {
     set y_max [expr {max($y_max, [$shape yMax])}]
   }
 }
-set margin [expr {2 * $dbu}]
+set margin [expr {round($metal_eco_check_margin * $dbu)}]
 set die [$block getDieArea]
 set check_box [list [expr {max([$die xMin], $x_min - $margin)}] [expr {max([$die yMin], $y_min - $margin)}] \
   [expr {min([$die xMax], $x_max + $margin)}] [expr {min([$die yMax], $y_max + $margin)}]]
-drt::check_drc -output_file $report_dir/eco2_drc.rpt -box $check_box
-set channel [open $report_dir/eco2_drc.rpt]
+drt::check_drc -output_file $report_dir/metal_eco_drc.rpt -box $check_box
+set channel [open $report_dir/metal_eco_drc.rpt]
 set violations [regexp -all -nocase -line {^\s*violation type} [read $channel]]
 close $channel
-puts "eco2: $violations rule violations in [lmap value $check_box {format %.2f [expr {double($value) / $dbu}]}] um"
+puts "metal eco: $violations rule violations in [lmap value $check_box {format %.2f [expr {double($value) / $dbu}]}] um"
 if {$violations > 0} {
-  error "eco2: the ECO's wiring breaks $violations rules, see $report_dir/eco2_drc.rpt"
+  error "metal eco: the ECO's wiring breaks $violations rules, see $report_dir/metal_eco_drc.rpt"
 }
-check_antennas -report_file $report_dir/eco2_antennas.txt
+set antenna_violations [check_antennas -report_file $report_dir/metal_eco_antennas.txt]
+if {$antenna_violations > 0} {
+  error "metal eco: $antenna_violations antenna violations, see $report_dir/metal_eco_antennas.txt"
+}
 check_placement -verbose
 
 # Timing on extracted wires, at the slow and fast corners
@@ -70,19 +76,25 @@ write_spef $result_dir/6_eco.spef
 foreach corner $route_corners {
   read_spef -corner $corner $result_dir/6_eco.spef
 }
-report_corners $report_dir/eco2_timing.txt
+report_corners $report_dir/metal_eco_timing.txt
 
-# Paths through the ECO's cells
-set paths_file $report_dir/eco2_paths.txt
+# Paths through the outputs of the ECO's cells
+set paths_file $report_dir/metal_eco_paths.txt
 file delete $paths_file
 foreach name $eco_cells {
-  foreach scene [sta::scenes] {
-    foreach side {max min} {
-      set channel [open $paths_file a]
-      puts $channel "== $name, [$scene name], [expr {$side eq "max" ? "setup" : "hold"}]"
-      close $channel
-      report_checks -through [get_pins $name/Y] -path_delay $side -corner [$scene name] -fields {slew cap} \
-        -digits 1 >> $paths_file
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin $name/[[$iterm getMTerm] getName]
+    foreach scene [sta::scenes] {
+      foreach side {max min} {
+        set channel [open $paths_file a]
+        puts $channel "== $pin, [$scene name], [expr {$side eq "max" ? "setup" : "hold"}]"
+        close $channel
+        report_checks -through [get_pins $pin] -path_delay $side -corner [$scene name] -fields {slew cap} \
+          -digits 1 >> $paths_file
+      }
     }
   }
 }
@@ -90,14 +102,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Spare list of the hand-off, with the cells that the ECO used
 set uses [dict create]
-foreach row [read_rows $result_dir/eco2_cells.txt] {
+foreach row [read_rows $result_dir/metal_eco_cells.txt] {
   dict set uses [lindex $row 0] [lindex $row 4]
 }
-set source [open [env_or ECO2_SPARES build/pnr/spare_cells.txt]]
+set source [open $metal_eco_spares]
 set target [open $result_dir/spare_cells.txt w]
 foreach line [split [string trimright [read $source] "\n"] "\n"] {
   if {[string match #* $line]} {
-    puts $target "$line, use in release 2.1"
+    puts $target "$line, use in $metal_eco_release"
   } elseif {[dict exists $uses [lindex $line 0]]} {
     puts $target "$line used: [dict get $uses [lindex $line 0]]"
   } else {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Splice the wiring of the ECO's routed nets from the scratch DEF into the edited release DEF."""
+"""Splice the wiring of a metal-only ECO's routed nets from the scratch DEF into the edited DEF."""
 
 import argparse
 import re
@@ -91,12 +91,42 @@ def split_at(statements, points):
     return result
 
 
+def section(lines, name):
+    """Lines of one DEF section, from its header to its END line."""
+    for begin, line in enumerate(lines):
+        if line.startswith(name + " "):
+            for end in range(begin, len(lines)):
+                if lines[end].startswith("END " + name):
+                    return lines[begin:end + 1]
+    return None
+
+
+def changes_outside(start, edited, plan):
+    """Cells, pins, supplies and nets of the edited DEF that differ from the start outside the plan."""
+    changes = [name for name in ("COMPONENTS", "PINS", "SPECIALNETS")
+               if section(start, name) != section(edited, name)]
+    start_entries = net_entries(start)
+    edited_entries = net_entries(edited)
+    for name in sorted(set(start_entries) | set(edited_entries)):
+        if name in plan:
+            continue
+        if name not in start_entries or name not in edited_entries:
+            changes.append(f"net {name}")
+            continue
+        (a, b), (c, d) = start_entries[name], edited_entries[name]
+        if start[a:b + 1] != edited[c:d + 1]:
+            changes.append(f"net {name}")
+    return changes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("connected", help="DEF of the edited database, routed nets without wires")
     parser.add_argument("scratch", help="DEF of the scratch copy with the routed nets' wiring")
     parser.add_argument("nets", help="list of nets and how the ECO routes them")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--start", help="DEF of the database that the ECO started from, which the edited DEF "
+                        "must match outside the listed nets")
     args = parser.parse_args()
 
     plan = {}
@@ -111,6 +141,14 @@ def main():
     with open(args.scratch) as handle:
         scratch = handle.readlines()
     connected_entries = net_entries(connected)
+
+    # The edit may change the listed nets alone
+    if args.start:
+        with open(args.start) as handle:
+            start = handle.readlines()
+        changes = changes_outside(start, connected, plan)
+        if changes:
+            sys.exit(f"metal eco splice: {len(changes)} changes outside the listed nets, first: {changes[:5]}")
     scratch_entries = net_entries(scratch)
 
     # Vias that the router made in the scratch copy must already be in the edited DEF
@@ -127,26 +165,26 @@ def main():
         return names
     missing = vias(scratch) - vias(connected)
     if missing:
-        sys.exit(f"eco2_splice: vias of the scratch copy not in the edited DEF: {sorted(missing)}")
+        sys.exit(f"metal eco splice: vias of the scratch copy not in the edited DEF: {sorted(missing)}")
 
     replacements = {}
     for name, how in plan.items():
         if name not in connected_entries or name not in scratch_entries:
-            sys.exit(f"eco2_splice: net {name} missing from a DEF")
+            sys.exit(f"metal eco splice: net {name} missing from a DEF")
         start, end = scratch_entries[name]
         new_wiring = routing_of("".join(scratch[start:end + 1]))
         if new_wiring is None:
-            sys.exit(f"eco2_splice: the router left {name} without wiring")
+            sys.exit(f"metal eco splice: the router left {name} without wiring")
         start, end = connected_entries[name]
         entry = "".join(connected[start:end + 1])
         old_wiring = routing_of(entry)
         if how == "routed":
             if old_wiring is not None:
-                sys.exit(f"eco2_splice: {name} still has wiring in the edited DEF")
+                sys.exit(f"metal eco splice: {name} still has wiring in the edited DEF")
             entry = re.sub(r"\s*;\s*$", f"\n      + ROUTED {new_wiring} ;\n", entry)
         elif how == "branch":
             if old_wiring is None:
-                sys.exit(f"eco2_splice: {name} lost its wiring in the edited DEF")
+                sys.exit(f"metal eco splice: {name} lost its wiring in the edited DEF")
             # The extraction joins wires only where their ends or vias meet, so a release wire that a
             # branch meets part way along is split there. A via or wire that the branch draws where
             # the release's wiring already has it would be a second cut or a parallel wire on the
@@ -157,11 +195,11 @@ def main():
             kept = set(split)
             added = [part for part in statements if part not in kept]
             if not added:
-                sys.exit(f"eco2_splice: the branch of {name} adds no wiring")
+                sys.exit(f"metal eco splice: the branch of {name} adds no wiring")
             wiring = " ".join(split[:1]) + "".join(f"\n      NEW {part}" for part in split[1:] + added)
             entry = entry[:entry.index("+ ROUTED ")] + "+ ROUTED " + wiring + " ;\n"
         else:
-            sys.exit(f"eco2_splice: unknown plan {how} for {name}")
+            sys.exit(f"metal eco splice: unknown plan {how} for {name}")
         replacements[start] = (end, entry)
 
     with open(args.out, "w") as handle:
@@ -174,7 +212,7 @@ def main():
             else:
                 handle.write(connected[number])
                 number += 1
-    print(f"eco2_splice: {sum(how == 'routed' for how in plan.values())} nets routed, "
+    print(f"metal eco splice: {sum(how == 'routed' for how in plan.values())} nets routed, "
           f"{sum(how == 'branch' for how in plan.values())} branches added, {args.out}")
 
 
