@@ -241,6 +241,60 @@ equivalence-2.0-1.1: $(TECH_DIR)/settings.tcl
 	$(MAKE) release-equivalence RELEASE_EQ_OLD=$(EQUIVALENCE_2_0_1_1_DIR)/release_1_1 RELEASE_EQ_NEW=$(RELEASE_2_0_RTL) \
 	  RELEASE_EQ_GATES="$(RELEASE_2_0_GATES)" RELEASE_EQ_INLINE=rfc_clock_gate RELEASE_EQ_DIR=$(EQUIVALENCE_2_0_1_1_DIR)
 
+# Second draw of mutants, a probe beyond the draw that CI runs
+MUTANTS_SEED2_DIR ?= build/mutants_seed2
+.PHONY: mutants-seed2
+mutants-seed2:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only mutants --seed 2 --out $(MUTANTS_SEED2_DIR) \
+	  > $(MUTANTS_SEED2_DIR).log 2>&1; status=$$?; tail -3 $(MUTANTS_SEED2_DIR).log; exit $$status
+
+# Worst case of the demotion bound, in the four-state simulator and in Verilator. The test runs in a
+# copy of the bench's top, patched only to include it, so that it has the bench's model, lanes and
+# figures. DEMOTION_WORST_ARGS can add +demotion_bound=N, and DEMOTION_WORST_RTL can name a folder
+# that holds a changed copy of rtl/.
+DEMOTION_WORST_DIR ?= build/demotion_worst
+DEMOTION_WORST_ARGS ?=
+DEMOTION_WORST_RTL ?= rtl
+DEMOTION_WORST_TB := $(DEMOTION_WORST_DIR)/demotion_worst_tb.sv
+DEMOTION_WORST_PLUSARGS = +test=demotion_worst$(if $(strip $(DEMOTION_WORST_ARGS)), $(strip $(DEMOTION_WORST_ARGS)))
+DEMOTION_WORST_FILES = $(patsubst rtl/%,$(DEMOTION_WORST_RTL)/%,$(RTL_FILES)) model/fakeram7_128x64.sv \
+  model/rfc_control.sv model/rfc_model.sv
+CORE_PERIOD_NS = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+.PHONY: demotion-worst demotion-worst-sim demotion-worst-verilator
+demotion-worst:
+	status=0; \
+	$(MAKE) --no-print-directory demotion-worst-sim || status=1; \
+	$(MAKE) --no-print-directory demotion-worst-verilator || status=1; \
+	exit $$status
+
+$(DEMOTION_WORST_TB): tb/breithorn_rfc_tb.sv tb/demotion_worst_tb.patch
+	@mkdir -p $(@D)
+	patch -s -o - tb/breithorn_rfc_tb.sv tb/demotion_worst_tb.patch > $@
+
+demotion-worst-sim: $(DEMOTION_WORST_TB)
+	rm -rf $(DEMOTION_WORST_DIR)/sim
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	  design["files"] = [sys.argv[2] + name[3:] if name.startswith("rtl/") else name for name in design["files"]]; \
+	  bench.update(top="demotion_worst_tb", plusargs=[sys.argv[4]], \
+	  files=[sys.argv[3] if name == "tb/breithorn_rfc_tb.sv" else name for name in bench["files"]]); \
+	  json.dump(design, open(sys.argv[5], "w"), indent=1)' \
+	  $(DESIGN_JSON) $(DEMOTION_WORST_RTL) $< "$(DEMOTION_WORST_PLUSARGS)" $(DEMOTION_WORST_DIR)/design.json
+	PYTHON=$(PYTHON) DESIGN=$(DEMOTION_WORST_DIR)/design.json tools/sim_bench.sh $(DEMOTION_WORST_DIR)/sim; status=$$?; \
+	grep -hE '^(worst demotion wait|BENCH FAIL: demotion)' $(DEMOTION_WORST_DIR)/sim/*.log; exit $$status
+
+demotion-worst-verilator: $(DEMOTION_WORST_TB)
+	rm -rf $(DEMOTION_WORST_DIR)/verilator && mkdir -p $(DEMOTION_WORST_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module demotion_worst_tb \
+	  -j $(THREADS) -Itb -Mdir $(DEMOTION_WORST_DIR)/verilator/obj $(DEMOTION_WORST_FILES) \
+	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $< \
+	  > $(DEMOTION_WORST_DIR)/verilator/build.log 2>&1 || { tail -20 $(DEMOTION_WORST_DIR)/verilator/build.log; exit 1; }
+	timeout 300 $(DEMOTION_WORST_DIR)/verilator/obj/Vdemotion_worst_tb $(DEMOTION_WORST_PLUSARGS) +period_ns=$(CORE_PERIOD_NS) \
+	  > $(DEMOTION_WORST_DIR)/verilator/run.log 2>&1; status=$$?; \
+	grep -hE '^(worst demotion wait|BENCH FAIL: demotion)' $(DEMOTION_WORST_DIR)/verilator/run.log; \
+	if [ $$status -eq 0 ] && ! grep -q '^BENCH FAIL' $(DEMOTION_WORST_DIR)/verilator/run.log \
+	  && grep -q '^BENCH PASS' $(DEMOTION_WORST_DIR)/verilator/run.log; then echo "PASS $(DEMOTION_WORST_PLUSARGS) (Verilator)"; \
+	else echo "FAIL $(DEMOTION_WORST_PLUSARGS) (Verilator): exit $$status"; exit 1; fi
+
 # Proof that every register behind a branch gate loads only while its gate is open
 FORMAL_DIR := build/formal
 .PHONY: gate-enable-proof
