@@ -204,8 +204,22 @@ export CLOCK_TREE_DEF CLOCK_TREE_SPEF MAX_INSERTION_PS MAX_SKEW_PS
 clock-tree-check: $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF)
 	$(OPENROAD) -exit checks/clock_tree.tcl 2>&1 | tee $(PNR_DIR)/logs/clock_tree_check.log
 
-# Stage setup margins: placement, clock tree and repaired global routes against the signed-off WNS
-STAGE_MARGINS_PS ?= place=56,cts=44,route=33
+# Setup endpoints of a routed database at the constraints' period, sorted into the speed plan's
+# classes: flow timing on the flow's own extraction, no new layout. PERIOD_DB names the checkpoint.
+PERIOD_DB ?= 6_eco
+PERIOD_SLACK_PS ?= 20
+PERIOD_DIR ?= $(PNR_DIR)/period
+.PHONY: period-timing
+period-timing:
+	@mkdir -p $(PERIOD_DIR)
+	PERIOD_DB=$(PERIOD_DB) PERIOD_SLACK_PS=$(PERIOD_SLACK_PS) PERIOD_OUT=$(PERIOD_DIR)/$(PERIOD_DB)_paths.json \
+	  $(PNR) -exit checks/period_timing.tcl > $(PERIOD_DIR)/$(PERIOD_DB).log 2>&1 || { tail -20 $(PERIOD_DIR)/$(PERIOD_DB).log; exit 1; }
+	$(PYTHON) checks/period_classes.py $(PERIOD_DIR)/$(PERIOD_DB)_paths.json --below $(PERIOD_SLACK_PS) \
+	  --out $(PERIOD_DIR)/$(PERIOD_DB)_classes.txt
+
+# Stage setup margins: placement, clock tree and repaired global routes against the signed-off WNS,
+# 5%, 4% and 3% of the 1.0 ns period (specification, Budgets)
+STAGE_MARGINS_PS ?= place=50,cts=40,route=30
 STAGE_MARGINS = $(PYTHON) checks/stage_margins.py --place $(PNR_DIR)/reports/3_place.txt \
   --cts $(PNR_DIR)/reports/4_cts.txt --route $(PNR_DIR)/reports/5_global_route_repaired.txt \
   --signoff $(SIGNOFF_DIR)/report.json --margins $(STAGE_MARGINS_PS)
