@@ -204,6 +204,60 @@ export CLOCK_TREE_DEF CLOCK_TREE_SPEF MAX_INSERTION_PS MAX_SKEW_PS
 clock-tree-check: $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF)
 	$(OPENROAD) -exit checks/clock_tree.tcl 2>&1 | tee $(PNR_DIR)/logs/clock_tree_check.log
 
+# Insertion delay and skew of both clocks at SS, TT and FF, one session a corner, as a table. The
+# limits of the clock tree check hold at every corner. INSERTION_DEF and INSERTION_SPEF can name
+# another layout, with INSERTION_TABLE and INSERTION_LOGS elsewhere.
+INSERTION_DEF ?= $(PNR_DIR)/final.def
+INSERTION_SPEF ?= $(VIEW_DIR)/$(DESIGN).spef
+INSERTION_TABLE ?= $(PNR_DIR)/reports/insertion.txt
+INSERTION_LOGS ?= build/handoff_check/insertion
+.PHONY: insertion
+insertion: $(INSERTION_DEF) $(INSERTION_SPEF) checks/clock_tree.tcl
+	@mkdir -p $(dir $(INSERTION_TABLE)) $(INSERTION_LOGS)
+	{ echo "Clock insertion delay from the clock pin to every register and SRAM clock pin, clock gates left out"; \
+	  echo "(ps, each sink the mean of its early and late arrival), $(INSERTION_DEF) with $(INSERTION_SPEF)"; \
+	  echo; printf '%-9s %-8s %6s %8s %8s %8s %13s %8s\n' clock corner sinks min mean max SRAMs skew; } > $(INSERTION_TABLE).part
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  CLOCK_TREE_DEF=$(INSERTION_DEF) CLOCK_TREE_SPEF=$(INSERTION_SPEF) CLOCK_TREE_CORNER=$$corner \
+	    CLOCK_TREE_TABLE=$(INSERTION_TABLE).part $(OPENROAD) -exit checks/clock_tree.tcl > $(INSERTION_LOGS)/$$corner.log 2>&1 \
+	    || status=1; \
+	  tail -1 $(INSERTION_LOGS)/$$corner.log; \
+	done; \
+	mv $(INSERTION_TABLE).part $(INSERTION_TABLE); cat $(INSERTION_TABLE); exit $$status
+
+# Read-back of the Liberty views in a parent that holds one slice and passes every port through,
+# against flat timing of the final DEF, SPEF and functional constraints, one session for each corner
+# and side. READBACK_VIEWS can name a folder of other views, with READBACK_DIR and READBACK_REPORT
+# elsewhere.
+READBACK_VIEWS ?= $(VIEW_DIR)
+READBACK_DIR ?= build/handoff_check/readback
+READBACK_REPORT ?= $(PNR_DIR)/reports/view_readback.txt
+READBACK_RUN = PNR_DIR=$(PNR_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_VIEWS=$(READBACK_VIEWS) \
+  READBACK_DEF=$(PNR_DIR)/final.def READBACK_SPEF=$(VIEW_DIR)/$(DESIGN).spef \
+  READBACK_SDC=$(READBACK_VIEWS)/$(DESIGN)_func.sdc
+
+$(READBACK_DIR)/flat_%.txt: $(PNR_DIR)/final.def $(VIEW_DIR)/$(DESIGN).spef $(READBACK_VIEWS)/$(DESIGN)_func.sdc \
+    checks/view_readback.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	$(READBACK_RUN) READBACK_SIDE=flat READBACK_CORNER=$* $(OPENROAD) -exit checks/view_readback.tcl \
+	  > $(READBACK_DIR)/flat_$*.log 2>&1 || { tail -3 $(READBACK_DIR)/flat_$*.log; exit 1; }
+	@test -s $@ || { echo "view read-back: FAIL, no $@"; exit 1; }
+.SECONDARY: $(VIEW_CORNERS:%=$(READBACK_DIR)/flat_%.txt)
+
+$(READBACK_DIR)/parent_%.txt: $(READBACK_DIR)/flat_%.txt $(READBACK_VIEWS)/$(DESIGN)_%.lib $(READBACK_VIEWS)/$(DESIGN).lef \
+    $(READBACK_VIEWS)/$(DESIGN).v checks/view_readback.tcl
+	$(READBACK_RUN) READBACK_SIDE=parent READBACK_CORNER=$* $(OPENROAD) -exit checks/view_readback.tcl \
+	  > $(READBACK_DIR)/parent_$*.log 2>&1 || { tail -3 $(READBACK_DIR)/parent_$*.log; exit 1; }
+	@test -s $@ || { echo "view read-back: FAIL, no $@"; exit 1; }
+
+.PHONY: view-readback
+view-readback: $(VIEW_CORNERS:%=$(READBACK_DIR)/parent_%.txt) checks/view_readback_compare.py
+	@mkdir -p $(dir $(READBACK_REPORT))
+	$(PYTHON) checks/view_readback_compare.py --dir $(READBACK_DIR) --corners $(VIEW_CORNERS) \
+	  --title "Release 3.0 views read back in a parent, from $(READBACK_VIEWS)" > $(READBACK_REPORT).part; \
+	  status=$$?; mv $(READBACK_REPORT).part $(READBACK_REPORT); cat $(READBACK_REPORT); exit $$status
+
 # Setup endpoints of a routed database at the constraints' period, sorted into the speed plan's
 # classes: flow timing on the flow's own extraction, no new layout. PERIOD_DB names the checkpoint.
 PERIOD_DB ?= 6_eco
@@ -377,7 +431,7 @@ MAX_LOAD_MW := 12.73
 export MAX_LOAD_MW
 
 OWN_CHECKS := power-sources-check pin-table-check clock-tree-check layer-rc-check slvt-share-check stage-margins \
-  gated-flops-check idle-power-check scan-shift-check reset-x-check
+  gated-flops-check idle-power-check scan-shift-check reset-x-check insertion view-readback
 SIGNOFF_ARGS ?=
 .PHONY: signoff-run
 signoff-run: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN).v $(HANDOFF_VIEWS)

@@ -109,9 +109,10 @@ def main():
     parser.add_argument("--dir", required=True, type=Path, help="folder with flat_CORNER.txt and parent_CORNER.txt")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--worst-tolerance", type=float, default=1.0, help="ps, on the worst slack of an interface")
-    # A single port may stray further than an interface's worst slack. A few issue inputs read hold up to
-    # 5.4 ps lower through the view than flat, for a cause inside the timing model that is not known.
-    parser.add_argument("--port-tolerance", type=float, default=10.0, help="ps, on the slack of one port")
+    # Release 2.1's views read hold on a few issue inputs up to 5.4 ps lower than flat, because the timer
+    # that wrote them took one cell arc faster than the sign-off's timer does. Release 3.0's agree within
+    # 0.6 ps, so a port is now held as tightly as an interface.
+    parser.add_argument("--port-tolerance", type=float, default=1.0, help="ps, on the slack of one port")
     parser.add_argument("--title", default="View read-back")
     args = parser.parse_args()
 

@@ -6,9 +6,10 @@ set cts_corners {slow fast}
 # take up the rest of the 80 ps target
 set cts_max_skew 50
 
-# Slack (ps) that the repairs behind the tree keep in hand. The block's targets at sign-off are +50 ps
-# of setup at SS, where the flow's own timing reads 10 to 15 ps below sign-off's, and +10 ps of hold
-# at FF, since hold inside the block reads 4 to 6 ps worse in flat timing at the parent.
+# Slack (ps) that the repairs behind the tree keep in hand. The block's targets at sign-off are +20 ps
+# of setup at SS (+50 ps at 900 MHz), where the flow's own timing reads register paths 8 to 17 ps
+# below sign-off's and input ports about as sign-off does, and +10 ps of hold at FF, since hold inside
+# the block reads 4 to 6 ps worse in flat timing at the parent.
 set setup_margin 30
 set hold_margin 15
 
