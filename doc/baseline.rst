@@ -288,10 +288,11 @@ Stage margins
 -------------
 
 Each layout stage reports its setup WNS at SS, and the stage's WNS minus the
-signed-off WNS must lie within its margin: 56 ps at placement, 44 ps after the
-clock tree and 33 ps on the repaired global routes. The margins are 5, 4 and 3%
-of the period, as derived in *Breithorn-RFC specification*, section Budgets. A
-new block takes the same percentages of its own period. ``make stage-margins``
+signed-off WNS must lie within its margin: 50 ps at placement, 40 ps after the
+clock tree and 30 ps on the repaired global routes at 1.0 GHz (56, 44 and 33 ps
+at 900 MHz). The margins are 5, 4 and 3% of the period, as derived in
+*Breithorn-RFC specification*, section Budgets. A new block takes the same
+percentages of its own period. ``make stage-margins``
 runs ``checks/stage_margins.py`` on the stage reports and the sign-off report.
 
 .. list-table:: Stage WNS against the signed-off WNS, setup at SS
@@ -332,6 +333,15 @@ In both runs the clock-tree and global-route stages read 11 to 27 ps worse
 than sign-off, and placement read 2 to 11 ps better. The repaired global route
 comes closest to its margin, within 9.6 ps of it in the full sign-off run and
 5.9 ps in the first clean sign-off.
+
+At 1.0 GHz (release 3.0, run record *Release 3.0 speed grade*) the stages read
++42.3, +46.7 and +59.3 ps against a signed-off +62.1 ps, that is -19.8,
+-15.4 and -2.8 ps, all within 50, 40 and 30 ps. Every stage now reads below
+sign-off, because the worst signed-off path is an issue input, on which the
+flow's timing and the sign-off's nearly agree, while the stages' worst paths
+are register paths, which the sign-off reads 8 to 17 ps better. The layer RC
+table of that layout is within 3.4% on M2 to M7 (M7's capacitance the
+furthest).
 
 Layout settings
 ---------------

@@ -574,3 +574,110 @@ reset, and the other faults were in how the documents state the bits.
      - directed reads at the 12th and 13th edges after a core reset
        (``+test=status_gates``), seen failing when it expects the detectors
        closed at the 12th
+
+Release 3.0 review
+------------------
+
+The 1.0 GHz speed plan of release 3.0 (specification, *Timing at 1.0 GHz*)
+was reviewed by a reviewer who had the requirements, the specification's
+timing, clocking and idle sections, the plan and the timing of release 2.1's
+layout and of the first 1.0 GHz layout, and who ran timing queries of its own
+on that layout. The reviewer worked nine cases through them: a hit in the
+cycle after a miss returns, the fifth cycle of a miss with the bank read and
+its register, the first operation after idle with the branch gates opening, a
+stall or wake at the end of its 610 ps, an operand leaving from the latest
+leaf, a swap of four dirty and four live registers under contention, hold at
+FF with a faster tree and more SLVT, scan shift and capture at 100 MHz, and
+the register port's crossing. Every case held on the layout (the closest are
+the issue input at +62.1 ps, the detectors and swap engine at +76 ps and hold
+at FF at +13.2 ps). The faults were in the plan's reading of the figures, in
+one bound that it missed and in one mode that no constraint timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R46
+     - The plan read release 2.1's paths through a flow-to-sign-off offset of
+       about 17 ps, taken from release 2.0's worst register path. Joined
+       endpoint by endpoint on the first 1.0 GHz layout, the sign-off reads
+       register paths 8 to 17 ps better than the flow, input ports 0 to 5 ps
+       worse and outputs 39 to 57 ps better. The block's worst path is an
+       issue input (flow +64.0, sign-off +62.1 ps), so the credit overstated
+       the port classes.
+     - minor
+     - The plan gives the offset by kind of path and takes no credit on
+       port paths. ``make period-timing`` gives the ports' worst slack apart
+       from the register classes.
+     - the endpoint join in run record *Release 3.0 speed grade*
+   * - R47
+     - The plan said that idle power does not limit the VT mix. At 0.02 mW a
+       thousand SLVT cells and about 8.7% idle before any change, the 10%
+       idle bar is reached at 17 to 23% SLVT, before the 28% cap that the
+       repairs keep (10.3 to 11.2% at the cap).
+     - minor
+     - The plan states the bound. The repairs keep the 28% cap only, so the
+       idle-power check at 1.0 GHz on every routed block holds the mix to the
+       bar.
+     - ``make idle-power-check`` in ``make signoff`` (seen failing on a
+       lowered full-load cap, see *Verification*)
+   * - R48
+     - The plan said the block signs off at 1.000 ns while only the
+       sign-off's timing had run (SIGNOFF PARTIAL), cited a run record that
+       did not exist yet, and called the final SLVT and LVT shares the cells
+       that the repairs moved.
+     - editorial
+     - The result names the timing figures alone and cites the run record
+       that gives the full sign-off; the shares are given as final shares
+       beside release 2.1's.
+     - run record *Release 3.0 speed grade*
+   * - R49
+     - The plan put about 80 ps between a leaf gate's clock pin and its
+       registers. On the first 1.0 GHz layout 695 of 713 leaf gates drive
+       their registers directly, 17 to 44 ps after their clock pin. The 83 ps
+       that the gate enables lose is mostly skew between the scheduler's
+       branch, where they launch, and the bank and cache branches.
+     - editorial
+     - The plan gives the gate's own delay and the branch skew apart, so
+       that a later fix aims at the skew.
+     - the leaf-gate listing of the reviewer's query, in the run record
+   * - R50
+     - Figures of releases 2.0 and 2.1 read as current: insertion 284.6 to
+       327.3 ps, the detectors limiting the block at +78.1 ps, about 20 ps
+       of insertion headroom for useful skew, and ``core_clk`` at 1.111 ns
+       in the interface. The first 1.0 GHz layout reaches 342.9 ps at its
+       SRAM clock pins, which leaves about 7 ps.
+     - editorial
+     - Each figure names its release, the useful-skew step gives 7 ps, and
+       the interface gives 1.000 ns.
+     - the clock-tree check and ``make insertion`` in ``make signoff``
+   * - R51
+     - The plan gave "610 ps for an operand output including the insertion
+       delay of its register" and "550 ps after an issue input". The
+       constraints count from the mean register arrival, so an operand
+       register clocked at the mean has about 570 ps for its path, and an
+       issue input into a register clocked 23 ps early has about 494 ps less
+       its setup time.
+     - editorial
+     - The plan states each budget as the constraints apply it.
+     - the sign-off's port timing
+   * - R52
+     - ``scan_en`` was held by case analysis in both modes (0 in ``func``, 1
+       in ``shift``), so its budget constrained nothing: no mode timed its
+       fall to the 12,400 scan-enable pins within a 100 MHz tester cycle, nor
+       the capture paths with ``test_mode`` high. Older than release 3.0.
+     - minor
+     - Planned, not made in release 3.0: the shift mode leaves ``scan_en``
+       free, so that it times the chains, the capture paths and ``scan_en``
+       itself at 100 MHz with its 3 ns budget. Every mode's sign-off timing
+       must then run again, and the crossing check would search the shift
+       mode, so the change waits for a release that can take those runs. The
+       flow, whose constraints leave ``scan_en`` free, repairs its paths
+       (+113.8 ps at 1.0 GHz in the flow's timing).
+     - open; the sign-off's timing in the shift mode would list endpoints
+       from ``scan_en``

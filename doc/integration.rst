@@ -3,16 +3,99 @@ Integration notes
 
 Breithorn-RFC is placed four times in each sub-core, next to the lanes, and the
 notes below are what the sub-core needs to know to place, connect, time and
-power it. Release 2.1 is release 2.0 with one metal-only ECO, and the next two
-sections give the figures and changes of releases 2.1 and 2.0. The sections
-after them were written for release 1.0 and still hold for release 2.0 where
-its section does not say otherwise.
+power it. Release 3.0 is the 1.0 GHz speed grade, a new layout with release
+2.1's function, pins and outline, and its section comes first. The sections
+on releases 2.1 and 2.0 follow, and the sections after them were written for
+release 1.0 and still hold where a later release's section does not say
+otherwise.
 Their figures come from the release run of commit af820bc (run record
 *Release 1.0*) unless they name another run. That run signed off the same
 layout, byte for byte, as the full sign-off of commit 7a7aee8 (run record
 *Full sign-off from a clean checkout*), and gave the same figures. Figures
 that go through the SRAMs rest on their placeholder views (see SRAM views
 below) and are estimates.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``core_clk`` at 1.000 ns at the SS corner (run records
+*Release 3.0 speed grade* and *Release 3.0*). Its function, including the
+``STATUS`` gate bits of release 2.1, its ports, pin positions, pin order and
+outline are those of release 2.1 (``make pin-table-check`` against release
+1.0's table), so it drops in where release 2.1 stood. The layout, netlist,
+spare cells and clock tree are new, so the sub-core takes every view again:
+GDS, LEF (pins unchanged, obstructions new), netlist, SPEF, the three Liberty
+views, the mode constraints and the spare-cell list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 3.0
+   * - ``core_clk``
+     - 1.111 ns
+     - 1.000 ns
+   * - setup at SS, functional mode
+     - +78.1 ps
+     - +62.1 ps
+   * - hold at SS, TT, FF
+     - +37.3, +24.0, +12.3 ps
+     - +36.5, +23.2, +13.2 ps
+   * - ``core_clk`` insertion delay at SS, skew
+     - 284.7 to 327.8 ps, 43.1 ps
+     - 285.8 to 342.9 ps, 57.1 ps
+   * - ``core_clk`` insertion delay at TT and FF, maximum
+     - 237.7 and 187.7 ps
+     - 248.9 and 195.8 ps
+   * - ``cfg_clk`` insertion delay at SS
+     - 100.7 to 105.5 ps
+     - 180.4 to 182.4 ps
+   * - power in the full-load window at TT, SRAMs included
+     - 44.66 mW (2 mW a macro)
+     - 49.29 mW (2.2 mW a macro)
+   * - standard-cell power at full load, idle share
+     - 10.77 mW, 8.59%
+     - 12.21 mW, 9.41%
+   * - static IR drop, VDD and VSS
+     - 1.14% and 1.41%
+     - 1.45% and 1.55%
+
+What the sub-core times again at 1.0 GHz:
+
+* Every port budget is the same in nanoseconds (issue 450 ps, writeback
+  500 ps, stall and wake 610 ps, operands 390 ps, register port 5 ns on
+  ``cfg_clk``), so the sub-core's side of each port keeps its time, and the
+  slice's side has 111 ps less. The budgets count from the mean ``core_clk``
+  arrival at the slice's registers, 300.0 ps at SS (298.0 ps in release 2.1),
+  which the mode constraints name as the reference register.
+* The clock tree of the sub-core must deliver ``core_clk`` to the four slices
+  with the insertion above. The latest sinks, the SRAM clock pins, are 7 ps
+  inside the 350 ps cap, and skew is 57.1 ps against 80.
+* Hold inside the slice has 13.2 ps at FF, about 7 to 9 ps after the 4 to
+  6 ps that a flat parent was seen to lose.
+* The read-back of the release 3.0 views in a parent (``make
+  view-readback``) gives every port within 0.6 ps of flat timing at SS, TT and
+  FF, and the check now fails any port above 1 ps. Release 2.1's views read
+  hold on six issue inputs up to 5.4 ps low, because the timer that writes
+  the views took one cell arc faster than the sign-off's timer, and one pin
+  with a long wire 1.3 ps high, because a Liberty pin holds its wire as a
+  lumped load (run record *Hold through the Liberty views against flat
+  timing*). A sub-core that times hold through the views should keep about
+  1.5 ps in hand on the inputs; one that times the slice flat, as Hold at the
+  parent advises, sees neither effect.
+* The IR-drop figure assumes 2.2 mW for each macro at 1.0 GHz.
+
+The slice also serves the 900 MHz grade. Timed at 1.111 ns with the flow's
+timing, the same layout gains about 111 ps on every ``core_clk`` interface
+(issue inputs +175.0 ps, stall and wake +190.4 ps, operand outputs
++360.3 ps), and hold does not depend on the period. No sign-off run at
+1.111 ns was made, so that grade rests on the flow's timing.
+
+The hand-off lists 612 spare cells again, in the same 34 groups and regions
+as release 2.0 (the west strip, where the scheduler, swap and detector paths
+that lead setup at 1.0 GHz lie, the bank channel, the cache strip and the
+clock-gate column). None is used.
 
 Release 2.1
 -----------
@@ -236,7 +319,7 @@ by lane with lane 0 at the south. Each lane's 96 data pins sit together, so the
 lanes can abut the slice with straight wires. The issue port, the load events,
 the register port, the resets, the test ports and both clocks are on the west
 edge, with the clocks at mid-height. The output budget of the operands (390 ps
-of the 1,111 ps period) assumes that the lanes abut and capture the operands in
+of the 1,000 ps period, 1,111 ps up to release 2.1) assumes that the lanes abut and capture the operands in
 their first flop.
 
 Every pin is on M4, 0.24 by 0.024 um, on every fourth M4 track. The LEF gives

@@ -20,7 +20,7 @@ Ports
    * - ``core_clk``
      - in
      - 1
-     - 1.111 ns
+     - 1.000 ns (1.111 ns up to release 2.1)
      - core clock
    * - ``cfg_clk``
      - in
@@ -229,7 +229,7 @@ so a read returns the register as it stood in the cycle that this edge ends,
 ``STATUS`` included, and a ``WSET`` write takes effect one edge later. The
 handshake assumes that the
 ``core_clk`` period is at most 0.7 of the ``cfg_clk`` period, which holds with a
-wide margin at 1.111 ns against 10 ns. At a smaller ratio a ``cfg_rst_n`` in
+wide margin at 1.000 ns against 10 ns. At a smaller ratio a ``cfg_rst_n`` in
 mid-handshake can take a stale acknowledge for the next request.
 
 .. list-table::

@@ -9,8 +9,9 @@ from a flop register cache when they hit and from four SRAM banks when they
 miss, and leave on the east edge to the lanes. Results come back from the lanes
 on the writeback port.
 
-The block is built in ASAP7 for 900 MHz (1.111 ns) at the SS corner, 0.63 V and
-100 C. It is one flat level, ``breithorn_rfc``, with about 50,000 cells and
+The block is built in ASAP7 for 1.0 GHz (1.000 ns) at the SS corner, 0.63 V and
+100 C. Releases 1.0 to 2.1 ran at 900 MHz (1.111 ns), and release 3.0 is the
+1.0 GHz speed grade with release 2.1's function, pins and outline. It is one flat level, ``breithorn_rfc``, with about 50,000 cells and
 sixteen ``fakeram7_128x64`` macros. The ports, the register map and every
 ordering rule visible at the ports are in :doc:`interface`. The ordering rules
 that the two Murphi models settled are in :doc:`ordering`.
@@ -639,14 +640,17 @@ the 80 ps skew. The registers behind ``u_gate_sched`` launch the worst setup
 paths of releases 1.0 and 1.1, into the free-running idle detectors, so any
 delay of the gate that the tree does not balance comes off that slack. The
 clock-tree check and the setup report at SS give both figures for the routed
-block. The release layout measured 284.6 to 327.3 ps of insertion with 42.7 ps
-of skew at SS, and setup from the scheduler's branch into the detectors
-limits the block at +78.1 ps, with the repairs aimed 45 ps above zero.
+block. The release 2.0 layout measured 284.6 to 327.3 ps of insertion with
+42.7 ps of skew at SS, and setup from the scheduler's branch into the
+detectors limited the block at +78.1 ps at 1.111 ns, with the repairs aimed
+45 ps above zero. At 1.000 ns the first layout measured 285.8 to 342.9 ps
+with 57.1 ps of skew, and that path class follows the issue inputs at +76 ps
+(see Timing at 1.0 GHz).
 
 Clocks and resets
 -----------------
 
-``core_clk`` (1.111 ns) and ``cfg_clk`` (10 ns) are asynchronous. Only the
+``core_clk`` (1.000 ns) and ``cfg_clk`` (10 ns) are asynchronous. Only the
 register port crosses between them, through two ``rfc_sync`` synchronizers and
 words that are held stable while the synchronized level is high.
 
@@ -815,7 +819,7 @@ Budgets
    * - budget
      - value
    * - period
-     - 1111 ps, 33 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the
+     - 1000 ps, 33 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the
        SRAMs, which have a typical view only)
    * - hit path
      - request flop, tag compare, select fanout over half the strip, 16:1
@@ -833,14 +837,14 @@ Budgets
    * - Vt
      - SLVT at most 28% of cells, LVT unrestricted
    * - power
-     - idle standard-cell power at most 15% of full load, at least 90% of flops
-       gated
+     - idle standard-cell power at most 10% of full load (15% up to release
+       1.1), at least 90% of flops gated, full load at most 12.73 mW at TT
    * - IR drop
-     - 2.5% per rail with 2 mW for each macro
+     - 2.5% per rail with 2.2 mW for each macro (2 mW at 900 MHz)
    * - stage margins
-     - setup WNS at SS of a stage minus the signed-off WNS, within 56 ps at
-       placement, 44 ps after the clock tree and 33 ps on repaired global
-       routes
+     - setup WNS at SS of a stage minus the signed-off WNS, within 50 ps at
+       placement, 40 ps after the clock tree and 30 ps on repaired global
+       routes (56, 44 and 33 ps at 900 MHz)
 
 The stage margins say how far each stage's estimate may stray from the
 extracted result, so that a later block can read its own stages against them.
@@ -857,8 +861,195 @@ inferred x2 leaf gate), which the wire estimate leaves out. The first routed
 block with every gate in place measured 276.7 to 316.2 ps at SS, macros
 included, with 39.6 ps of skew, and release 1.0 283.9 to 320.2 ps. Release
 2.0, with up to three gate levels, measured 284.6 to 327.3 ps with 42.7 ps of
-skew, so the gates fit inside the cap. The tree is built on M5 and above and
+skew, so the gates fit inside the cap. The first 1.0 GHz layout measured 285.8
+to 342.9 ps with 57.1 ps of skew, the latest sinks being SRAM clock pins, so
+7 ps of the cap is left. The tree is built on M5 and above and
 the root and branch gates sit next to the entry.
+
+Timing at 1.0 GHz
+-----------------
+
+Release 3.0 runs ``core_clk`` at 1.000 ns with the same corner, derates and
+uncertainty as before. The port budgets are the parent's delays and stay in
+nanoseconds, so a faster slice keeps less of each cycle for its own logic at
+the ports. The constraints count each budget from the mean clock arrival at
+the slice's registers, so an input leaves 550 ps after an issue, 500 ps after
+a writeback and 390 ps after a stall or wake, less the 33 ps of uncertainty,
+the capturing register's setup time and the amount by which that register is
+clocked before the mean. An operand register clocked at the mean has 610 ps
+less the uncertainty for its clock-to-output, the inverter and the output
+buffer. In the first 1.0 GHz layout the worst of all setup paths is an issue
+input into a free-running register clocked 23 ps before the mean. The full-load limit of 12.73 mW is release 1.1's
+11.46 mW at the same energy per cycle, and each macro is assumed to draw
+2.2 mW for the IR-drop figure.
+
+Release 2.1 at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the routed release 2.1 database at 1.000 ns with the flow's own
+timing on its own extraction (``make period-timing``, run record *Release 3.0
+speed grade*), with no new layout. 151 endpoints fail and 569 are below the
+20 ps target. The flow's timing and the sign-off's differ by the kind of
+path. On the first 1.0 GHz layout, joined endpoint by endpoint, the sign-off
+read register-to-register paths 8 to 17 ps better than the flow, input ports
+0 to 5 ps worse, and outputs 39 to 57 ps better, because the two place the
+port budgets' reference register differently. Release 2.1's worst path,
+-50.5 ps here, would therefore sign off at about -34 to -42 ps, and its
+issue-port classes at about -38 to -41 ps. No credit may be taken on port
+paths.
+
+.. list-table:: Release 2.1's endpoints below +20 ps at 1.000 ns, flow timing at SS
+   :header-rows: 1
+
+   * - class
+     - below 20 ps
+     - failing
+     - worst (ps)
+     - cells on the worst path
+     - where it is decided
+   * - swap engine: far-load count or slot warp to the first step's row
+     - 21
+     - 16
+     - -50.5
+     - 29
+     - repair after the tree and on global routes
+   * - idle counters of the bank gates: decision to bank wake
+     - 20
+     - 20
+     - -49.7
+     - 32
+     - repair after the tree and on global routes
+   * - scheduler pick and credit
+     - 191
+     - 18
+     - -46.5
+     - 26
+     - repair after the tree
+   * - clock-gate enables of leaf gates
+     - 91
+     - 48
+     - -38.6
+     - 28
+     - clock tree (the gate's clock pin) and repair
+   * - issue inputs to leaf-gate enables
+     - 14
+     - 10
+     - -37.9
+     - 9
+     - port budget, input buffer and repair
+   * - issue inputs to registers
+     - 5
+     - 2
+     - -35.2
+     - 12
+     - port budget and repair
+   * - register read word (``STATUS`` active warps)
+     - 5
+     - 2
+     - -23.8
+     - 17
+     - repair
+   * - cache hit to the operand registers
+     - 40
+     - 9
+     - -20.1
+     - 19
+     - floorplan (request and tags at mid-height) and repair
+   * - scheduler from the write-around queue
+     - 44
+     - 14
+     - -18.8
+     - 26
+     - repair
+   * - bank read and crossbar
+     - 138
+     - 12
+     - -14.2
+     - 23
+     - floorplan (the channel) and repair
+
+The other interfaces keep their slack at 1.000 ns: stall and wake inputs
++91.1 ps, writeback inputs +101.5 ps, operand outputs +249.6 ps,
+``issue_ready`` +121.1 ps, the register port's crossing into ``core_clk``
++36.6 ps against its one-period bound, scan inputs +88.7 ps, and the scan
+chains shift at 100 MHz with several nanoseconds to spare.
+
+Two causes run through every class. First, the launching registers sit
+behind the scheduler's branch gate and a leaf gate and are clocked at 314 to
+333 ps, while the capturing ones are clocked at 236 to 280 ps. Of the
+difference, the common part of the tree gives back about 14 ps, and the rest
+is the 5% OCV on the two branches and the real skew between the scheduler's
+branch and the shallower bank and cache branches. The enables of the leaf
+gates lose most: they launch in the scheduler's branch and are captured at a
+leaf gate's clock pin in another branch, about 83 ps earlier. Of that, the
+leaf gate itself accounts for 17 to 44 ps (695 of the 713 leaf gates drive
+their registers with no buffer after them), and about 50 ps is the skew
+between the branches.
+Second, the data paths are 26 to 32 cells deep at 25 to 35 ps a cell, and the
+release 2.1 layout was repaired only to 45 ps above zero at 1.111 ns, with
+2.1% of its cells SLVT. Wire is a small share of these paths: the worst one
+runs 116 um in hops of at most 18 um, and the delay of its nets is 14 of
+854 ps (the wire's load on the cells comes on top).
+
+Fixes by cause
+~~~~~~~~~~~~~~
+
+The cycle behaviour stays release 2.1's, and a miss is already at its limit of
+5 cycles, so no stage can be added to any of these paths. The fixes are
+therefore taken in this order, and each later one only if the earlier ones
+leave a class below +20 ps at sign-off.
+
+#. Repair for 1.000 ns. The deep cones of the swap engine, the idle counters,
+   the scheduler and the gate enables are decided by the repairs after the
+   tree and on global routes, which size and swap cells only until the paths
+   meet their margin. Given the 1.000 ns constraints, with the same margins as
+   before (30 ps after the tree, 45 ps on global routes, 0 at placement), the
+   repairs move the cells of these cones to LVT and SLVT under the 28% cap.
+   This needs no change to the RTL, the floorplan or the tree.
+#. Useful skew for the classes that end at the early registers (the idle
+   counters and the swap engine): their leaf nets can be given a buffer after
+   the tree, up to the 350 ps insertion cap and the 80 ps skew limit. In
+   release 2.1 that left about 20 ps. In the first 1.0 GHz layout the SRAM
+   clock pins already reach 342.9 ps, so only about 7 ps is left unless the
+   SRAMs' branch is balanced again.
+#. RTL within the cycle. The far-load counts feed the demotion choice, the
+   bank wakes and the idle counters from one 3-bit count a warp; a registered
+   zero flag and a registered "at most one" flag for each warp would take the
+   compares off the front of those cones, since each count changes only by
+   one a cycle. The scheduler's slot warp numbers could be held one-hot beside
+   their binary form, and the registers that fan out to the most cones
+   duplicated. Each of these keeps every cycle of the behaviour, and the
+   locked bench and the release-to-release equivalence would show a slip.
+#. Floorplan. The outline, pins and macro columns are fixed by the drop-in, so
+   only the strips' contents could move. The worst classes lie inside the west
+   strip and are not wire-bound, so nothing is planned here.
+
+The cost of each threshold-voltage step at TT, from the typical views over the
+cells of the routed layouts, is about 0.13 nW a cell for RVT, 1.6 to 2.0 nW
+for LVT and 17 to 25 nW for SLVT. Moving a thousand cells from RVT to SLVT
+therefore adds about 0.02 mW of leakage, about 0.2% of full load. Release
+2.1's 58,755 cells leak 0.044 mW at TT, and its idle power scaled to 1.0 GHz
+is about 8.7% of full load. The 10% idle bar is therefore reached after about
+7,000 to 10,000 more SLVT cells, at 17 to 23% SLVT, before the 28% cap. The
+repairs keep only the 28% cap, so the idle-power check on the routed block is
+what holds the VT mix to the idle bar, and a layout that spends SLVT freely
+must be measured against it.
+
+Result
+~~~~~~
+
+The first layout at 1.000 ns, with the flow, floorplan and RTL of release 2.1
+and only the constraints changed, took step 1 alone. The repairs left 4.8% of
+the cells SLVT and 11.9% LVT (2,768 and 6,888 of 57,676, against 1,243 and
+3,073 of 58,755 in release 2.1), and the sign-off's timing gives +62.1 ps of
+setup at SS and +13.2 ps of hold at FF (run record *Release 3.0 speed grade*,
+which also gives the full sign-off). Steps 2 to 4 were not needed and were not
+made. With every setup path 62.1 ps inside its limit, the layout would close
+at SS down to 0.938 ns, 0.958 ns with the 20 ps target kept; this is derived
+from the slack, not run. Its leakage at TT is 0.063 mW, 0.019 mW more than
+release 2.1. The worst setup path is now the issue input above, and the
+scheduler's branch into the detectors and the swap engine follows at
++76 ps.
 
 Test
 ----
@@ -957,3 +1148,11 @@ design review describes.
        detector, so the queue's gate and the three branch gates could not be
        read at the register port. The change was reviewed as R41 to R45 of
        the design review, and :doc:`verification` gives its checks.
+   * - Release 3.0, a new implementation from RTL at 1.0 GHz: the release
+       2.1 patch is part of ``rfc_csr`` and the top, so ``rtl/`` now builds
+       release 2.1's function. No other RTL change was made for the speed
+       grade.
+     - The 1.0 GHz speed grade needs a new layout, and the ECO's copy of the
+       sources could not stay beside it. The speed plan (*Timing at 1.0
+       GHz*) was reviewed as R46 to R52 of the design review, and needed no
+       RTL change.

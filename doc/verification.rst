@@ -84,9 +84,38 @@ Own checks
        fails the trace (``clock of bogus_west_0_flop not traced``)
    * - ``checks/idle_power.tcl`` (``make idle-power-check``)
      - idle standard-cell power at most 10% of full load, and full load at
-       most 11.46 mW, release 1.1's
+       most 12.73 mW at 1.0 GHz (release 1.1's 11.46 mW at the same energy
+       per cycle; 11.46 mW in releases 2.0 and 2.1)
      - the release 2.0 layout's own windows with the full-load cap lowered to
        10.5 mW
+   * - ``make insertion``
+     - insertion delay and skew of both clocks at SS, TT and FF, held to
+       350 and 80 ps at every corner
+     - the first 1.0 GHz layout with the insertion limit lowered to 340 ps
+       (``clock tree: FAIL, limits insertion 340 ps``)
+   * - ``make view-readback`` (``checks/view_readback.tcl``,
+       ``checks/view_readback_compare.py``)
+     - the hand-off Liberty views, read in a parent that passes every port
+       through, give every interface's worst slack and every port's slack
+       within 1.0 ps of flat timing, at SS, TT and FF
+     - a slow view copied as the fast one, a removed hold arc, and release
+       2.1's views, whose issue inputs read hold up to 5.4 ps lower (15
+       misses; run record *Hold through the Liberty views against flat
+       timing*)
+   * - ``make metal-eco-selftest``
+     - the general metal-only ECO scripts edit, route, splice and finish a
+       routed database with a change that alters no function, with no rule
+       violation and every changed net joined in an extraction done as the
+       sign-off does it
+     - the finished DEF with the branch's M2 wire removed (``1 of 3 nets``
+       not joined), and a start DEF with one unrelated wire removed, which
+       the splice stops on
+   * - ``make demotion-worst``
+     - the longest writeback pressure on the cache write port holds a due
+       demotion for at most 51 cycles, in the four-state simulator and in
+       Verilator
+     - fails on the design as built (75 cycles), a listed miss; also seen
+       passing with the bound raised to 75 and failing at 74
    * - ``check_spares`` in ``flow/stage_checks.tcl`` (final stage)
      - every spare cell that placement listed is still there, with its master
        and origin
@@ -1439,3 +1468,113 @@ Known weaknesses of these checks:
 * The netlist simulations of the sign-off, the timing of the new paths from
   the enables to the read word and the ECO's layout were not part of these
   runs.
+
+Release 3.0: 1.0 GHz
+--------------------
+
+Release 3.0 is the 1.0 GHz speed grade with release 2.1's function. The
+``STATUS`` change of release 2.1 is now part of ``rtl/``, so the RTL, the
+locked model and the locked bench are release 2.1's patched copy, and no
+other RTL change was made. Everything in this section runs on ``rtl/`` as it
+stands. The bench's runs pass ``+period_ns=1`` from the design description.
+
+The sign-off's function checks ran in the recording run of the release 3.0
+layout (``make signoff SIGNOFF_ARGS=--record``, SIGNOFF PASS): all twelve runs
+passed in Verilator, line coverage is 100% and branch coverage 99.74% (the
+test-mode arm of the reset synchronizer's bypass), and the default draw of
+mutants gives 30 of 30 over all modules and 19 of 20 in control logic, with
+``rfc_swap.sv`` line 133 again the one survivor, the equivalent mutant listed
+above. Gate-level simulation passed on the synthesized and the routed
+netlist, and the bench's figures equal release 2.1's (hit rate 1.0, swap 9
+cycles, miss 5 cycles, longest demotion wait 34 cycles). ``make sim-bench``
+passes the twelve runs in the four-state simulator.
+
+Second mutant draw
+~~~~~~~~~~~~~~~~~~
+
+``make mutants-seed2`` (``--seed 2``) ran on the release 3.0 RTL: 29 of 30 over
+all modules, two more proved equivalent, and 20 of 20 in control logic (run
+record *Second mutant draw on the release 3.0 RTL*). Release 1.0 gave 28 of 30
+and 19 of 20. The survivor lets bank 3's ``enable_q`` load in the first cycle
+of a core reset (``rfc_bank.sv`` line 24), so one SRAM access can reach the
+macro then. Register contents are undefined after a core reset, so no test may
+expect what that access changes, and no port shows it. A copy of the RTL with
+the reset term removed in all four banks passed all twelve runs in the
+four-state simulator, and ``reset_core`` makes 12 accesses at a reset edge on
+it, one of them a write, so the bench reaches the case.
+
+Worst case of the demotion bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound of release 1.1 is 51 cycles plus one cycle for each cycle a fill
+waits for the cache write port (design review R32). ``tb/demotion_worst.svh``
+builds the longest wait that the design allows: the warp in slot 0 is due from
+the cycle after the decision that put it there, while the engine still drains
+that slot, and three swaps of four drains and four fills pass it. The lanes
+hold back every result to a cached register and return one a cycle from the
+cycle in which a fill reaches the port, because writebacks have priority on
+the port and the scheduler stops issuing results only once a fill waits; one
+held result stays in flight so that the engine starts its fills one at a time.
+The warps promoted earlier in the wait refill the pool.
+
+The test runs in a copy of the bench's top, patched only to include it
+(``tb/demotion_worst_tb.patch``), since the locked bench cannot change and
+allows twelve runs. ``make demotion-worst`` runs it in the four-state
+simulator and in Verilator.
+
+.. list-table:: Wait of the due demotion in slot 0, in cycles
+   :header-rows: 1
+
+   * - part of the wait
+     - derived bound
+     - measured
+     - cycles a fill waited for the port
+   * - own slot, from D+1
+     - 6
+     - 5
+     - 0
+   * - pass 1, slot 1
+     - 15
+     - 21
+     - 7
+   * - pass 2, slot 2
+     - 15
+     - 21
+     - 7
+   * - pass 3, slot 3
+     - 15
+     - 28
+     - 14
+   * - total
+     - 51 + 28
+     - 75
+     - 28
+
+The wait is 75 cycles against the 51-cycle goal, and the test fails, in both
+simulators: a listed miss. Without the port cycles it is 47, and each swap
+takes the derived 14 cycles, so the rule of release 1.1 (51 plus the port
+cycles, 79) holds and the flat goal does not. The test was seen passing with
+``+demotion_bound=75`` and failing with 74. The read-modify-write cycle of each
+decision and the sixth cycle of the waiter's own slot are not built, so the
+stimulus is 4 cycles short of 51 before the port waits. Only slot 0 was tried
+as the waiting slot, and no proof shows that no other order of releases holds
+the fills longer.
+
+Views
+~~~~~
+
+``make view-readback`` now holds every port to 1.0 ps, since the 5.4 ps
+difference on release 2.1's issue inputs was traced to the timer that writes
+the views (run record *Hold through the Liberty views against flat timing*).
+Release 3.0's views pass at SS, TT and FF, every port within 0.6 ps, and
+release 2.1's fail with 15 misses.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make demotion-worst`` is not one of the sign-off's runs, so the sign-off's
+  ``bench_max_demotion_wait`` goal (34 measured) does not see it.
+* The equivalence of release 3.0's RTL with release 2.1's was not run as a
+  check: the files are release 2.1's patched copy, byte for byte.
+* ``scan_en``'s fall to the scan-enable pins and the capture paths are timed
+  in no mode (design review R52).

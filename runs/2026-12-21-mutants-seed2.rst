@@ -1,5 +1,5 @@
-Second mutant draw on the current RTL
-=====================================
+Second mutant draw on the release 3.0 RTL
+=========================================
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and CI runs the default draw. The second draw (``--seed 2``)

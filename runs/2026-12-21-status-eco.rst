@@ -245,9 +245,53 @@ Not run or not covered
 
 * The sign-off's drc judges the windows it draws, as for release 2.0. The ECO's
   area was checked by the router's rule check in full.
-* The synthesis of the patched RTL, which equiv compares the ECO's netlist
-  with, has 45,707 cells against release 2.0's 47,138, since synthesis picks
-  inverters differently; the ECO's own netlist is release 2.0's with nine spare
-  cells connected.
 * Bit 26 can read either value when ``core_rst_n`` falls within the read
   register's setup time (design review R41); no simulation here has delays.
+
+Synthesized cell count
+----------------------
+
+The synthesis of the patched RTL, which equiv compares the ECO's netlist with,
+has 45,707 cells against release 2.0's 47,138, 1,431 fewer for a four-bit
+change. The ECO's own netlist is release 2.0's with nine spare cells connected,
+so the figure matters only for the sign-off's size check. The difference is not
+in the changed logic: the cells that feed only the register block differ by 7,
+and the two syntheses are the same up to technology mapping. At mapping,
+release 2.0's run built the 1,024 write-data multiplexer bits of the banks
+(``u_bank0`` to ``u_bank3``, ``write_data_q``) as AOI322 cells with inverters
+on their inputs, and the patched run built them as OA332 cells without, which
+removes 1,564 inverters there. Cell area differs by 0.27%.
+
+.. list-table:: Synthesized cells by class, macros aside
+   :header-rows: 1
+
+   * - class
+     - release 2.0
+     - patched RTL
+   * - inverters
+     - 7,381
+     - 5,907
+   * - buffers
+     - 183
+     - 173
+   * - other logic
+     - 26,379
+     - 26,432
+   * - flops, clock gates, ties
+     - 12,467, 726, 2
+     - the same
+   * - all
+     - 47,138
+     - 45,707
+
+The mapping choice moves with small changes of the input rather than with the
+logic. Release 2.0's own RTL, synthesized again with three other seeds of the
+synthesis's random choices, gave 45,615 to 45,780 cells, in the patched RTL's
+range, and lost 1,575 inverters in the same cones, so release 2.0's 47,138 is
+the outlier. Widening the read word with the new bits tied to 0, or renaming
+one signal, left release 2.0's netlist unchanged byte for byte, and the patched
+RTL with its four enables in reverse order gave 45,816. These syntheses were
+run on copies of commit 04061da with the release run's technology set-up; none
+was placed and routed, so how much of the difference survives the layout's
+repairs is not known.
+

@@ -2,14 +2,12 @@ Runs
 ====
 
 One line for each run that decided something, newest last. ``signoff.csv``
-holds the main figures of the last full sign-off, release 2.0's, written by
-``make signoff SIGNOFF_ARGS=--record`` (run record *Branch gates for idle
-power*, layout C). Its ``breithorn_rfc_eco2`` rows are release 2.1's ECO
-configuration, written by its own recording run (run record *Release 2.1
-STATUS ECO*), and its ``breithorn_rfc_eco1`` rows are release 1.1's ECO
-configuration, which main no longer builds. Sign-off's record check compares
-later runs with it, so it is written again only after a change that moves
-them. Setup and hold
+holds the main figures of the last full sign-off, release 3.0's at 1.0 GHz,
+written by ``make signoff SIGNOFF_ARGS=--record`` (run record *Release 3.0
+speed grade*). Its ``breithorn_rfc_eco2`` rows are release 2.1's ECO
+configuration and its ``breithorn_rfc_eco1`` rows release 1.1's, which main no
+longer builds. Sign-off's record check compares later runs with it, so it is
+written again only after a change that moves them. Setup and hold
 are at SS with 5% OCV and the specification's uncertainty. Clocks are ideal
 before the clock tree. Overflow is global-route tracks over capacity, DRC the
 router's violations, and area the standard-cell area.
@@ -233,3 +231,44 @@ router's violations, and area the standard-cell area.
      - not read
      - 0 (sign-off drc, both)
      - 14,406 routed, both
+   * - ``2026-12-21-demotion-worst-case.rst``
+     - directed worst case of the demotion bound, four-state simulator and Verilator
+     - RTL only
+     - RTL only
+     - RTL only
+     - RTL only
+     - RTL only
+     - RTL only
+   * - ``2026-12-21-mutants-seed2.rst``
+     - second mutant draw on the release 3.0 RTL
+     - RTL only
+     - RTL only
+     - RTL only
+     - RTL only
+     - RTL only
+     - RTL only
+   * - ``2026-12-21-speed-grade-3.0.rst``, release 2.1 at 1.000 ns
+     - routed release 2.1 database timed at 1.000 ns, flow timing and extraction
+     - -50.5 (flow)
+     - not read (151 endpoints failing)
+     - not timed
+     - release 2.1's
+     - release 2.1's
+     - 14,406 routed
+   * - ``2026-12-21-speed-grade-3.0.rst``, first 1.0 GHz layout
+     - flow unchanged at 1.000 ns, to GDS, then ``make signoff`` with ``--record``, SIGNOFF PASS, own checks, hand-off
+     - +63.0 (routed, flow), +62.1 (sign-off)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 60 over the adjusted capacity, all with free tracks
+     - 0 (sign-off drc)
+     - 14,367 routed
+   * - ``2026-12-21-view-hold-trace.rst``
+     - read-back of release 3.0's views, and the trace of release 2.1's hold difference
+     - the layout's
+     - the layout's
+     - the layout's
+     - the layout's
+     - the layout's
+     - the layout's
+

@@ -3,29 +3,29 @@ breithorn_rfc,bench_demotion_after_stall,5
 breithorn_rfc,bench_demotion_wait,5
 breithorn_rfc,bench_engine_busy_cycles,15
 breithorn_rfc,bench_hit_ipc,1
-breithorn_rfc,bench_idle_end_ns,4019.6
-breithorn_rfc,bench_idle_start_ns,3519.65
-breithorn_rfc,bench_load_end_ns,3429.66
-breithorn_rfc,bench_load_start_ns,1164.33
+breithorn_rfc,bench_idle_end_ns,3732
+breithorn_rfc,bench_idle_start_ns,3282
+breithorn_rfc,bench_load_end_ns,3201
+breithorn_rfc,bench_load_start_ns,1162
 breithorn_rfc,bench_miss_cycles,5
 breithorn_rfc,bench_swap_cycles,9
 breithorn_rfc,bench_uncached_ipc,0.4487
 breithorn_rfc,bench_uncached_ipc_after_reset,0.2384
 breithorn_rfc,bench_uncached_ipc_lat6,0.3114
 breithorn_rfc,bench_uncached_rmw_ipc,0.4023
-breithorn_rfc,cell_area_um2,8481.55
+breithorn_rfc,cell_area_um2,8442.71
 breithorn_rfc,core_area_um2,25917.4
 breithorn_rfc,die_area_um2,27391.7
-breithorn_rfc,excepted_endpoints,3196
+breithorn_rfc,excepted_endpoints,3198
 breithorn_rfc,exceptions,10
-breithorn_rfc,hold_slack_ns,0.012323
-breithorn_rfc,max_delays_ns,1.111
-breithorn_rfc,period_ns,1.111
-breithorn_rfc,power_mw,44.6648
-breithorn_rfc,setup_slack_ns,0.078127
-breithorn_rfc,synth_cells,47138
+breithorn_rfc,hold_slack_ns,0.013238
+breithorn_rfc,max_delays_ns,1
+breithorn_rfc,period_ns,1
+breithorn_rfc,power_mw,49.2857
+breithorn_rfc,setup_slack_ns,0.062113
+breithorn_rfc,synth_cells,46599
 breithorn_rfc,timed_endpoints,54822
-breithorn_rfc,wire_length_um,512509
+breithorn_rfc,wire_length_um,533777
 breithorn_rfc_eco1,bench_demotion_after_stall,5
 breithorn_rfc_eco1,bench_demotion_wait,5
 breithorn_rfc_eco1,bench_engine_busy_cycles,15
