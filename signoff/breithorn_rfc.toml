@@ -1,5 +1,8 @@
 include = "signoff/breithorn_rfc.limits.toml"
 design = "design.json"
+# The timing audit of one mode (constraints, exceptions, clocks) ran past the default one-hour
+# time-out on release 3.0's layout in an eight-thread run, so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/synth/breithorn_rfc.v"
