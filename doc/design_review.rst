@@ -679,5 +679,10 @@ one bound that it missed and in one mode that no constraint timed.
        mode, so the change waits for a release that can take those runs. The
        flow, whose constraints leave ``scan_en`` free, repairs its paths
        (+113.8 ps at 1.0 GHz in the flow's timing).
-     - open; the sign-off's timing in the shift mode would list endpoints
-       from ``scan_en``
+     - open; a trial with ``scan_en`` left free in the shift mode (run
+       record *Scan enable left free in the shift mode*) met at every
+       ``core_clk`` scan enable (+6.45 ns) and on every capture path, with
+       hold unchanged, and missed by 2.58 ns at the 78 ``cfg_clk`` scan
+       enables, which the register port's 1.0 ns crossing bound then
+       constrains: the fix also needs a shift-mode bound from ``scan_en`` to
+       ``cfg_clk``

@@ -589,8 +589,12 @@ shifting. ``scan_out[i]`` is the chain's last flop through an AND with
 ``constraints/shift.sdc`` times the shift mode at 10 ns on both clocks, and
 ``tb/scan_shift_tb.sv`` shifts streams through every chain of the netlist and
 compares each output bit, both as part of ``make signoff``. Capture cycles
-(``scan_en`` low with ``test_mode`` high) are not timed, since the slice's
-modes are functional and scan shift only.
+(``scan_en`` low with ``test_mode`` high) and the fall of ``scan_en`` are not
+timed in sign-off, since the slice's modes are functional and scan shift only
+(design review R52). A trial with ``scan_en`` free found every capture path
+and every ``core_clk`` scan enable met at 100 MHz; the ``cfg_clk`` chain's
+scan enables need ``scan_en`` to settle within a shift cycle of the tester's
+``cfg_clk``, which the shift-mode constraints do not yet bound.
 
 SRAM views
 ----------

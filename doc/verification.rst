@@ -1577,4 +1577,7 @@ Not run or not checked
 * The equivalence of release 3.0's RTL with release 2.1's was not run as a
   check: the files are release 2.1's patched copy, byte for byte.
 * ``scan_en``'s fall to the scan-enable pins and the capture paths are timed
-  in no mode (design review R52).
+  in no mode of the sign-off (design review R52). A trial that left
+  ``scan_en`` free in the shift mode found 78 ``cfg_clk`` scan enables
+  missing by 2.58 ns against the register port's crossing bound (run record
+  *Scan enable left free in the shift mode*).

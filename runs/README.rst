@@ -272,3 +272,11 @@ router's violations, and area the standard-cell area.
      - the layout's
      - the layout's
 
+   * - ``2026-12-21-scan-enable-trial.rst``
+     - ``scan_en`` left free in the shift mode, a copy's constraints on release 3.0's layout, sign-off's timing and crossings only, SIGNOFF FAIL
+     - -2,581.9 (shift, 78 ``cfg_clk`` scan enables); functional mode +62.1
+     - -199,700 (shift)
+     - +13.2 (FF)
+     - the layout's
+     - the layout's
+     - the layout's

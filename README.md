@@ -89,8 +89,11 @@ the run records, the design review and the integration notes):
   stated; the sign-off's bench runs stay within it (34 cycles). The test is not one of the
   sign-off's twelve runs (`runs/2026-12-21-demotion-worst-case.rst`).
 * `scan_en` is held by case analysis in both modes, so no mode times its fall to the scan-enable
-  pins at 100 MHz or the capture paths (design review R52, older than release 3.0). The fix is
-  planned, not made.
+  pins at 100 MHz or the capture paths (design review R52, older than release 3.0). A trial with
+  `scan_en` free in the shift mode met on every capture path and `core_clk` scan enable, and
+  missed by 2.58 ns at the 78 `cfg_clk` scan enables, which the register port's 1.0 ns crossing
+  bound then constrains (`runs/2026-12-21-scan-enable-trial.rst`). The fix, with a shift-mode
+  bound for those paths, needs a recorded sign-off and is not in release 3.0.
 * The clock tree's latest sinks, SRAM clock pins, are 7.1 ps inside the 350 ps cap, and skew rose
   from 43.1 to 57.1 ps. Useful skew has little room left.
 * Idle power is 9.41% of full load, 0.59 points under the bar; the repairs hold SLVT only to the
