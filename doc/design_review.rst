@@ -684,5 +684,6 @@ one bound that it missed and in one mode that no constraint timed.
        ``core_clk`` scan enable (+6.45 ns) and on every capture path, with
        hold unchanged, and missed by 2.58 ns at the 78 ``cfg_clk`` scan
        enables, which the register port's 1.0 ns crossing bound then
-       constrains: the fix also needs a shift-mode bound from ``scan_en`` to
-       ``cfg_clk``
+       constrains. A second trial with a shift-mode bound of one ``cfg_clk``
+       period from ``scan_en`` to ``cfg_clk`` passed the slack check (those
+       enables +6.56 ns); its audit and a recorded sign-off were not run

@@ -67,17 +67,42 @@ What it found:
   when that run was stopped. The sign-off configuration has since tripled its
   time-outs (``patience = 3``).
 
+Second trial: a bound for the cfg_clk scan enables
+--------------------------------------------------
+
+The fix needs a budget for ``scan_en`` at the ``cfg_clk`` registers that is
+not the register port's crossing bound. The second trial added, at the end of
+the first trial's ``constraints/shift.sdc``, a bound of one ``cfg_clk``
+period, which keeps the paths bounded (the sign-off's ``constrained`` check
+requires a bound on paths between clocks) and applies only in the shift mode:
+
+.. code-block:: text
+
+   # scan_en takes core_clk's budget and also reaches the scan enables of the cfg_clk chain. The tester
+   # drives both clocks and scan_en from one source in this mode, so those paths are bounded by one
+   # cfg_clk period from scan_en's budget point, in place of the register port's 1.0 ns crossing bound.
+   set_max_delay $cfg_period -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
+``signoff run signoff/breithorn_rfc.toml --only slack`` on the same layout,
+with an output folder of its own:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1472 s
+   figures: period_ns=1 setup_slack_ns=0.062113 hold_slack_ns=0.013238
+
+The 78 ``cfg_clk`` scan enables now have +6.56 ns at SS, the ``core_clk``
+ones +6.45 ns, and the shift mode's worst setup endpoint is the register
+port's read word at +147.9 ps (SS); hold is +13.2 ps at FF in both modes.
+The functional mode's figures are unchanged.
+
 What follows
 ------------
 
-The fix needs a budget for ``scan_en`` at the ``cfg_clk`` registers that is
-not the register port's crossing bound. The one planned is a
-``set_max_delay`` of one ``cfg_clk`` period from ``scan_en`` to ``cfg_clk``
-in the shift mode, which keeps the paths bounded (the sign-off's
-``constrained`` check requires a bound) and applies only where the tester
-drives both clocks. A trial of it was started and stopped before it gave a
-result, so that it would not slow the release run that shared the machine.
-Adopting either change moves the shift mode's recorded figures (setup slack,
-the longest ``set_max_delay``, what the exceptions cover), so it needs a
-recorded sign-off and a release run of its own, and release 3.0 keeps
-``scan_en`` held in the shift mode. R52 stays open with this finding.
+Only the slack check ran in the second trial: the timing audit (``sdc``,
+``constrained``, ``exceptions``, ``clocks``) and the crossing check were not
+run on its constraints. Adopting the change moves the shift mode's recorded
+figures (setup slack by mode, the longest ``set_max_delay``, what the
+exceptions cover), so it needs a full sign-off with ``--record`` and a release
+run of its own. Release 3.0 keeps ``scan_en`` held in the shift mode, and
+design review R52 stays open with these two trials.

@@ -280,3 +280,11 @@ router's violations, and area the standard-cell area.
      - the layout's
      - the layout's
      - the layout's
+   * - ``2026-12-21-scan-enable-trial.rst``, second trial
+     - the first trial's constraints with a shift-mode bound of one ``cfg_clk`` period from ``scan_en`` to ``cfg_clk``, sign-off's slack check only, PASS
+     - +62.1 (functional), +147.9 (shift)
+     - 0
+     - +13.2 (FF)
+     - the layout's
+     - the layout's
+     - the layout's

@@ -92,8 +92,9 @@ the run records, the design review and the integration notes):
   pins at 100 MHz or the capture paths (design review R52, older than release 3.0). A trial with
   `scan_en` free in the shift mode met on every capture path and `core_clk` scan enable, and
   missed by 2.58 ns at the 78 `cfg_clk` scan enables, which the register port's 1.0 ns crossing
-  bound then constrains (`runs/2026-12-21-scan-enable-trial.rst`). The fix, with a shift-mode
-  bound for those paths, needs a recorded sign-off and is not in release 3.0.
+  bound then constrains; with a shift-mode bound of one `cfg_clk` period there, the slack check
+  passed (`runs/2026-12-21-scan-enable-trial.rst`). The fix needs the timing audit and a recorded
+  sign-off, and is not in release 3.0.
 * The clock tree's latest sinks, SRAM clock pins, are 7.1 ps inside the 350 ps cap, and skew rose
   from 43.1 to 57.1 ps. Useful skew has little room left.
 * Idle power is 9.41% of full load, 0.59 points under the bar; the repairs hold SLVT only to the
