@@ -1487,7 +1487,9 @@ mutants gives 30 of 30 over all modules and 19 of 20 in control logic, with
 above. Gate-level simulation passed on the synthesized and the routed
 netlist, and the bench's figures equal release 2.1's (hit rate 1.0, swap 9
 cycles, miss 5 cycles, longest demotion wait 34 cycles). ``make sim-bench``
-passes the twelve runs in the four-state simulator.
+passes the twelve runs in the four-state simulator. The release run from a
+clean checkout of commit 34edd98 (run record *Release 3.0*) repeated the
+sign-off's function checks with the same results.
 
 Second mutant draw
 ~~~~~~~~~~~~~~~~~~

@@ -288,3 +288,19 @@ router's violations, and area the standard-cell area.
      - the layout's
      - the layout's
      - the layout's
+   * - ``2026-12-21-release-3.0.rst``, first attempt
+     - ``make signoff`` with the release bars from a clean checkout of eb74033, stopped during sign-off when its timing audit was heading past the one-hour time-out
+     - the layout's (final DEF byte-identical)
+     - the layout's
+     - the layout's
+     - the layout's
+     - the layout's
+     - the layout's
+   * - ``2026-12-21-release-3.0.rst``
+     - full ``make signoff`` with the release bars from a clean checkout of 34edd98, SIGNOFF PASS (28 checks, record 29 of 29), own checks, hand-off folder
+     - +62.1 (sign-off)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 60 over the adjusted capacity, all with free tracks
+     - 0 (sign-off drc)
+     - 14,367 routed

@@ -21,9 +21,11 @@ model of release 2.1. The speed plan in the specification (*Timing at 1.0 GHz*) 
 2.1's layout at 1.000 ns by class, found no class that needed more than the repairs aimed at the
 new period, and was reviewed (design review R46 to R52); the one layout built for it met every
 target with the flow, floorplan and RTL unchanged (run record `runs/2026-12-21-speed-grade-3.0.rst`).
-The figures below come from the recording sign-off of that layout (`make signoff THREADS=8
-SIGNOFF_ARGS=--record` on commit 7d33b1d with the later checks, SIGNOFF PASS, 28 checks); the release run
-from a clean checkout is next.
+The figures below come from the release run of commit 34edd98 (`make signoff THREADS=8
+SIGNOFF_ARGS=--release` on a clean checkout, SIGNOFF PASS, 28 checks, every own check and the
+hand-off, run record `runs/2026-12-21-release-3.0.rst`), whose final DEF is byte-identical to the
+recording sign-off's (`--record` on commit 7d33b1d). The later commits change documents only.
+Release 3.0 is tagged `v3.0`.
 
 Releases 1.0 to 2.1 stay buildable from their tags `v1.0` (release run of commit af820bc,
 `runs/2026-12-20-release.rst`), `v1.1` (commit 39f20e6, `runs/2026-12-20-release-1.1.rst`),
@@ -34,7 +36,7 @@ two configurations each).
 
 | target | limit | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 3.0 | source |
 |---|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | `--release`, 29 checks | `--release`, 30 checks, frozen against 1.0 | `--release`, 29 checks | `--release`, 30 checks, frozen against 2.0 included (no cell changed, V4 to M9 unchanged) | `--record`, 28 checks | `signoff run` |
+| sign-off | SIGNOFF PASS | `--release`, 29 checks | `--release`, 30 checks, frozen against 1.0 | `--release`, 29 checks | `--release`, 30 checks, frozen against 2.0 included (no cell changed, V4 to M9 unchanged) | `--release`, 28 checks (lock passed in the working checkout) | `signoff run` |
 | core_clk at SS, setup | 1.x, 2.x: 1,111 ps; 3.0: 1,000 ps; 5% OCV, 33 ps uncertainty; 2.x: at least +50 ps; 3.0: at least +20 ps | +66.6 ps | +7.1 ps | +78.1 ps | +78.1 ps | +62.1 ps at 1,000 ps | sign-off slack and goals |
 | hold | not negative; 2.x, 3.0: at least +10 ps at FF | +7.8 ps at FF | +7.8 ps at FF | +12.3 ps at FF | +12.3 ps at FF | +13.2 ps at FF | sign-off slack and goals |
 | outline | at most 27,400 um2 | 123.12 x 222.48 um, 27,392 um2 | the same | the same, pins and pin order too | the same, pins and pin order too | the same, pins and pin order too | sign-off goals, pin table check |
@@ -135,8 +137,9 @@ release 1.0's pin table, insertion and skew at SS and at all three corners, the 
 against extraction, the SLVT share, the stage margins, the gated-flop share, idle against
 full-load power, a scan shift through every chain, a four-state reset simulation and the read-back
 of the Liberty views in a parent. Last comes the hand-off folder, `build/handoff`. A sign-off run
-takes about 25 GB at its peak; with `THREADS=8` the layout took about ten minutes and the
-sign-off about an hour. The block is flat, so its sign-off timing is its flat timing.
+takes about 25 GB at its peak; in the release 3.0 run, with `THREADS=8`, synthesis and layout
+took 18 minutes, the views 21, the sign-off about two hours (its timing audit about 80 minutes)
+and the own checks and hand-off 43 minutes. The block is flat, so its sign-off timing is its flat timing.
 
 Other targets: `make synth`, `make place`, `make eco` (the ECO stage, which repairs the routed
 database where extracted timing or a limit misses, and otherwise passes it on unchanged),
