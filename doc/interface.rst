@@ -163,8 +163,9 @@ Issue port
 ----------
 
 An operation is taken in a cycle where ``issue_valid`` and
-``issue_ready[issue_warp]`` are both high. ``issue_ready`` comes from flops and
-is low for a warp whose two-entry buffer would be full after this cycle.
+``issue_ready[issue_warp]`` are both high. ``issue_ready`` comes from flops.
+Once the slice accepts operations, ``issue_ready[w]`` is high exactly in the
+cycles that start with fewer than two operations in warp ``w``'s buffer.
 Each warp keeps its operations in order. A source is read only if its
 ``issue_rd_*`` bit is set, and a result is expected only if ``issue_wr`` is set.
 An operation of type MEM with ``issue_wr`` set is a load. A source may equal the
@@ -222,15 +223,19 @@ with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds all four until it sees
 ``csr_ack`` high, then drops ``csr_req``. ``csr_ack`` stays high until the slice
 has seen ``csr_req`` low, and then falls. ``csr_rdata`` is valid while
 ``csr_ack`` is high and is 0 after a write. A new request may rise once
-``csr_ack`` is low. An access takes about two ``cfg_clk`` cycles plus four
-``core_clk`` cycles to be acknowledged. The core side performs it at the third
-rising edge of ``core_clk`` after the ``cfg_clk`` edge that takes the request,
-so a read returns the register as it stood in the cycle that this edge ends,
-``STATUS`` included, and a ``WSET`` write takes effect one edge later. The
-handshake assumes that the
-``core_clk`` period is at most 0.7 of the ``cfg_clk`` period, which holds with a
-wide margin at 1.000 ns against 10 ns. At a smaller ratio a ``cfg_rst_n`` in
-mid-handshake can take a stale acknowledge for the next request.
+``csr_ack`` is low. The core side performs an access at the third rising edge
+of ``core_clk`` after the ``cfg_clk`` edge that takes the request, so a read
+returns the register as it stood in the cycle that this edge ends, ``STATUS``
+included, and a ``WSET`` write takes effect one edge later. ``csr_ack`` rises
+at the third ``cfg_clk`` edge after the performing edge (two edges through the
+acknowledge's synchronizer, then the raise), or at the fourth when the
+performing edge and the next ``cfg_clk`` edge fall within the synchronizer's
+setup time. With a 10 ns ``cfg_clk`` and a 1 ns ``core_clk``, ``csr_ack`` rises
+30 ns after the ``cfg_clk`` edge that takes the request. The handshake assumes
+that the ``core_clk`` period is at most 0.7 of the ``cfg_clk`` period, which
+holds with a wide margin at 1.000 ns against 10 ns. At a smaller ratio a
+``cfg_rst_n`` in mid-handshake can take a stale acknowledge for the next
+request.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +258,7 @@ mid-handshake can take a stale acknowledge for the next request.
        value below 5 stores 5 and one above 10 stores 10
    * - 0x11
      - ``STATUS``
-     - read
+     - read; a write is ignored and sets no flag
      - 0x03F0_0000
      - active warps, pending warp count and the enables of nine clock
        gates, see below
@@ -282,6 +287,10 @@ Any other address reads 0, ignores a write and sets ``ERROR`` bit 3.
    * - 3
      - a register-port access to an unmapped address
 
+Bits 0 and 2 are set at the edge that ends cycle ``c+1`` for a load event in
+``c``, bit 1 at the edge that ends ``W+1`` for a writeback in its port cycle
+``W``, and bit 3 at the edge that performs the access.
+
 A flag set and a write clearing it in one cycle leave it set.
 
 ``STATUS`` is sampled in the cycle in which the read is performed. Each gate
@@ -308,7 +317,9 @@ decision's cycle (see the pipeline and the decision timing in :doc:`spec`).
      - gates of banks 0 to 3 (``u_gate_bank0`` to ``u_gate_bank3``)
      - 1 while the bank's idle detector holds its gate open. It opens in the
        cycle after a request and closes after ``IDLE_CFG`` cycles with no
-       request and no work
+       request and no access in the bank's pipeline (a read leaves it when its
+       read-data register loads). A miss selected in S in cycle ``s`` keeps
+       its bank's gate open through ``s+3+IDLE_CFG``
    * - 25
      - swap engine gate (``u_gate_swap``)
      - 1 while the engine's idle detector holds its gate open, with the same
@@ -324,9 +335,10 @@ decision's cycle (see the pipeline and the decision timing in :doc:`spec`).
    * - 27
      - cache gate (``u_gate_cache``)
      - 1 when a cache entry or an operand register loads: a writeback to a
-       cached register in ``W+2``, a fill on the cache write port, a source
-       that hits in the operation's first R cycle, or a missed source in the
-       cycle in which its bank word reaches the operand register
+       cached register in ``W+2``, a fill on the cache write port, a read
+       source (``issue_rd_*``) that hits in the operation's first R cycle, or
+       a missed source in the cycle in which its bank word reaches the operand
+       register
    * - 28
      - scheduler gate (``u_gate_sched``)
      - 1 when any term of its enable holds. The terms, with their cycles:
@@ -450,8 +462,9 @@ Requests that meet
    * - several active warps due for demotion while the swap engine is busy
      - served round-robin from the slot after the engine's last decision, one
        each time the engine is free, ahead of any promotion; each waits at most
-       51 cycles, plus one for each cycle a fill waits for the cache write
-       port. Release 1.0 served the lowest-numbered slot first, without a bound
+       51 cycles at four slots, as built, and 81 at six, plus one for each
+       cycle a fill waits for the cache write port. Release 1.0 served the
+       lowest-numbered slot first, without a bound
    * - operation offered to an idle warp in the cycles around the decision
        that gives its slot to a pending warp
      - taken before the decision cycle, the warp keeps its slot; taken in
@@ -495,16 +508,19 @@ Resets
   counts is the one at the second edge with ``core_rst_n`` high. If the first
   high sample is at edge ``E``, writebacks and load events sampled at ``E+1``
   and later are taken and those before are ignored without a flag, and
-  ``issue_ready`` can be high from the cycle after ``E+1``. With ``ld_drained``
+  ``issue_ready`` is all ones in the cycle after ``E+1``. With ``ld_drained``
   tied high, writebacks and load events are taken from the third edge and an
   operation at the fourth.
 
 ``cfg_rst_n`` alone
   The cfg side clears its request and ``csr_ack`` and ignores ``csr_req`` while
-  in reset. The captured address, data and direction keep their values,
-  because the core side writes a ``WSET`` mask from them one cycle after it
-  performs the access, and a write performed before the reset completes. The
-  core side finishes an access in progress and waits for the internal request to fall. After the reset the
-  cfg side raises no new request until the returned acknowledge is low, so a
-  request held on ``csr_req`` in the first cycle after the reset is performed
-  once. The core logic is not affected.
+  in reset. It resets synchronously, so ``csr_ack`` and ``csr_rdata`` are
+  undefined until the first ``cfg_clk`` edge with ``cfg_rst_n`` low. The
+  captured address, data and direction keep their values, because the core
+  side writes a ``WSET`` mask from them one cycle after it performs the access,
+  and a write performed before the reset completes. The core side finishes an
+  access in progress and waits for the internal request to fall. After the
+  reset the cfg side raises no new request until the returned acknowledge is
+  low, so a request held on ``csr_req`` in the first cycle after the reset is
+  performed once. The core logic is not affected, and the core side needs no
+  ``cfg_clk``.

@@ -131,6 +131,8 @@ stalls from a flop. With no miss, R compares the warp and both source numbers
 with the tags of all entries, and the one-hot matches select 256 bits for each
 port. A source that misses is read from its bank, and the operand registers
 load once both operands are there. S issues nothing into R while R is busy.
+S may select in R's last cycle, so an operation behind a miss enters R in the
+cycle after the miss's operand register loads.
 A miss of both sources in one bank takes one cycle more (5). The read of a
 source that hits is held in its operand register until the other arrives.
 
@@ -189,7 +191,8 @@ The round trip of a credit, with the lanes' latency ``L`` counted from the
      - credit usable in S
 
 A direct write therefore holds a credit for ``7+L`` cycles, and a
-read-modify-write for ``9+L``. With four operation credits, operations whose
+read-modify-write for ``9+L``. A write-around with a mask of zero is a direct
+write that enables no macro. With four operation credits, operations whose
 destination is not cached issue at most ``4/(7+L)`` per cycle, 0.44 at
 ``L = 2``, when they all write full macros. The pool sizes follow from this
 round trip and from the plan's flop budget: eight or more entries would let
@@ -231,8 +234,9 @@ The scheduler takes at most one slot decision a cycle, from flops, while the
 swap engine is idle and clocked. In order of priority:
 
 1. The due demotion in the first slot after the engine's last decision, in
-   the order of slot numbers and wrapping from 3 to 0, is decided, and the
-   oldest ready pending warp, if there is one, takes its slot.
+   the order of slot numbers and wrapping from ``ACTIVE_WARPS - 1`` to 0, is
+   decided, and the oldest ready pending warp, if there is one, takes its
+   slot.
 2. The oldest ready pending warp is promoted into the lowest-numbered empty
    slot.
 3. With no slot empty, the idle warp in the lowest-numbered slot gives up its
@@ -271,8 +275,8 @@ due, only demotions are decided, because a due demotion goes ahead of every
 promotion and give-up, and a late drain is decided only in a cycle with no slot
 decision. Each decision moves the engine's slot to the slot that it served,
 which lies between the previous slot and the waiting one, so a due demotion is
-passed by at most three others, and by three only when the engine's slot is
-its own slot at the first decision of the wait.
+passed by at most ``ACTIVE_WARPS - 1`` others, and by that many only when the
+engine's slot is its own slot at the first decision of the wait.
 
 The engine is busy for ``B`` cycles from a decision in cycle ``D`` until it
 can take the next one:
@@ -298,12 +302,14 @@ can take the next one:
      - one step in ``D+1``, written at the end of ``D+2``
      - 3
 
-If the engine is busy in another slot when a wait starts, at most two
-demotions pass, and the wait is at most ``(B-1) + 2B = 44`` cycles. If it is
-busy in the waiting slot itself, that decision put the waiting warp there, so
-its fills are in and at most its last drains remain, 6 cycles at most, and
-three demotions pass: ``6 + 3B = 51`` cycles. A due demotion therefore waits
-at most 51 cycles. A fill that finds the cache write port taken waits in its
+If the engine is busy in another slot when a wait starts, at most
+``ACTIVE_WARPS - 2`` demotions pass, and the wait is at most
+``(B-1) + (ACTIVE_WARPS-2)B`` cycles. If it is busy in the waiting slot
+itself, that decision put the waiting warp there, so its fills are in and at
+most its last drains remain, 6 cycles at most, and ``ACTIVE_WARPS - 1``
+demotions pass: ``6 + (ACTIVE_WARPS-1)B`` cycles. With ``B = 15`` a due
+demotion therefore waits at most 51 cycles at four slots, as built, and 81 at
+six. A fill that finds the cache write port taken waits in its
 bank's read-data register, and each such cycle adds one cycle to the bound,
 since S only stops issuing results once the fill waits. The bench checks every
 wait against 51 plus those cycles, and every decision against the three
@@ -427,9 +433,11 @@ not pinned. Its fills are the lowest-numbered registers set in its ``WSET``
 mask, up to four, and a register whose scoreboard bit is set is skipped and
 stays uncached for this residency.
 
-A drain reads port B in its step cycle. S issues no operation whose source B
-hits in the cycle before a drain step, nor in a cycle in which a demotion, a
-late drain or an idle warp's slot can be decided, so no operation in R reads
+A drain reads port B in its step cycle. S holds an operation whose source B
+hits in the cycle before each drain step, and in every cycle in which the
+engine is idle and clocked while a demotion is due, a late drain waits or an
+idle warp meets the promotion candidate. When its choice is such an
+operation, S issues nothing in that cycle. No operation in R therefore reads
 port B while a drain does. While a
 fill waits for the write port, S issues no operation that produces a result.
 The new warp issues once all its fills are in.
@@ -466,10 +474,11 @@ synchronous reset acts. With no work the gates close again after the reset
 threshold of 10 idle cycles (:doc:`interface` gives the edge, under the
 register port). A bank's requests are a predicted miss in S, a queue
 entry for the bank, any captured load event, and a swap or late drain that
-still has to use the bank. The engine's requests are a captured load event, a
-decision, and the waiting work listed under the swap engine. The queue's gate
-has no detector. Its enable is high during a core reset, in a cycle with a
-push, and while any entry is in use. An entry is in use up to and including
+still has to use the bank. Its work is an access in the bank's pipeline, which
+a read leaves when its read-data register loads. The engine's requests are a
+captured load event, a decision, and the waiting work listed under the swap
+engine. The queue's gate has no detector. Its enable is high during a core
+reset, in a cycle with a push, and while any entry is in use. An entry is in use up to and including
 its retiring cycle, in which the flop that returns its credit is high, so that
 flop falls at the edge that ends the entry's use. Those are the only cycles in
 which a queue register can change, so the queue is clocked exactly when it
@@ -671,7 +680,7 @@ are ignored without an ``ERROR`` flag, and ``issue_ready`` stays low, until
 ``ld_drained`` has been sampled high. It is sampled at every rising edge, and
 the first sample that counts is the one at the second edge with ``core_rst_n``
 high. If the first high sample is at edge ``E``, writebacks and load events
-sampled at ``E+1`` and later are taken, and ``issue_ready`` can be high from
+sampled at ``E+1`` and later are taken, and ``issue_ready`` is all ones in
 the cycle after ``E+1``, so the first operation is taken at ``E+2``. Later
 samples are not looked at until the next core reset.
 
