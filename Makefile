@@ -77,20 +77,20 @@ $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/sc
 	$(PNR) -exit flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/3_place.log
 place: $(PNR_DIR)/3_place.odb
 
-CTS_SCRIPTS := flow/cts.tcl flow/settings/cts.tcl flow/slvt_cap.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/settings/cts.tcl flow/slvt_cap.tcl flow/hold_cells.tcl
 $(eval $(call stamp,$(PNR_DIR)/4_cts.sha256,$(CTS_SCRIPTS) $(LAYOUT_COMMON) $(PNR_DIR)/3_place.odb))
 $(PNR_DIR)/4_cts.odb $(PNR_DIR)/4_cts.def &: $(PNR_DIR)/4_cts.sha256
 	$(PNR) -exit flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_cts.log
 cts: $(PNR_DIR)/4_cts.odb
 
-ROUTE_SCRIPTS := flow/route.tcl flow/settings/route.tcl flow/slvt_cap.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/settings/route.tcl flow/slvt_cap.tcl flow/hold_cells.tcl
 $(eval $(call stamp,$(PNR_DIR)/5_route.sha256,$(ROUTE_SCRIPTS) $(LAYOUT_COMMON) $(PNR_DIR)/4_cts.odb))
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: $(PNR_DIR)/5_route.sha256
 	$(PNR) -exit flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
 route: $(PNR_DIR)/5_route.odb
 
 # ECO on the routed database: a copy of it when nothing misses
-ECO_SCRIPTS := flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/slvt_cap.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/slvt_cap.tcl flow/hold_cells.tcl
 $(eval $(call stamp,$(PNR_DIR)/6_eco.sha256,$(ECO_SCRIPTS) $(LAYOUT_COMMON) $(PNR_DIR)/5_route.odb))
 $(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.def &: $(PNR_DIR)/6_eco.sha256
 	$(PNR) -exit flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/6_eco.log
@@ -176,12 +176,12 @@ $(HANDOFF_DIR)/manifest.rst: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt f
 	$(PYTHON) flow/handoff_manifest.py --design $(DESIGN) --handoff $(HANDOFF_DIR) --origins $(ORIGIN_DIR) \
 	  --final-stamp $(PNR_DIR)/6_final.sha256 --signoff $(SIGNOFF_DIR)/report.json --out $@
 
-.PHONY: handoff-3.0
-handoff-3.0: $(HANDOFF_DIR)/manifest.rst
+.PHONY: handoff-3.1
+handoff-3.1: $(HANDOFF_DIR)/manifest.rst
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_DIR)/stage_margins.txt $<
 	@tail -1 $(HANDOFF_DIR)/stage_margins.txt
 
-handoff: handoff-3.0
+handoff: handoff-3.1
 
 # Checks and views of the placed block
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
@@ -255,7 +255,7 @@ $(READBACK_DIR)/parent_%.txt: $(READBACK_DIR)/flat_%.txt $(READBACK_VIEWS)/$(DES
 view-readback: $(VIEW_CORNERS:%=$(READBACK_DIR)/parent_%.txt) checks/view_readback_compare.py
 	@mkdir -p $(dir $(READBACK_REPORT))
 	$(PYTHON) checks/view_readback_compare.py --dir $(READBACK_DIR) --corners $(VIEW_CORNERS) \
-	  --title "Release 3.0 views read back in a parent, from $(READBACK_VIEWS)" > $(READBACK_REPORT).part; \
+	  --title "Release 3.1 views read back in a parent, from $(READBACK_VIEWS)" > $(READBACK_REPORT).part; \
 	  status=$$?; mv $(READBACK_REPORT).part $(READBACK_REPORT); cat $(READBACK_REPORT); exit $$status
 
 # Setup endpoints of a routed database at the constraints' period, sorted into the speed plan's
@@ -423,7 +423,7 @@ power-sources-check: $(PNR_DIR)/bump_sites.txt
 # Sign-off, then the project's own checks of the layout and the hand-off. The hand-off views are
 # built before the run, and the stage margins and manifest, which read its report, after the
 # checks. Every step runs whatever the others give, and the target fails if any failed.
-# Release 3.0 targets of the own checks: idle power at most 10% of full load, and full load at
+# Targets of the own checks from release 3.0 on: idle power at most 10% of full load, and full load at
 # 1.0 GHz no higher than 12.73 mW, release 1.1's 11.46 mW at 900 MHz at the same energy per cycle
 # (the clock tree check holds insertion and skew to 350 and 80 ps)
 MAX_IDLE_PCT := 10
@@ -444,7 +444,7 @@ signoff: signoff-run
 	status=0; \
 	echo "== $(PNR_DIR)/logs/signoff.log"; tail -3 $(PNR_DIR)/logs/signoff.log; \
 	[ "$$(cat $(PNR_DIR)/logs/signoff.status)" = 0 ] || status=1; \
-	for check in $(OWN_CHECKS) handoff-3.0; do \
+	for check in $(OWN_CHECKS) handoff-3.1; do \
 	  $(MAKE) --no-print-directory $$check > $(PNR_DIR)/logs/$$check.log 2>&1 && result=PASS || { result=FAIL; status=1; }; \
 	  printf '%-26s %s  (%s)\n' $$check $$result $(PNR_DIR)/logs/$$check.log; \
 	done; \
@@ -464,6 +464,11 @@ layer-rc-check: $(PNR_DIR)/final.def
 	LAYER_RC_DEF=$< $(OPENROAD) -no_init -exit checks/layer_rc_table.tcl
 slvt-share-check: $(PNR_DIR)/final.def
 	$(PYTHON) checks/slvt_share.py $<
+
+# Cells that hold repair inserted, by master, against the hold list
+.PHONY: hold-cells
+hold-cells: $(PNR_DIR)/final.def $(TECH_DIR)/hold_cells.txt
+	$(PYTHON) checks/hold_cells.py $< --settings $(TECH_DIR)/settings.tcl --hold-list $(TECH_DIR)/hold_cells.txt
 
 early: $(PNR_DIR)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(PNR_DIR)/3_place.def

@@ -30,7 +30,7 @@ with a message rather than guess.
    * - ``dont_use.txt``
      - cell patterns that no step may use, each with its reason
    * - ``cts_cells.txt``
-     - root, leaf and branch buffers, inverters and the clock gate
+     - root, leaf and branch buffers and the clock gate
    * - ``hold_cells.txt``
      - cells for hold repair
    * - ``tie_cells.txt``
@@ -88,29 +88,37 @@ delay cells (``HB*``) are kept for hold repair.
 Clock-tree cells
 ~~~~~~~~~~~~~~~~
 
-The tree uses LVT cells only, because insertion delay is capped at 350 ps and
-the sibling slices must match it. The root is ``BUFx24``, the branch buffers
-are ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f`` with ``BUFx4`` at the
-leaves, and the inverters are ``CKINVDCx5p33``, ``CKINVDCx10`` and
-``CKINVDCx20``. The clock gate is ``ICGx1``. Synthesis infers its gates with
-the x2 size of that cell, since the x1 drives only about six flops and would
-double the gates that run free in idle, and puts at most 20 register bits
-behind one gate. The SRAM clock pins are taken off the
-tree while it is built and hung on the register tree afterwards, each behind a
-``BUFx12`` of its own (``flow/cts.tcl``). The macros are then clocked with the
+The tree is built from LVT buffers alone, because insertion delay is capped
+at 350 ps and the sibling slices must match it. The root is ``BUFx24``, the
+branch buffers are ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f`` with
+``BUFx4`` at the leaves, and the clock gate is ``ICGx1``. Synthesis infers
+its gates with the x2 size of that cell, since the x1 drives only about six
+flops and would double the gates that run free in idle, and puts at most 20
+register bits behind one gate. The SRAM clock pins are taken off the tree while
+it is built and hung on the register tree afterwards, each behind a ``BUFx12``
+of its own (``flow/cts.tcl``). The macros are then clocked with the
 registers around them, and their inputs need fewer hold buffers.
 
 Hold, tie and fill cells
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Hold repair uses the RVT delay cells ``HB1xp67`` to ``HB4xp67`` and
-``BUFx2``, which give the most delay for their area. Ties are ``TIEHIx1`` and
-``TIELOx1`` in RVT, one per load. The lists name the RVT fill cells
-(``FILLER``, ``FILLERxp5``), decaps (``DECAPx1`` to ``DECAPx10``) and the tap,
-which also serves as end cap (``TAPCELL``). The routing stage offers each
-filler in all three flavours, so that a gap takes the implant of the cells
-beside it. Taps stand every 25 um, which leaves margin under the 30 um allowed
-from any cell to a tap.
+``BUFx2``, which give the most delay for their area. Every hold repair of the
+layout stages bars all other buffers and delay cells while it runs
+(``flow/hold_cells.tcl``). Setup repair also pads hold on its own, and it
+resizes hold cells and swaps their threshold voltage like any other cell, so
+each stage's repairs end by putting every cell that hold repair inserted back
+on the listed cell of its footprint. ``make hold-cells`` lists the hold cells
+of the final layout by master. In release 3.1 all 5,923 are on the list
+(4,530 ``HB1xp67``, 901 ``HB2xp67``, 153 ``HB3xp67``, 336 ``HB4xp67`` and 3
+``BUFx2``), 10.3% of the standard cells, and they leak 0.29 uW at TT.
+
+Ties are ``TIEHIx1`` and ``TIELOx1`` in RVT, one per load. The lists name the
+RVT fill cells (``FILLER``, ``FILLERxp5``), decaps (``DECAPx1`` to
+``DECAPx10``) and the tap, which also serves as end cap (``TAPCELL``). The
+routing stage offers each filler in all three flavours, so that a gap takes the
+implant of the cells beside it. Taps stand every 25 um, which leaves margin
+under the 30 um allowed from any cell to a tap.
 
 SLVT cap
 ~~~~~~~~

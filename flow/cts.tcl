@@ -3,6 +3,7 @@
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
 source flow/slvt_cap.tcl
+source flow/hold_cells.tcl
 
 load_checkpoint 3_place $cts_corners
 set block [ord::get_db_block]
@@ -92,13 +93,14 @@ report_clock_latency -clock core_clk
 # Repair at the slow and fast corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 # The slowest hold cells break the slew limit on long nets, and their repair can take back hold
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+hold_cells_on_list
 hold_slvt_share $SLVT_CAP_PCT
 
 check_supplies

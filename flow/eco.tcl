@@ -4,6 +4,7 @@ source flow/settings/common.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
 source flow/slvt_cap.tcl
+source flow/hold_cells.tcl
 
 set start [clock seconds]
 set ::clock_tree_built 1
@@ -137,11 +138,12 @@ global_route -start_incremental
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
   if {[llength [eco_misses [eco_figures]]] == 0} {
     break
   }
 }
+hold_cells_on_list
 hold_slvt_share $SLVT_CAP_PCT
 
 # Changed cells

@@ -3,6 +3,7 @@
 source flow/settings/common.tcl
 source flow/settings/route.tcl
 source flow/slvt_cap.tcl
+source flow/hold_cells.tcl
 
 set ::clock_tree_built 1
 load_checkpoint 4_cts $route_corners
@@ -20,7 +21,8 @@ report_corners $report_dir/5_global_route.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
+hold_cells_on_list
 detailed_placement
 hold_slvt_share $SLVT_CAP_PCT
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt

@@ -241,18 +241,14 @@ proc usable {cell vt} {
 }
 
 # Clock tree
-# The tree uses LVT buffers because insertion delay is capped at 350 ps.
+# The tree is built from LVT buffers alone, because insertion delay is capped at 350 ps.
 set cts_root [usable BUFx24_ASAP7_75t_L LVT]
 set cts_buffers [lmap cell {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {usable $cell LVT}]
 set cts_leaf [lindex $cts_buffers 0]
-set cts_inverters [lmap cell {CKINVDCx5p33_ASAP7_75t_L CKINVDCx10_ASAP7_75t_L CKINVDCx20_ASAP7_75t_L} {usable $cell LVT}]
 set clock_gate [usable ICGx1_ASAP7_75t_L LVT]
 set lines [list "root $cts_root" "leaf $cts_leaf"]
 foreach cell $cts_buffers {
     lappend lines "buffer $cell"
-}
-foreach cell $cts_inverters {
-    lappend lines "inverter $cell"
 }
 lappend lines "clock_gate $clock_gate"
 write_list $out/cts_cells.txt $lines
@@ -422,7 +418,6 @@ set settings [list "# Written by flow/tech_setup.tcl from $kit" \
     [list set CTS_ROOT_BUFFER $cts_root] \
     [list set CTS_BUFFERS $cts_buffers] \
     [list set CTS_LEAF_BUFFER $cts_leaf] \
-    [list set CTS_INVERTERS $cts_inverters] \
     [list set CLOCK_GATE_CELL $clock_gate] \
     [list set RESET_SYNC_FLOP $reset_sync_flop] \
     [list set SCAN_TWINS $scan_twins] \
