@@ -2,8 +2,12 @@ Runs
 ====
 
 One line for each run that decided something, newest last. ``signoff.csv``
-holds the main figures of the last full sign-off, release 3.0's at 1.0 GHz,
-written by ``make signoff SIGNOFF_ARGS=--record`` (run record *Release 3.0
+holds the main figures of release 3.1 at 1.0 GHz. Those of the slack, power,
+placement, routing and size checks were written by ``signoff run
+signoff/breithorn_rfc.toml -j 8 --record --only
+slack,power,placement,routing,size`` on release 3.1's layout (run record
+*Hold cells from the hold list*), and the rest, which that layout does not
+move, by the full recorded sign-off of release 3.0 (run record *Release 3.0
 speed grade*). Its ``breithorn_rfc_eco2`` rows are release 2.1's ECO
 configuration and its ``breithorn_rfc_eco1`` rows release 1.1's, which main no
 longer builds. Sign-off's record check compares later runs with it, so it is

@@ -13,19 +13,19 @@ breithorn_rfc,bench_uncached_ipc,0.4487
 breithorn_rfc,bench_uncached_ipc_after_reset,0.2384
 breithorn_rfc,bench_uncached_ipc_lat6,0.3114
 breithorn_rfc,bench_uncached_rmw_ipc,0.4023
-breithorn_rfc,cell_area_um2,8442.71
+breithorn_rfc,cell_area_um2,8434.05
 breithorn_rfc,core_area_um2,25917.4
 breithorn_rfc,die_area_um2,27391.7
 breithorn_rfc,excepted_endpoints,3198
 breithorn_rfc,exceptions,10
-breithorn_rfc,hold_slack_ns,0.013238
+breithorn_rfc,hold_slack_ns,0.013153
 breithorn_rfc,max_delays_ns,1
 breithorn_rfc,period_ns,1
-breithorn_rfc,power_mw,49.2857
-breithorn_rfc,setup_slack_ns,0.062113
+breithorn_rfc,power_mw,49.3644
+breithorn_rfc,setup_slack_ns,0.077561
 breithorn_rfc,synth_cells,46599
 breithorn_rfc,timed_endpoints,54822
-breithorn_rfc,wire_length_um,533777
+breithorn_rfc,wire_length_um,532361
 breithorn_rfc_eco1,bench_demotion_after_stall,5
 breithorn_rfc_eco1,bench_demotion_wait,5
 breithorn_rfc_eco1,bench_engine_busy_cycles,15
