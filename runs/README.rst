@@ -308,3 +308,19 @@ router's violations, and area the standard-cell area.
      - 60 over the adjusted capacity, all with free tracks
      - 0 (sign-off drc)
      - 14,367 routed
+   * - ``2026-12-21-hold-cells.rst``, release 3.0 rebuilt
+     - release 3.0's flow from 91d0315 to GDS, hold cells by master
+     - the layout's (final DEF byte-identical)
+     - the layout's
+     - the layout's
+     - the layout's
+     - the layout's
+     - the layout's
+   * - ``2026-12-21-hold-cells.rst``, hold cells from the list
+     - flow with every hold repair held to the hold list, to GDS; sign-off's slack and electrical checks, then ``--record`` of slack, power, placement, routing and size, PASS
+     - +80.4 (routed, flow), +77.6 (sign-off)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 64 over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 14,359 routed
