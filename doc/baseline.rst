@@ -342,13 +342,14 @@ than sign-off, and placement read 2 to 11 ps better. The repaired global route
 comes closest to its margin, within 9.6 ps of it in the full sign-off run and
 5.9 ps in the first clean sign-off.
 
-At 1.0 GHz (release 3.0, run record *Release 3.0 speed grade*) the stages read
-+42.3, +46.7 and +59.3 ps against a signed-off +62.1 ps, that is -19.8,
--15.4 and -2.8 ps, all within 50, 40 and 30 ps. Every stage now reads below
-sign-off, because the worst signed-off path is an issue input, on which the
+At 1.0 GHz (release 3.1, run record *Release 3.1*) the stages read +42.3,
++46.7 and +67.7 ps against a signed-off +77.6 ps, that is -35.3, -30.9 and
+-9.9 ps, all within 50, 40 and 30 ps (release 3.0: -19.8, -15.4 and -2.8 ps).
+Every stage reads below sign-off, because the worst signed-off path is an
+input port (``ld_drained``; an issue input in release 3.0), on which the
 flow's timing and the sign-off's nearly agree, while the stages' worst paths
 are register paths, which the sign-off reads 8 to 17 ps better. The layer RC
-table of that layout is within 3.4% on M2 to M7 (M7's capacitance the
+table of that layout is within 4.0% on M2 to M7 (M7's capacitance the
 furthest).
 
 Layout settings

@@ -4,8 +4,9 @@ Integration notes
 Breithorn-RFC is placed four times in each sub-core, next to the lanes, and the
 notes below are what the sub-core needs to know to place, connect, time and
 power it. Release 3.0 is the 1.0 GHz speed grade, a new layout with release
-2.1's function, pins and outline, and its section comes first. The sections
-on releases 2.1 and 2.0 follow, and the sections after them were written for
+2.1's function, pins and outline, and release 3.1 is release 3.0 laid out
+again with its hold cells from the technology set-up's hold list. Their
+sections come first. The sections on releases 2.1 and 2.0 follow, and the sections after them were written for
 release 1.0 and still hold where a later release's section does not say
 otherwise.
 Their figures come from the release run of commit af820bc (run record
@@ -14,6 +15,74 @@ layout, byte for byte, as the full sign-off of commit 7a7aee8 (run record
 *Full sign-off from a clean checkout*), and gave the same figures. Figures
 that go through the SRAMs rest on their placeholder views (see SRAM views
 below) and are estimates.
+
+Release 3.1
+-----------
+
+Release 3.1 has release 3.0's RTL, synthesized netlist, constraints, ports,
+pin positions, pin order, outline and spare cells, and its clock tree as the
+tree stage built it (run records *Hold cells from the hold list* and *Release
+3.1*). Its hold repairs keep to the
+technology set-up's hold list, and from the route stage on its cells and wires
+differ from release 3.0's, so the sub-core takes every view again: GDS, LEF
+obstructions, netlist, SPEF, the three Liberty views and the mode
+constraints. The notes on release 3.0 below hold for release 3.1 with the
+figures of this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 3.1
+   * - setup at SS, functional mode
+     - +62.1 ps
+     - +77.6 ps
+   * - hold at SS, TT, FF
+     - +36.5, +23.2, +13.2 ps
+     - +29.7, +22.2, +13.2 ps
+   * - ``core_clk`` insertion delay at SS, skew
+     - 285.8 to 342.9 ps, 57.1 ps
+     - 284.8 to 342.3 ps, 57.4 ps
+   * - ``core_clk`` insertion delay at TT and FF, maximum
+     - 248.9 and 195.8 ps
+     - 248.2 and 195.0 ps
+   * - ``cfg_clk`` insertion delay at SS
+     - 180.4 to 182.4 ps
+     - 177.3 to 179.2 ps
+   * - mean ``core_clk`` arrival at the registers, SS
+     - 300.0 ps
+     - 300.4 ps
+   * - power in the full-load window at TT, SRAMs included
+     - 49.29 mW (2.2 mW a macro)
+     - 49.36 mW (2.2 mW a macro)
+   * - standard-cell power at full load, idle share
+     - 12.21 mW, 9.41%
+     - 12.29 mW, 9.59%
+   * - static IR drop, VDD and VSS
+     - 1.45% and 1.55%
+     - 1.52% and 1.60%
+   * - hold cells, SLVT share
+     - 5,917 (3 off the hold list), 4.8%
+     - 5,923 (all on the hold list), 8.3%
+   * - views read back in a parent against flat timing
+     - within 0.6 ps
+     - within 0.9 ps, but ``issue_warp[1]`` hold 5.1 ps (TT) and 4.8 ps
+       (FF) lower through the view
+   * - at 1.111 ns, flow's timing: issue inputs, stall and wake, operand outputs
+     - +175.0, +190.4, +360.3 ps
+     - +189.9, +189.9, +395.0 ps
+
+The latest sinks, the SRAM clock pins, are 7.7 ps inside the 350 ps cap.
+Through the release 3.1 views a parent reads ``issue_warp[1]`` about 5 ps
+pessimistic for hold at TT and FF, because the timer that writes the views
+takes one ``OAI22xp5`` arc on that path faster than the sign-off's timer
+(8.28 against 12.62 ps at FF), the cause traced on release 2.1. The
+read-back fails on it (run record *Release 3.1*). A sub-core that times hold
+through the views should allow for it; one that times the slice flat, as Hold
+at the parent advises, does not see it. At 1.111 ns the worst setup endpoint
+of release 3.1 is a ``scan_en`` input at +90.6 ps, from the flow's timing
+(``make period-timing`` with ``core_period`` 1111), not a sign-off run.
 
 Release 3.0
 -----------

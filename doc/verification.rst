@@ -1569,7 +1569,12 @@ Views
 difference on release 2.1's issue inputs was traced to the timer that writes
 the views (run record *Hold through the Liberty views against flat timing*).
 Release 3.0's views pass at SS, TT and FF, every port within 0.6 ps, and
-release 2.1's fail with 15 misses.
+release 2.1's fail with 15 misses. Release 3.1's fail with 2 misses:
+``issue_warp[1]`` reads 5.1 ps (TT) and 4.8 ps (FF) less hold through the view
+than flat, because the timer that writes the views takes one ``OAI22xp5`` arc
+on its path at 8.28 ps where the sign-off's timer takes 12.62 ps (FF). Every
+other port agrees within 0.9 ps. This is a listed miss of release 3.1 (run
+record *Release 3.1*).
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~

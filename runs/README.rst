@@ -324,3 +324,11 @@ router's violations, and area the standard-cell area.
      - 64 over the adjusted capacity, all with free tracks
      - 0 (router)
      - 14,359 routed
+   * - ``2026-12-21-release-3.1.rst``
+     - full ``make signoff`` with the release bars from a clean checkout of 28e8412, SIGNOFF PASS (28 checks, record 29 of 29), every own check but the views' read-back (2 misses on ``issue_warp[1]`` hold), hand-off folder
+     - +77.6 (sign-off)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 64 over the adjusted capacity, all with free tracks
+     - 0 (sign-off drc)
+     - 14,359 routed
