@@ -9,9 +9,8 @@ the project's own checks and completes the hand-off folder. It started at
 23:13 and ended at 00:27: synthesis through the GDS took 6 minutes (23:19),
 the hand-off views until 23:25, sign-off 41 minutes (until 00:05; the four
 checks of the timing audit ended last, the others within 19 minutes), and the
-own checks and hand-off 22 minutes (the
-views' read-back at three corners 15 of them). No other job ran on
-the machine during the sign-off.
+own checks and hand-off 22 minutes (the views' read-back at three corners 15
+of them). No other job ran on the machine during the sign-off.
 
 The layout is the one of the recording run (run record *Hold cells from the
 hold list*): synthesis gave the same netlist and the flow the same final DEF,
@@ -43,9 +42,9 @@ hold +29.7, +22.2 and +13.2 ps at SS, TT and FF; idle 1.1789 of 12.2904 mW
 248.2 ps, FF 162.8 to 195.0 ps), ``cfg_clk`` 177.3 to 179.2 ps; stage margins
 -35.3, -30.9 and -9.9 ps; SLVT 8.34% (4,800 of 57,573); 12,107 of 12,467
 flops gated; every layer within 4.0%; 24 chains shifted; static IR drop 1.52%
-on VDD and 1.60% on VSS; 613 lines in the hand-off's
-spare-cell list (a header and 612 cells). ``make hold-cells`` on the final
-DEF lists 5,923 hold cells, all on the hold list.
+on VDD and 1.60% on VSS; 613 lines in the hand-off's spare-cell list (a
+header and 612 cells). ``make hold-cells`` on the final DEF lists 5,923 hold
+cells, all on the hold list.
 
 The views' read-back failed, so ``make signoff`` exited 1. Every interface's
 worst slack through the views agrees with flat timing, and every port within
@@ -63,8 +62,8 @@ Liberty views against flat timing*). The same hold path, timed flat at FF on
 the final DEF and the hand-off SPEF in the two timers, differs at one cell:
 ``_061091_`` (``OAI22xp5``), B2 to Y rising, takes 12.62 ps in the sign-off's
 timer and 8.28 ps in the router's timer, which writes the views (slack 38.86
-against 34.82 ps). Release 3.1's layout puts that cell on the port's hold
-path, which release 3.0's did not. The view is pessimistic there, so a parent
+against 34.82 ps). Release 3.0's views agreed with flat timing on this port
+within 0.1 ps. The view is pessimistic there, so a parent
 that times hold through it sees less slack than the slice has. The check
 stays as it is, and this is a listed miss of release 3.1.
 
