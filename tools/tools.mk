@@ -6,6 +6,9 @@ SIM ?= poppy
 EQCHECK ?= eqcheck
 PYTHON ?= python3
 
+# Router settings of the session that writes the Liberty views, so that they time as sign-off does
+VIEW_TIMING_HOOK ?= tools/view_timing.tcl
+
 DESIGN_JSON ?= design.json
 LIMITS ?= signoff/breithorn_rfc.limits.toml
 TECH_DIR ?= build/tech
