@@ -125,8 +125,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef $(VIEW_
 .SECONDARY: $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%.sdc)
 
 # Timing views, one session for each corner, so that no corner's delays leak into another's view
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN).spef flow/timing_view.tcl $(LAYOUT_COMMON)
-	VIEW_CORNER=$* $(PNR) -exit flow/timing_view.tcl 2>&1 | tee $(PNR_DIR)/logs/view_$*.log
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN).spef flow/timing_view.tcl $(VIEW_TIMING_HOOK) \
+    $(LAYOUT_COMMON)
+	VIEW_CORNER=$* VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) $(PNR) -exit flow/timing_view.tcl 2>&1 | tee $(PNR_DIR)/logs/view_$*.log
 	$(call record_origin,view_$*)
 
 # Constraints of each mode, one session each. The sources find the registers' mean clock arrival

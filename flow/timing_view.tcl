@@ -20,4 +20,10 @@ read_constraints $sdc_file
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# Settings of the tool set that make the router's delays those of the sign-off's timer, if it names any
+set hook [env_or VIEW_TIMING_HOOK ""]
+if {$hook ne ""} {
+  source $hook
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
