@@ -604,6 +604,16 @@ baseline of this page:
   quote,
 * the stage-margin report against the signed-off WNS.
 
+Each Liberty view is written in a router session of its own corner
+(``flow/timing_view.tcl``), on the final database and the hand-off SPEF, in the
+functional mode, from the constraints without their driving cells. Before the
+view is written, the session sources the tool layer's view hook
+(``VIEW_TIMING_HOOK``, *Tools*, section Timing views), which has the router
+time every gate input alone, as the sign-off's timer does; by default it times
+inputs of one signal together, and a view can then take an arc faster than
+sign-off. ``make view-readback`` reads the views back in a parent and holds
+every port within 1.0 ps of flat timing at SS, TT and FF.
+
 Nothing that is generated from the kit is committed. The lists, the Liberty
 copies and ``layer_rc.tcl`` are written into ``build/tech`` by every build, so
 a new block generates its own from the kit as installed on its machine. The

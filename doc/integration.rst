@@ -21,8 +21,9 @@ Release 3.1
 
 Release 3.1 has release 3.0's RTL, synthesized netlist, constraints, ports,
 pin positions, pin order, outline and spare cells, and its clock tree as the
-tree stage built it (run records *Hold cells from the hold list* and *Release
-3.1*). Its hold repairs keep to the
+tree stage built it (run records *Hold cells from the hold list*, *Release
+3.1* and *Liberty views timed with each gate input alone*). Its hold repairs
+keep to the
 technology set-up's hold list, and from the route stage on its cells and wires
 differ from release 3.0's, so the sub-core takes every view again: GDS, LEF
 obstructions, netlist, SPEF, the three Liberty views and the mode
@@ -67,22 +68,18 @@ figures of this table.
      - 5,923 (all on the hold list), 8.3%
    * - views read back in a parent against flat timing
      - within 0.6 ps
-     - within 0.9 ps, but ``issue_warp[1]`` hold 5.1 ps (TT) and 4.8 ps
-       (FF) lower through the view
+     - within 0.7 ps
    * - at 1.111 ns, flow's timing: issue inputs, stall and wake, operand outputs
      - +175.0, +190.4, +360.3 ps
      - +189.9, +189.9, +395.0 ps
 
 The latest sinks, the SRAM clock pins, are 7.7 ps inside the 350 ps cap.
-Through the release 3.1 views a parent reads ``issue_warp[1]`` about 5 ps
-pessimistic for hold at TT and FF, because the timer that writes the views
-takes one ``OAI22xp5`` arc on that path faster than the sign-off's timer
-(8.28 against 12.62 ps at FF), the cause traced on release 2.1. The
-read-back fails on it (run record *Release 3.1*). A sub-core that times hold
-through the views should allow for it; one that times the slice flat, as Hold
-at the parent advises, does not see it. At 1.111 ns the worst setup endpoint
-of release 3.1 is a ``scan_en`` input at +90.6 ps, from the flow's timing
-(``make period-timing`` with ``core_period`` 1111), not a sign-off run.
+The release 3.1 views read back within 0.7 ps of flat timing on every port at
+SS, TT and FF (run record *Liberty views timed with each gate input alone*),
+so a sub-core that times hold through them keeps 1.0 ps in hand, the
+read-back's bar, in place of the 1.5 ps below. At 1.111 ns the worst setup
+endpoint of release 3.1 is a ``scan_en`` input at +90.6 ps, from the flow's
+timing (``make period-timing`` with ``core_period`` 1111), not a sign-off run.
 
 Release 3.0
 -----------
@@ -367,7 +364,8 @@ the hand-off folder, with a manifest of the files.
      - extraction of the routed block with the kit's rules
      - one for every corner, since the kit has one set of rules
    * - Liberty
-     - timing model of the slice
+     - timing model of the slice, written in a session of its own corner with
+       every gate input timed alone, as the sign-off's timer times it
      - slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C), fast (FF,
        0.77 V, 0 C)
    * - SDC

@@ -98,10 +98,12 @@ Own checks
      - the hand-off Liberty views, read in a parent that passes every port
        through, give every interface's worst slack and every port's slack
        within 1.0 ps of flat timing, at SS, TT and FF
-     - a slow view copied as the fast one, a removed hold arc, and release
+     - a slow view copied as the fast one, a removed hold arc, release
        2.1's views, whose issue inputs read hold up to 5.4 ps lower (15
        misses; run record *Hold through the Liberty views against flat
-       timing*)
+       timing*), and release 3.1's views written with inputs of one signal
+       timed together (2 misses; run record *Liberty views timed with each
+       gate input alone*)
    * - ``make metal-eco-selftest``
      - the general metal-only ECO scripts edit, route, splice and finish a
        routed database with a change that alters no function, with no rule
@@ -1565,16 +1567,13 @@ the fills longer.
 Views
 ~~~~~
 
-``make view-readback`` now holds every port to 1.0 ps, since the 5.4 ps
-difference on release 2.1's issue inputs was traced to the timer that writes
-the views (run record *Hold through the Liberty views against flat timing*).
-Release 3.0's views pass at SS, TT and FF, every port within 0.6 ps, and
-release 2.1's fail with 15 misses. Release 3.1's fail with 2 misses:
-``issue_warp[1]`` reads 5.1 ps (TT) and 4.8 ps (FF) less hold through the view
-than flat, because the timer that writes the views takes one ``OAI22xp5`` arc
-on its path at 8.28 ps where the sign-off's timer takes 12.62 ps (FF). Every
-other port agrees within 0.9 ps. This is a listed miss of release 3.1 (run
-record *Release 3.1*).
+``make view-readback`` holds every port to 1.0 ps at SS, TT and FF. The views
+are written with every gate input timed alone, as the sign-off's timer times
+it. Release 3.1's views pass, every port within 0.7 ps (run record *Liberty
+views timed with each gate input alone*), and release 3.0's within 0.6 ps.
+Release 2.1's fail with 15 misses, and the views that the router wrote for
+release 3.1 with its default, inputs of one signal timed together, fail with 2
+(``issue_warp[1]`` hold, 5.1 ps at TT and 4.8 ps at FF).
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -332,3 +332,11 @@ router's violations, and area the standard-cell area.
      - 64 over the adjusted capacity, all with free tracks
      - 0 (sign-off drc)
      - 14,359 routed
+   * - ``2026-12-22-views-each-arc.rst``
+     - Liberty views written with the router timing each gate input alone (views written by OpenROAD tried first: read-back FAIL, 5,598 misses); release 3.1's final DEF rebuilt byte for byte; full ``make signoff`` with the release bars from a clean checkout of 7ba44f7, SIGNOFF PASS (28 checks, record 29 of 29), every own check including the views' read-back (every port within 0.7 ps), hand-off folder
+     - +77.6 (sign-off)
+     - 0
+     - +13.2 (sign-off, FF)
+     - release 3.1's layout
+     - 0 (sign-off drc)
+     - 14,359 routed

@@ -20,11 +20,12 @@ RTL, netlist, constraints, pins, outline and clock-tree cells (run record
 `runs/2026-12-21-hold-cells.rst`). Release 3.0's repairs had left 3 of its 5,917 hold cells off
 the list, as SLVT cells; all 5,923 hold cells of release 3.1 are on it. From the route stage on,
 the layout took another course, with more setup slack and more SLVT cells (8.3% against 4.8%),
-which raised idle from 9.41% to 9.59% of full load. The figures below come from the release run
-of commit 28e8412 (`make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout, SIGNOFF
-PASS, 28 checks, and the hand-off, run record `runs/2026-12-21-release-3.1.rst`). Every own check
-passed but the read-back of the Liberty views, which fails on one port (listed below), so `make
-signoff` exits 1. The later commits change documents only. Release 3.1 is tagged `v3.1`.
+which raised idle from 9.41% to 9.59% of full load. The figures below come from the release
+run of commit 7ba44f7 (`make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout:
+SIGNOFF PASS, 28 checks, every own check including the views' read-back, and the hand-off; run
+record `runs/2026-12-22-views-each-arc.rst`), whose final DEF is byte for byte that of the first
+release 3.1 run, of commit 28e8412 (`runs/2026-12-21-release-3.1.rst`). The later commits change
+documents and comments only. Release 3.1 is tagged `v3.1`.
 
 Release 3.0, the 1.0 GHz speed grade of the slice, is a new implementation from RTL with release
 2.1's function, release 1.0's pins, pin order and outline, and the locked bench and model of
@@ -55,6 +56,7 @@ two configurations each).
 | insertion delay, skew | 350 ps, 80 ps, macros included | 283.9 to 320.2 ps, 36.3 ps | 284.0 to 320.4 ps, 36.4 ps | 284.6 to 327.3 ps, 42.7 ps | 284.7 to 327.8 ps, 43.1 ps (TT 237.7, FF 187.7 ps max) | 285.8 to 342.9 ps, 57.1 ps (TT 248.9, FF 195.8 ps max) | 284.8 to 342.3 ps, 57.4 ps (TT 248.2, FF 195.0 ps max) | clock-tree check |
 | SLVT share | at most 28% | 2.9% | 4.3% | 2.1% | 2.1% | 4.8% | 8.3% | `checks/slvt_share.py` |
 | hold cells | the technology set-up's hold list | not counted | not counted | not counted | not counted | 5,917, of them 3 SLVT cells off the list | 5,923, all on the list | `make hold-cells` |
+| Liberty views read back in a parent (`make view-readback`) | every port within 1.0 ps of flat timing at SS, TT and FF (own check, from release 3.0) | ports not compared one by one | the same | the same | up to 5.4 ps on single ports (hold of six issue inputs) | within 0.6 ps | within 0.7 ps | `checks/view_readback_compare.py` |
 | gated flops | at least 90% | 97.1% | 97.1% | 97.1% | 97.1% | 97.1% | 97.1% | `checks/gated_flops.py` |
 | idle power | 1.x: at most 15%; 2.x, 3.x: at most 10% of full load | 14.21% (1.62 of 11.41 mW at TT) | 14.34% (1.64 of 11.46 mW) | 8.59% (0.924 of 10.766 mW) | 8.59% (0.924 of 10.766 mW) | 9.41% (1.149 of 12.213 mW) | 9.59% (1.179 of 12.290 mW) | idle-power check |
 | full-load standard-cell power | 2.x: no higher than 1.1's 11.46 mW; 3.x: at most 12.73 mW (1.1's energy per cycle at 1.0 GHz) | 11.41 mW | 11.46 mW | 10.77 mW | 10.77 mW | 12.21 mW at 1.0 GHz | 12.29 mW at 1.0 GHz | idle-power check |
@@ -71,17 +73,22 @@ in the Makefile). The main sign-off figures are recorded in `runs/signoff.csv`, 
 later run is compared; its `breithorn_rfc_eco1` and `breithorn_rfc_eco2` rows are those of the
 ECO configurations of releases 1.1 and 2.1, which main no longer builds.
 
-Closed for release 3.1: the layout stages hold every hold repair to the technology set-up's hold
-list, and put back on it the hold cells that setup repair resized or swapped; the tree's cell list
-names the buffers that build it and no inverters (run record `runs/2026-12-21-hold-cells.rst`).
+Closed for release 3.1:
+
+* The layout stages hold every hold repair to the technology set-up's hold list, and put back on it
+  the hold cells that setup repair resized or swapped; the tree's cell list names the buffers that
+  build it and no inverters (run record `runs/2026-12-21-hold-cells.rst`).
+* The session that writes each Liberty view has the router time every gate input alone, as the
+  sign-off's timer does (the tool layer's view hook, `tools/README.rst`), and the views read back
+  within 0.7 ps of flat timing on every port at SS, TT and FF (run record
+  `runs/2026-12-22-views-each-arc.rst`).
 
 Closed for release 3.0 from release 2.1's open items:
 
 * The hold difference of up to 5.4 ps between the Liberty views and flat timing on six issue
-  inputs is traced: on release 2.1 one cell arc was faster in the timer that writes the views than
-  in the sign-off's, which made the views pessimistic, and one long pin net was read as a lumped
-  load (+1.3 ps). Release 3.0's views agree with flat timing within 0.6 ps on every port, and the
-  read-back now fails any port above 1 ps (run record `runs/2026-12-21-view-hold-trace.rst`).
+  inputs is traced (one cell arc, and one long pin net read as a lumped load, +1.3 ps); release
+  3.0's views agree with flat timing within 0.6 ps on every port, and the read-back fails any port
+  above 1 ps (run record `runs/2026-12-21-view-hold-trace.rst`).
 * The second mutant draw (`make mutants-seed2`) ran on the release 3.0 RTL: 29 of 30 and 20 of 20.
   Its survivor lets one SRAM access reach a macro in the first cycle of a core reset, which no port
   shows, since register contents are undefined after a core reset (`runs/2026-12-21-mutants-seed2.rst`).
@@ -94,11 +101,6 @@ Closed for release 3.0 from release 2.1's open items:
 Listed and open at release 3.1, none of them a failing sign-off check (`doc/verification.rst`,
 the run records, the design review and the integration notes):
 
-* The views' read-back (`make view-readback`, an own check of `make signoff`) fails: through the
-  Liberty views `issue_warp[1]` reads 5.1 ps less hold than flat timing at TT and 4.8 ps less at
-  FF, and every other port agrees within 0.9 ps. The router's timer, which writes the views, takes
-  one `OAI22xp5` arc on that path at 8.28 ps where the sign-off's timer takes 12.62 ps (FF), the
-  cause traced on release 2.1; the views are pessimistic there (`runs/2026-12-21-release-3.1.rst`).
 * Setup repair's own hold pass and its sizing are not barred from cells off the hold list; each
   repairing stage puts such hold cells back on the list at its end, which costs the setup slack
   that the swap had gained (three cells in release 3.1, no stage's worst slack changed).
@@ -155,9 +157,9 @@ release 1.0's pin table, insertion and skew at SS and at all three corners, the 
 against extraction, the SLVT share, the stage margins, the gated-flop share, idle against
 full-load power, a scan shift through every chain, a four-state reset simulation and the read-back
 of the Liberty views in a parent. Last comes the hand-off folder, `build/handoff`. A sign-off run
-takes about 25 GB at its peak; in the release 3.1 run, with `THREADS=8`, synthesis and layout
-took 6 minutes, the views 6, the sign-off 41 and the own checks and hand-off 22 (release 3.0's run
-took 18, 21, 126 and 43 minutes). The block is flat, so its sign-off timing is its flat timing.
+takes about 25 GB at its peak; in the release run of 7ba44f7, with `THREADS=8`, synthesis and
+layout took 6 minutes, the views 6, the sign-off 45 and the own checks and hand-off 25 (release
+3.0's run took 18, 21, 126 and 43 minutes). The block is flat, so its sign-off timing is its flat timing.
 `make hold-cells` lists the cells that hold repair inserted, by master, against the hold list.
 
 Other targets: `make synth`, `make place`, `make eco` (the ECO stage, which repairs the routed
