@@ -124,7 +124,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef $(VIEW_
   $(VIEW_MODES:%=_%.sdc)) $(HANDOFF_TECH:%=$(HANDOFF_DIR)/tech/%) $(HANDOFF_DIR)/spare_cells.txt
 .SECONDARY: $(VIEW_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) $(VIEW_MODES:%=$(VIEW_DIR)/$(DESIGN)_%.sdc)
 
-# Timing views, one session for each corner, so that no corner's delays leak into another's view
+# Timing views, one session for each corner, so that no corner's delays leak into another's view.
+# The session leaves out the constraints' driving cells and sources the view hook, which times every
+# gate input alone, as the sign-off's timer does.
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN).spef flow/timing_view.tcl $(VIEW_TIMING_HOOK) \
     $(LAYOUT_COMMON)
 	VIEW_CORNER=$* VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) $(PNR) -exit flow/timing_view.tcl 2>&1 | tee $(PNR_DIR)/logs/view_$*.log

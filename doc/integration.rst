@@ -364,8 +364,9 @@ the hand-off folder, with a manifest of the files.
      - extraction of the routed block with the kit's rules
      - one for every corner, since the kit has one set of rules
    * - Liberty
-     - timing model of the slice, written in a session of its own corner with
-       every gate input timed alone, as the sign-off's timer times it
+     - timing model of the slice, written in a session of its own corner,
+       without the SDC's driving cells and with every gate input timed alone,
+       as the sign-off's timer times it (section Hold at the parent)
      - slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C), fast (FF,
        0.77 V, 0 C)
    * - SDC
@@ -525,11 +526,14 @@ corner, with the slice's netlist and SPEF, rather than rely on its Liberty
 view, which leaves out the paths inside the slice.
 
 The Liberty views were each written in a session with only their own corner
-loaded, and without the SDC's driving cells. A driving cell on the clock port
-is counted into every arc of the view and makes hold at the sub-core look
-better than flat timing does, and a view written with several corners loaded
-takes the slow clock-to-output at the fast corner. A view that the sub-core
-writes again from the slice's netlist must follow the same two rules.
+loaded, without the SDC's driving cells, and with every gate input timed
+alone, as the sign-off's timer times it. A driving cell on the clock port is
+counted into every arc of the view and makes hold at the sub-core look better
+than flat timing does, a view written with several corners loaded takes the
+slow clock-to-output at the fast corner, and a timer that takes a gate's
+inputs of one signal as switching together gives some arcs faster than the
+sign-off's timer does. A view that the sub-core writes again from the slice's
+netlist must follow the same three rules.
 
 Hand-off views
 --------------
@@ -543,12 +547,14 @@ through no placement, tree or global-route stage of its own. The GDS holds the 1
 their place. The ASAP7 platform has only the memory's abstract and timing
 view, so that layout comes with the memory and must match the abstract.
 
-Each corner's Liberty view is of the functional mode and was written without
-driving cells, so the sub-core's own drivers count once. Its setup and hold
-arcs already carry the slice's 5% OCV, but its clock-to-output arcs are
-nominal as OpenSTA reads them. The sub-core must therefore apply the
-same derates as the slice's constraints (0.95 early and 1.05 late on cell and
-net delays), which leave the check arcs alone. Read that way, a parent gave the
+Each corner's Liberty view is of the functional mode and was written by the
+three rules of section Hold at the parent: in a session of its own corner,
+without driving cells, so the sub-core's own drivers count once, and with every
+gate input timed alone. Its setup and hold arcs already carry the slice's 5%
+OCV, but its clock-to-output arcs are nominal as OpenSTA reads them. The
+sub-core must therefore apply the same derates as the slice's constraints
+(0.95 early and 1.05 late on cell and net delays), which leave the check arcs
+alone. Read that way, a parent gave the
 slice's flat input slacks within 0.5 ps at every corner.
 
 Each port budget counts from the clock arrival at one register near the mean,
@@ -706,5 +712,6 @@ IR drop are therefore estimates. When the real macros arrive:
   2 mW each,
 * the GDS merge draws the macros' layouts, and DRC and LVS then cover them.
 
-The views of the slice are then written again, and the figures on this page
-are refreshed from that run.
+The views of the slice are then written again by the three rules of section
+Hold at the parent (a session of each view's own corner, no driving cells, every gate
+input timed alone), and the figures on this page are refreshed from that run.

@@ -1568,12 +1568,13 @@ Views
 ~~~~~
 
 ``make view-readback`` holds every port to 1.0 ps at SS, TT and FF. The views
-are written with every gate input timed alone, as the sign-off's timer times
-it. Release 3.1's views pass, every port within 0.7 ps (run record *Liberty
-views timed with each gate input alone*), and release 3.0's within 0.6 ps.
-Release 2.1's fail with 15 misses, and the views that the router wrote for
-release 3.1 with its default, inputs of one signal timed together, fail with 2
-(``issue_warp[1]`` hold, 5.1 ps at TT and 4.8 ps at FF).
+are written each in a session of its own corner, without the constraints'
+driving cells, and with every gate input timed alone, as the sign-off's timer
+times it. Release 3.1's views pass, every port within 0.7 ps (run record
+*Liberty views timed with each gate input alone*), and release 3.0's within
+0.6 ps. Release 2.1's fail with 15 misses, and the views that the router wrote
+for release 3.1 with its default, inputs of one signal timed together, fail
+with 2 (``issue_warp[1]`` hold, 5.1 ps at TT and 4.8 ps at FF).
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
